@@ -47,7 +47,7 @@ endif
 VIEWS := $(TILE)/views/tam_tile.lef $(foreach corner,ss tt ff,$(TILE)/views/tam_tile_$(corner).lib)
 
 .PHONY: tile tile-synth tile-count tile-floorplan tile-pdn tile-scan tile-place tile-cts tile-route \
-  tile-final tile-gds tile-views FORCE
+  tile-eco tile-final tile-gds tile-views FORCE
 
 tile: tile-place
 tile-synth: $(TILE)/synth.v
@@ -58,6 +58,7 @@ tile-scan: $(TILE)/scan.odb
 tile-place: $(TILE)/place.odb
 tile-cts: $(TILE)/cts.odb
 tile-route: $(TILE)/route.odb
+tile-eco: $(TILE)/eco.odb
 tile-final: $(TILE)/final.odb
 tile-gds: $(TILE)/final.gds
 tile-views: $(VIEWS)
@@ -92,7 +93,10 @@ $(TILE)/stamps/cts: $(TILE)/place.odb FORCE
 $(TILE)/stamps/route: $(TILE)/cts.odb FORCE
 	@$(STAMP) $@ $< $(TILE_SDC) $(TILE_SHIFT_SDC) flow/tile/route.tcl $(TILE_SETTINGS) $(COMMON_TCL)
 
-$(TILE)/stamps/final: $(TILE)/route.odb FORCE
+$(TILE)/stamps/eco: $(TILE)/route.odb FORCE
+	@$(STAMP) $@ $< $(TILE_SDC) $(TILE_SHIFT_SDC) flow/tile/eco.tcl $(TILE_SETTINGS) $(COMMON_TCL)
+
+$(TILE)/stamps/final: $(TILE)/eco.odb FORCE
 	@$(STAMP) $@ $< $(TILE_SDC) $(TILE_SHIFT_SDC) flow/tile/final.tcl $(TILE_SETTINGS) $(COMMON_TCL)
 
 $(TILE)/stamps/gds: $(TILE)/final.odb FORCE
@@ -129,6 +133,9 @@ $(TILE)/cts.odb: $(TILE)/stamps/cts
 
 $(TILE)/route.odb: $(TILE)/stamps/route
 	$(RUN) route $(TILE)/logs/route.log env $(TILE_ENV) $(OPENROAD) flow/tile/route.tcl
+
+$(TILE)/eco.odb: $(TILE)/stamps/eco
+	$(RUN) eco $(TILE)/logs/eco.log env $(TILE_ENV) $(OPENROAD) flow/tile/eco.tcl
 
 $(TILE)/final.odb $(TILE)/final.def $(TILE)/final.v $(TILE)/final.spef &: $(TILE)/stamps/final
 	$(RUN) final $(TILE)/logs/final.log env $(TILE_ENV) $(OPENROAD) flow/tile/final.tcl

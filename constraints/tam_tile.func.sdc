@@ -40,7 +40,11 @@ set_output_delay {*}$outside -min 0 $station_out
 # elevator, at most 250 ps inside the tile
 set elevator_out [get_ports {elv_up* elv_strobe elv_capture}]
 set_input_delay {*}$outside -max 750 [get_ports elv_dn*]
-set_input_delay {*}$outside -min 0 [get_ports elv_dn*]
+# The down lanes reach the tile from the block's own pins across the channel, and the top
+# keeps at least 30 ps between its pin and the tile's (its hold repair reads the tile's
+# hold arcs, and flat timing checks it). Inside, the capture flops are clocked up to 40 ps
+# after the mean arrival, and a hold of 0 ps here left no room for setup.
+set_input_delay {*}$outside -min 30 [get_ports elv_dn*]
 set_output_delay {*}$outside -max 750 $elevator_out
 set_output_delay {*}$outside -min 0 $elevator_out
 

@@ -35,7 +35,8 @@ set_output_delay {*}$outside -min 0 $station_out
 # elevator
 set elevator_out [get_ports {elv_up* elv_strobe elv_capture}]
 set_input_delay {*}$outside -max 3000 [get_ports elv_dn*]
-set_input_delay {*}$outside -min 0 [get_ports elv_dn*]
+# As in func: the top keeps at least 30 ps between its pin and the tile's.
+set_input_delay {*}$outside -min 30 [get_ports elv_dn*]
 set_output_delay {*}$outside -max 3000 $elevator_out
 set_output_delay {*}$outside -min 0 $elevator_out
 

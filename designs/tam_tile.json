@@ -36,7 +36,8 @@
       "rtl/spine/pacing.sv",
       "rtl/spine/config_decoder.sv",
       "rtl/spine/schedule.sv",
-      "rtl/spine/admission_scheduler.sv",
+      "rtl/spine/split_adder.sv",
+    "rtl/spine/admission_scheduler.sv",
       "rtl/spine/error_register.sv",
       "rtl/spine/record_queues.sv",
       "rtl/spine/egress.sv",

@@ -19,6 +19,7 @@
     "rtl/spine/pacing.sv",
     "rtl/spine/config_decoder.sv",
     "rtl/spine/schedule.sv",
+    "rtl/spine/split_adder.sv",
     "rtl/spine/admission_scheduler.sv",
     "rtl/spine/error_register.sv",
     "rtl/spine/record_queues.sv",

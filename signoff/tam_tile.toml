@@ -18,7 +18,23 @@ sdc = ["constraints/tam_tile.shift.sdc"]
 # PORT BUDGETS
 # Every tile port is registered next to its pin. An elevator pin's path to or from its
 # register takes at most 250 ps, which leaves 350 ps of the block's 600 ps for the spine
-# crossing and the skew to the block's mean arrival.
+# crossing and the skew to the block's mean arrival. The down lanes cross the channel from
+# the block's own pins, and the top keeps at least 30 ps on that crossing (its hold repair
+# reads the tile's hold arcs, and flat timing checks it), in both modes.
+[[timing.port]]
+name = "elv_dn*"
+modes = ["func"]
+input_ns = [0.03, 0.75]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "elv_dn*"
+modes = ["shift"]
+input_ns = [0.03, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
 [[timing.port]]
 name = "elv_*"
 modes = ["func"]
@@ -82,6 +98,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the RTL ties the scan outputs low and leaves scan_in unread. The flow swaps every flop for its scan twin and stitches eight chains by location after global placement."
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["str_user[2]", "str_user[3]", "str_user[4]"]
+reason = "descriptor bits 4:2 name the tower, which the spine uses to steer the slot; the tile ignores them (interface specification, Slot descriptor)"
 
 # POWER
 # Tower 0 is fully active in the direct workload run. Its power is taken for every one of

@@ -209,8 +209,9 @@ proc insert_buffer_for {net loads master name} {
   }
   set count [llength $loads]
 
+  # The net needs a name of its own, since Verilog readers refuse a wire and a cell of one name.
   set buffer [odb::dbInst_create $block $master $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_output]
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $output
@@ -218,6 +219,25 @@ proc insert_buffer_for {net loads master name} {
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $output
   $buffer setLocation [expr {int($x / $count)}] [expr {int($y / $count)}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Puts a buffer between an output port and the logic that drives it, next to the pin.
+proc buffer_output_port {port master_name name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set term [$block findBTerm $port]
+  set net [$term getNet]
+  set box [lindex [[lindex [$term getBPins] 0] getBoxes] 0]
+
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_output]
+  $term disconnect
+  $term connect $output
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr {[$box xMin] - [$master getWidth]}] [$box yMin]
   $buffer setPlacementStatus PLACED
   return $buffer
 }

@@ -1,10 +1,20 @@
 source [file join [file dirname [file dirname [file normalize [info script]]]] common openroad.tcl]
+source $flow_dir/common/scan.tcl
 source $flow_dir/tile/settings.tcl
 
 set out_dir $::env(OUT_DIR)
 set modes [dict create func $::env(SDC) shift $::env(SHIFT_SDC)]
 
 load_scenes $out_dir/place.odb $modes
+
+# SCAN OUTPUT BUFFERS
+# A chain's last flop also drives functional logic, so each scan output gets a buffer of
+# its own at the pin.
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  buffer_output_port "scan_out\[$chain\]" $buffer_cell scan_out_buffer_$chain
+}
+global_connect
+detailed_placement
 
 # CLOCK TREE
 # The tree's wires are estimated on M5, where the router puts them, rather than at the
@@ -47,10 +57,7 @@ foreach scene {func_ff shift_ff func_ss shift_ss} {
 report_clock_skew -setup >> $out_dir/cts_skew.txt
 report_clock_skew -hold >> $out_dir/cts_skew.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/cts_drv.txt
-report_worst_slack -max > $out_dir/cts_after_repair.txt
-report_worst_slack -min >> $out_dir/cts_after_repair.txt
-report_tns -max >> $out_dir/cts_after_repair.txt
-report_tns -min >> $out_dir/cts_after_repair.txt
-report_design_area >> $out_dir/cts_after_repair.txt
+report_scene_slacks $out_dir/cts_after_repair.txt
+report_design_area
 
 write_db $out_dir/cts.odb

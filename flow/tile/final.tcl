@@ -6,7 +6,7 @@ set out_dir $::env(OUT_DIR)
 set modes [dict create func $::env(SDC) shift $::env(SHIFT_SDC)]
 
 set ::clock_tree_built 1
-load_scenes $out_dir/route.odb $modes
+load_scenes $out_dir/eco.odb $modes
 
 # FILL
 # Every row is filled so that each n-well reaches a tap. The taps stay where they are.
@@ -34,7 +34,7 @@ if {$cell_area != $row_area} {
 # The database and DEF are written ahead of extraction, which drops the router's patches.
 write_db $out_dir/final.odb
 write_def $out_dir/final.def
-write_verilog -remove_cells [find_physical_only_masters] $out_dir/final.v
+write_verilog -remove_cells [concat $fill_cells $tap_cell] $out_dir/final.v
 
 # EXTRACTION
 define_process_corner -ext_model_index 0 X
@@ -58,4 +58,3 @@ report_clock_skew -setup > $out_dir/final_skew.txt
 report_clock_skew -hold >> $out_dir/final_skew.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/final_drv.txt
 report_design_area > $out_dir/final_area.txt
-report_cell_usage >> $out_dir/final_area.txt

@@ -17,9 +17,14 @@ global_route -congestion_report_file $out_dir/route_congestion.rpt -verbose
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
 report_scene_slacks $out_dir/route_grt_before_repair.txt
-repair_design
+# Extracted wires gave slews of up to 440 ps (limit 320 ps) on nets that passed repair
+# at global route, so repair keeps a margin.
+repair_design -slew_margin $slew_margin
 repair_timing -setup -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
+# repair_timing stops short of the margin on some endpoints (RSZ-0064), so those get a
+# buffer each where setup allows it.
+mend_hold $hold_margin $hold_mend_buffer $hold_mend_rounds
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/route_congestion_repair.rpt -verbose
@@ -32,6 +37,7 @@ write_guides $out_dir/route.guide
 write_db $out_dir/grt.odb
 
 # DETAILED ROUTE
+set_thread_count $route_threads
 detailed_route -output_drc $out_dir/route_drc.rpt -verbose 1
 
 set drc_count 0

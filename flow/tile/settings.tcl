@@ -18,7 +18,9 @@ set m5_width 0.216
 set m5_spacing 0.072
 set m5_pitch 5.4
 set m5_offset 0.3
-set m5_east_keepout 4.0           ;# pin fan-in strip without M5 straps
+# The last M5 pair ends about 2 um from the east edge. With 4 um kept free, the pitch left
+# 7.4 um without M5, and the static drop there was 0.81% against the tile's 0.6%.
+set m5_east_keepout 1.5           ;# pin fan-in strip without M5 straps
 set m6_width 0.288
 set m6_spacing 0.096
 set m6_pitch 5.4
@@ -46,9 +48,17 @@ set hold_margin 10
 set signal_layers M2-M6
 set clock_layers M4-M6
 set layer_adjustment 0.25
+set slew_margin 30                ;# percent
+set route_threads 8               ;# detailed routing only; every other stage runs on 4
+# Hold buffers that mend_hold puts at endpoints that repair_timing leaves under the margin
+set hold_mend_buffer BUFx2_ASAP7_75t_R
+set hold_mend_rounds 2
 
 # FILL
-set fill_cells {
-  DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+# The filler next to a cell must match its threshold implant, so each flavour has its own.
+set fill_cells {}
+foreach tag $vt_tags {
+  foreach base {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${base}_ASAP7_75t_$tag
+  }
 }

@@ -22,16 +22,19 @@ if {$::env(WRITE_LEF)} {
 }
 
 # CLOCK PINS
-set handle [open $views_dir/${top}_${corner}_clock.txt w]
-set worst_slew 0.0
-set latencies {}
-foreach pin [sta::all_registers -clock_pins] {
-  set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
-  lappend latencies [get_property $pin arrival_max_rise]
+# Only the built tree has a clock slew and spread worth reporting.
+if {$::clock_tree_built} {
+  set handle [open $views_dir/${top}_${corner}_clock.txt w]
+  set worst_slew 0.0
+  set latencies {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
+    lappend latencies [get_property $pin arrival_max_rise]
+  }
+  puts $handle [format "clock_pins %d" [llength $latencies]]
+  puts $handle [format "clock_pin_slew_max_ps %.1f" $worst_slew]
+  puts $handle [format "latency_min_ps %.1f" [tcl::mathfunc::min {*}$latencies]]
+  puts $handle [format "latency_mean_ps %.1f" [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]]
+  puts $handle [format "latency_max_ps %.1f" [tcl::mathfunc::max {*}$latencies]]
+  close $handle
 }
-puts $handle [format "clock_pins %d" [llength $latencies]]
-puts $handle [format "clock_pin_slew_max_ps %.1f" $worst_slew]
-puts $handle [format "latency_min_ps %.1f" [tcl::mathfunc::min {*}$latencies]]
-puts $handle [format "latency_mean_ps %.1f" [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]]
-puts $handle [format "latency_max_ps %.1f" [tcl::mathfunc::max {*}$latencies]]
-close $handle

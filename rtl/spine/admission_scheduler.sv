@@ -26,10 +26,10 @@ module admission_scheduler
   output logic [11:0]                       power_sum,
   output logic [4:0]                        share_sum,
   // test ends
-  input  logic                              issue,
+  input  logic [2:0]                        issue_terms,   // head valid, no tower waits, the reads fit
   input  logic [TOWERS-1:0]                 word_to,
   input  logic [TOWERS-1:0]                 last_to,
-  input  logic [TOWERS-1:0]                 abort_hit,
+  input  logic [TOWERS-1:0]                 abort_wanted,      // an abort names the tower's entry
   input  logic [TOWERS-1:0]                 watchdog_due,
   input  logic [TOWERS-1:0]                 record_left,
   output logic [TOWERS-1:0]                 watchdog_expired,
@@ -60,6 +60,10 @@ module admission_scheduler
 
   localparam int DRAIN_BITS = $clog2(DRAIN_CLOCKS + 1);
   localparam int GROUPS = SCHED_ENTRIES / 4;
+
+  logic issue;
+
+  assign issue = &issue_terms;
 
   // Bit e is the OR of bits 0 to e-1, from the ORs of the groups of four below e's group
   // and the bits below e in its own group.
@@ -105,6 +109,7 @@ module admission_scheduler
   logic [TOWERS-1:0]                 tower_idle;
   logic [TOWERS-1:0]                 tower_ended;      // the tower's test ended in the last clock
   logic [TOWERS-1:0]                 fail_on_issue;
+  logic [TOWERS-1:0]                 abort_hit;
   logic [TOWERS-1:0]                 end_on_issue;     // test end if the beat issues
   logic [TOWERS-1:0]                 abort_command;
   logic [TOWERS-1:0]                 abort_now;
@@ -144,9 +149,13 @@ module admission_scheduler
   logic [7:0]                        share_fits;      // bit k: a share of k fits
   logic [SCHED_ENTRIES-1:0]          power_fits;
 
-  (* keep *) logic [5:0][31:0]       choice_valid;    // level, then node
-  logic [5:0][31:0][12:0]            choice_field;
-  logic [34:0]                       start_field;
+  (* keep *) logic [GROUPS-1:0]      group_eligible;
+  (* keep *) logic [GROUPS-1:0]      group_first;     // lowest group with an eligible entry
+  (* keep *) logic [GROUPS-1:0][TOWERS-1:0] group_tower;  // tower of the group's first eligible entry
+  (* keep *) logic [1:0][TOWERS-1:0] half_tower;
+  logic [SCHED_ENTRIES-1:0]          first_in_group;
+  logic                              any_eligible;
+  logic [39:0]                       start_field;
   logic [TOWERS-1:0]                 start_tower_hot;
   logic [SCHED_ENTRIES-1:0][7:0]     entry_field;
   logic [SCHED_ENTRIES-1:0]          failed_terms;
@@ -158,10 +167,13 @@ module admission_scheduler
   // TOWER STATUS
   always_comb begin
     for (int t = 0; t < TOWERS; t++) begin
+      abort_hit[t] = abort_wanted[t] & running[t] & !last_to[t];
       fail_on_issue[t] = abort_hit[t] | (watchdog_due[t] & !word_to[t]);
       abort_command[t] = issue & abort_hit[t];
       watchdog_expired[t] = watchdog_due[t] & !(issue & word_to[t]);
-      end_on_issue[t] = last_to[t] | fail_on_issue[t];
+      // An abort that meets the last word leaves it a done test, so the end itself needs
+      // no last_to in the abort term.
+      end_on_issue[t] = last_to[t] | (abort_wanted[t] & running[t]) | (watchdog_due[t] & !word_to[t]);
       test_end[t] = issue ? end_on_issue[t] : watchdog_due[t];
       abort_now[t] = abort_command[t] & !word_to[t];
       done_left[t] = done_outstanding[t] - 2'(record_left[t]);
@@ -170,10 +182,11 @@ module admission_scheduler
 
   // RUNNING SUMS
   // The sums are kept in registers, so that the clock of a decision holds only a short
-  // adder. A budget write is subtracted for every slot, and the slot is chosen last. Each share register covers four towers and is selected by their test ends from
-  // the sixteen subset sums, which are ready early. A start joins the sums through
-  // start_weight and start_share_held for one clock and the registers after that. A weight
-  // is released one clock after drain_count reaches 2, so its pair is formed at 3.
+  // adder. A start joins them through start_weight and start_share_held for one clock, and
+  // the registers after that. Each share register covers four towers and is chosen by their
+  // test ends from the sixteen subset sums, which are ready early. A budget write is
+  // subtracted for every slot, and the slot is chosen last. A weight is released one clock
+  // after drain_count reaches 2, so its pair is formed at 3.
   always_comb begin
     for (int k = 0; k < TOWERS / 2; k++) begin
       release_pair_next[k] = (drain_count[2*k] == DRAIN_BITS'(3) ? 9'(tower_weight[2*k]) : 9'd0)
@@ -193,8 +206,6 @@ module admission_scheduler
       power_free_slot[s] = 14'(slot_power[s]) - 14'(power_held) - 14'(start_weight) + 14'(power_release);
       power_free_written = power_free_written | ({14{power_write_slot[s]}} & power_free_slot[s]);
     end
-    power_sum = power_held + 12'(start_weight);
-    power_room = power_free - 14'(start_weight);
 
     share_total = 6'(share_quad[0]) + 6'(share_quad[1]) + 6'(start_share_held);
     share_sum = share_total[4:0];
@@ -203,6 +214,27 @@ module admission_scheduler
       share_fits[k] = !share_room[6] && share_room[5:0] >= 6'(k);
     end
   end
+
+  // The power room feeds every entry's fit, and the power sum every read of 0x24.
+  split_adder #(
+    .WIDTH (14),
+    .LOW   (7)
+  ) u_power_room (
+    .a        (power_free),
+    .b        (~14'(start_weight)),
+    .carry_in (1'b1),
+    .sum      (power_room)
+  );
+
+  split_adder #(
+    .WIDTH (12),
+    .LOW   (6)
+  ) u_power_sum (
+    .a        (power_held),
+    .b        (12'(start_weight)),
+    .carry_in (1'b0),
+    .sum      (power_sum)
+  );
 
   // ELIGIBILITY FROM THE CURRENT STATE
   // The group ORs are kept as nets of their own. Without them synthesis builds the prefix
@@ -258,36 +290,49 @@ module admission_scheduler
   always_comb begin
     lower_eligible = lower_or(eligible);
     lower_never_fits = lower_or(never_fits);
-    start_valid = !started_last && choice_valid[5][0];
+    start_valid = !started_last && any_eligible;
     start_tower = start_tower_hot & {TOWERS{start_valid}};
-    start_entry = eligible & ~lower_eligible & {SCHED_ENTRIES{!started_last}};
+    for (int e = 0; e < SCHED_ENTRIES; e++) begin
+      start_entry[e] = first_in_group[e] && group_first[e/4] && !started_last;
+    end
     passed_over = pending_seen & ~(lower_eligible | eligible) & {SCHED_ENTRIES{start_valid}};
     failed_valid = never_fits != '0;
     mark_failed = never_fits & ~lower_never_fits;
   end
 
   // SELECTED ENTRY FIELDS
-  // The lowest eligible entry is found by a tree of two-way choices that carries only its
-  // index and its tower as a one-hot code, because the start flags of the towers are needed
-  // early. It settles in five mux levels. The valid bits of every level are kept as nets of
-  // their own, because synthesis otherwise chains their OR. The other fields feed registers
-  // only and are taken from the one-hot start entry.
+  // The lowest eligible entry is chosen in two steps, the lowest group of four entries with
+  // an eligible entry and the first eligible entry of every group, so that the start flags
+  // of the towers settle in a few gates. The group signals are kept as nets of their own,
+  // because synthesis otherwise chains the choice over all 24 entries.
   always_comb begin
-    for (int level = 0; level <= 5; level++) begin
-      choice_valid[level] = '0;
-      choice_field[level] = '0;
-    end
-    for (int e = 0; e < SCHED_ENTRIES; e++) begin
-      choice_valid[0][e] = eligible[e];
-      choice_field[0][e] = {5'(e), TOWERS'(1) << entry_tower[e]};
-    end
-    for (int level = 1; level <= 5; level++) begin
-      for (int e = 0; e < (32 >> level); e++) begin
-        choice_field[level][e] = choice_valid[level-1][2*e] ? choice_field[level-1][2*e] : choice_field[level-1][2*e+1];
-        choice_valid[level][e] = choice_valid[level-1][2*e] | choice_valid[level-1][2*e+1];
+    for (int g = 0; g < GROUPS; g++) begin
+      group_eligible[g] = eligible[4*g +: 4] != '0;
+      group_tower[g] = '0;
+      for (int i = 0; i < 4; i++) begin
+        first_in_group[4*g+i] = eligible[4*g+i] && (eligible[4*g +: 4] & ((4'd1 << i) - 4'd1)) == '0;
+        group_tower[g] = group_tower[g] | ({TOWERS{first_in_group[4*g+i]}} & (TOWERS'(1) << entry_tower[4*g+i]));
       end
     end
-    {start_index, start_tower_hot} = choice_field[5][0];
+  end
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_first[g] = group_eligible[g] && (group_eligible & ((GROUPS'(1) << g) - GROUPS'(1))) == '0;
+    end
+    for (int h = 0; h < 2; h++) begin
+      half_tower[h] = '0;
+      for (int g = h * GROUPS / 2; g < (h + 1) * GROUPS / 2; g++) begin
+        half_tower[h] = half_tower[h] | ({TOWERS{group_first[g]}} & group_tower[g]);
+      end
+    end
+    any_eligible = group_eligible != '0;
+  end
+
+  assign start_tower_hot = half_tower[0] | half_tower[1];
+
+  // NEVER-FIT ENTRY FIELDS
+  always_comb begin
     for (int e = 0; e < SCHED_ENTRIES; e++) begin
       entry_field[e] = {5'(e), entry_tower[e]};
     end
@@ -303,10 +348,11 @@ module admission_scheduler
   always_comb begin
     start_field = '0;
     for (int e = 0; e < SCHED_ENTRIES; e++) begin
-      start_field = start_field | ({35{start_entry[e]}} & {entry_tower[e], entry_die_set[e], entry_mode[e],
+      start_field = start_field | ({40{start_entry[e]}} & {5'(e), entry_tower[e], entry_die_set[e], entry_mode[e],
                                                            entry_weight[e], entry_share[e], entry_pattern_count[e]});
     end
-    {start_tower_number, start_die_set, start_mode, start_weight_select, start_share, start_pattern_count} = start_field;
+    {start_index, start_tower_number, start_die_set, start_mode, start_weight_select, start_share,
+     start_pattern_count} = start_field;
   end
 
   // PER-TOWER TEST REGISTERS

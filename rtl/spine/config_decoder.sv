@@ -5,7 +5,7 @@ module config_decoder
   input  logic                              clk,
   input  logic                              rst_n,
   // spine commands of the head beat
-  input  logic                              issue,
+  input  logic [2:0]                        issue_terms,   // head valid, no tower waits, the reads fit
   input  logic [SLOTS-1:0]                  spine_write,
   input  logic [SLOTS-1:0]                  spine_abort,
   input  logic [SLOTS-1:0][5:0]             slot_address,
@@ -31,7 +31,7 @@ module config_decoder
   input  logic [TOWERS-1:0]                 draining,
   input  logic [TOWERS-1:0][4:0]            tower_entry,
   input  logic [TOWERS-1:0]                 last_to,
-  output logic [TOWERS-1:0]                 abort_hit,
+  output logic [TOWERS-1:0]                 abort_wanted,      // an abort names the tower's entry
   // registers
   output logic [11:0]                       power_budget,
   output logic                              power_write,
@@ -55,13 +55,16 @@ module config_decoder
   output logic [SLOTS-1:0][4:0]             refused_entry
 );
 
+  logic issue;
+
+  assign issue = &issue_terms;
+
   logic [SCHED_ENTRIES-1:0]            entry_busy;
   logic [SLOTS-1:0][4:0]               entry_index;
   logic [SLOTS-1:0][SCHED_ENTRIES-1:0] write_hit;
   logic [SLOTS-1:0]                    abort_taken;
   logic [SLOTS-1:0]                    refused_busy;
   logic [SLOTS-1:0][TOWERS-1:0]        abort_match;
-  logic [TOWERS-1:0]                   abort_wanted;
   logic [SLOTS-1:0]                    write_power;
   logic [SLOTS-1:0]                    write_share;
   logic [SLOTS-1:0]                    write_limit;
@@ -87,7 +90,6 @@ module config_decoder
   // address, the later slot wins.
   always_comb begin
     write_wanted = '0;
-
     power_data = slot_data[0][11:0];
     share_data = slot_data[0][4:0];
     limit_data = slot_data[0][15:0];
@@ -152,7 +154,6 @@ module config_decoder
       for (int s = 0; s < SLOTS; s++) begin
         abort_wanted[t] = abort_wanted[t] | abort_match[s][t];
       end
-      abort_hit[t] = abort_wanted[t] && running[t] && !last_to[t];
     end
   end
 

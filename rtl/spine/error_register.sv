@@ -4,7 +4,7 @@ module error_register
 (
   input  logic                   clk,
   input  logic                   rst_n,
-  input  logic                   issue,
+  input  logic [2:0]             issue_terms,    // head valid, no tower waits, the reads fit
   input  logic [SLOTS-1:0][3:0]  slot_code,      // outcomes if the beat issues
   input  logic [SLOTS-1:0]       slot_discard,   // the slot's word is discarded (codes 1 to 4)
   input  logic [SLOTS-1:0][15:0] clear_sticky,
@@ -15,6 +15,10 @@ module error_register
   output logic [15:0]            sticky,
   output logic [15:0]            discard_count
 );
+
+  logic issue;
+
+  assign issue = &issue_terms;
 
   // The events of a clock are registered with the issue flag and applied one clock later,
   // to keep the issue decision out of the count adder. The outputs include the pending

@@ -48,7 +48,7 @@ module hub
   logic [SLOTS-1:0] head_spine_write;
   logic [SLOTS-1:0] head_spine_read;
   logic [SLOTS-1:0] head_spine_abort;
-  logic             issue;
+  logic [2:0]       issue_terms;
   logic [31:0]      cycle_count;
 
   ingress_buffer u_ingress_buffer (
@@ -60,7 +60,7 @@ module hub
     .ing_tuser    (ing_tuser),
     .ing_tvalid   (ing_tvalid),
     .ing_tready   (ing_tready),
-    .issue        (issue),
+    .issue_terms  (issue_terms),
     .live         (live),
     .head_valid       (head_valid),
     .head_data        (head_data),
@@ -148,7 +148,7 @@ module hub
     .start_tower      (start_tower),
     .read_release     (read_release),
     .readback_room    (readback_room),
-    .issue            (issue),
+    .issue_terms      (issue_terms),
     .word_to          (word_to),
     .data_to          (data_to),
     .last_to          (last_to),
@@ -177,7 +177,7 @@ module hub
     .tower_mode       (tower_mode),
     .start_tower      (start_tower),
     .test_end         (test_end),
-    .issue            (issue),
+    .issue_terms      (issue_terms),
     .word_to          (word_to),
     .data_to          (data_to),
     .watchdog_limit   (watchdog_limit),
@@ -238,7 +238,7 @@ module hub
   logic [4:0]            share_budget;
   logic [11:0]           power_sum;
   logic [4:0]            share_sum;
-  logic [TOWERS-1:0]     abort_hit;
+  logic [TOWERS-1:0]     abort_wanted;
   logic [TOWERS-1:0][4:0] tower_entry;
   logic                  start_valid;
   logic [4:0]            start_index;
@@ -271,10 +271,10 @@ module hub
     .share_budget        (share_budget),
     .power_sum           (power_sum),
     .share_sum           (share_sum),
-    .issue               (issue),
+    .issue_terms         (issue_terms),
     .word_to             (word_to),
     .last_to             (last_to),
-    .abort_hit           (abort_hit),
+    .abort_wanted        (abort_wanted),
     .watchdog_due        (watchdog_due),
     .record_left         (record_left),
     .watchdog_expired    (watchdog_expired),
@@ -313,7 +313,7 @@ module hub
   config_decoder u_config_decoder (
     .clk                 (clk),
     .rst_n               (rst_n),
-    .issue               (issue),
+    .issue_terms         (issue_terms),
     .spine_write         (head_spine_write),
     .spine_abort         (head_spine_abort),
     .slot_address        (slot_address),
@@ -336,7 +336,7 @@ module hub
     .draining            (draining),
     .tower_entry         (tower_entry),
     .last_to             (last_to),
-    .abort_hit           (abort_hit),
+    .abort_wanted        (abort_wanted),
     .power_budget        (power_budget),
     .power_write         (power_write),
     .power_write_slot    (power_write_slot),
@@ -385,7 +385,7 @@ module hub
   error_register u_error_register (
     .clk           (clk),
     .rst_n         (rst_n),
-    .issue         (issue),
+    .issue_terms   (issue_terms),
     .slot_code     (slot_code),
     .slot_discard  (stream_error),
     .clear_sticky  (clear_sticky),
@@ -417,7 +417,7 @@ module hub
     .rst_n             (rst_n),
     .scan_en           (scan_en),
     .cycle_count       (cycle_count),
-    .issue             (issue),
+    .issue_terms       (issue_terms),
     .slot_error        (slot_error),
     .slot_code         (slot_code),
     .slot_error_tower  (slot_error_tower),

@@ -10,7 +10,7 @@ module ingress_buffer
   input  logic [31:0]        ing_tuser,
   input  logic               ing_tvalid,
   output logic               ing_tready,
-  input  logic               issue,
+  input  logic [2:0]         issue_terms,   // head valid, no tower waits, the reads fit
   output logic               live,              // high from T0 on
   output logic               head_valid,
   output logic [511:0]       head_data,
@@ -27,6 +27,10 @@ module ingress_buffer
   output logic [SLOTS-1:0]   head_spine_read,
   output logic [SLOTS-1:0]   head_spine_abort
 );
+
+  logic issue;
+
+  assign issue = &issue_terms;
 
   logic         take;
   logic         skid_valid;

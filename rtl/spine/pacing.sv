@@ -8,7 +8,7 @@ module pacing
   input  logic [TOWERS-1:0] tower_mode,
   input  logic [TOWERS-1:0] start_tower,
   input  logic [TOWERS-1:0] test_end,
-  input  logic              issue,
+  input  logic [2:0]        issue_terms,   // head valid, no tower waits, the reads fit
   input  logic [TOWERS-1:0] word_to,
   input  logic [TOWERS-1:0] data_to,
   input  logic [15:0]       watchdog_limit,
@@ -19,6 +19,10 @@ module pacing
   output logic [TOWERS-1:0] pace_hold,       // a stream word for the tower must wait
   output logic [TOWERS-1:0] watchdog_due     // expires unless a word issues for it
 );
+
+  logic issue;
+
+  assign issue = &issue_terms;
 
   logic [TOWERS-1:0][1:0]  pace_count;
   logic [TOWERS-1:0]       paced_word;

@@ -7,7 +7,7 @@ module record_queues
   input  logic                   scan_en,
   input  logic [31:0]            cycle_count,
   // events of the clock, the slot events valid only if the beat issues
-  input  logic                   issue,
+  input  logic [2:0]             issue_terms,     // head valid, no tower waits, the reads fit
   input  logic [SLOTS-1:0]       slot_error,
   input  logic [SLOTS-1:0][3:0]  slot_code,
   input  logic [SLOTS-1:0][2:0]  slot_error_tower,
@@ -52,6 +52,10 @@ module record_queues
   // Order keys of the records of one clock, after the slot number of slot records
   localparam logic [2:0] KEY_START = 3'd4;
   localparam logic [2:0] KEY_LATE = 3'd5;
+
+  logic issue;
+
+  assign issue = &issue_terms;
 
   // Saturating counts up to four, as thermometer codes (bit k-1: at least k).
   function automatic logic [3:0] merge_counts(input logic [3:0] a, input logic [3:0] b);

@@ -23,7 +23,7 @@ module stream_issue
   input  logic [TOWERS-1:0]      start_tower,
   input  logic [TOWERS-1:0]      read_release,
   input  logic [SLOTS:1]         readback_room,    // bit k: at least k free places
-  output logic                   issue,
+  output logic [2:0]             issue_terms,      // head valid, no tower waits, the reads fit
   output logic [TOWERS-1:0]      word_to,
   output logic [TOWERS-1:0]      data_to,
   output logic [TOWERS-1:0]      last_to,
@@ -44,11 +44,12 @@ module stream_issue
   logic [SLOTS-1:0]             tower_busy;
   logic [SLOTS-1:0]             starting;
   logic [SLOTS-1:0]             stream_to_tower;
-  logic [SLOTS-1:0]             config_to_tower;
+  logic [SLOTS-1:0]             config_free;      // a tile configuration word that only a start can stop
+  logic                         issue;
   logic [TOWERS-1:0]            stream_towers;
   logic [TOWERS-1:0]            read_towers;
   logic [TOWERS-1:0]            tower_wait;
-  logic [TOWERS-1:0]            word_claim;       // a slot that is no second slot addresses the tower
+  logic [TOWERS-1:0]            word_claim;       // addressed by a slot that is not a second slot
   logic [TOWERS-1:0]            data_claim;
   logic [TOWERS-1:0]            last_claim;
   logic [TOWERS-1:0]            read_claim;
@@ -101,12 +102,14 @@ module stream_issue
     spine_reads[4] = head_spine_read == '1;
   end
 
-  assign issue = head_valid && tower_wait == '0 && (spine_reads & ~readback_room) == '0;
+  // Every unit forms issue from these terms itself, so that each drives only its own load.
+  assign issue_terms = {head_valid, tower_wait == '0, (spine_reads & ~readback_room) == '0};
+  assign issue = &issue_terms;
 
   // OUTCOME
   // Nothing here is qualified by issue, which settles last. The users apply it at their
-  // registers, and the error codes are qualified one clock later.
-  // The tower flags are collected from the head alone, and the running state enters last.
+  // registers, and the error codes are qualified one clock later. The tower flags are
+  // collected from the head alone, and the running state enters last.
   always_comb begin
     word_claim = '0;
     data_claim = '0;
@@ -116,7 +119,6 @@ module stream_issue
       tower_busy[s] = busy[tower[s]];
       starting[s] = (tower_hot[s] & start_tower) != '0;
       stream_to_tower[s] = head_stream[s] && !second[s] && tower_running[s];
-      config_to_tower[s] = head_tile_config[s] && !second[s] && !tower_busy[s] && !starting[s];
 
       word_claim = word_claim | (tower_hot[s] & {TOWERS{head_stream[s] && !second[s]}});
       data_claim = data_claim | (tower_hot[s] & {TOWERS{head_data_word[s] && !second[s]}});
@@ -147,7 +149,8 @@ module stream_issue
   always_comb begin
     read_claim = '0;
     for (int s = 0; s < SLOTS; s++) begin
-      send[s] = issue && (stream_to_tower[s] || config_to_tower[s]);
+      config_free[s] = head_tile_config[s] && !second[s] && !tower_busy[s];
+      send[s] = issue && (stream_to_tower[s] || (config_free[s] && (tower_hot[s] & start_tower) == '0));
       read_claim = read_claim | (tower_hot[s] & {TOWERS{head_tile_read[s] && !second[s]}});
     end
     tile_read_sent = read_claim & ~busy & ~start_tower & {TOWERS{issue}};
