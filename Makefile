@@ -21,6 +21,7 @@ LAYOUT_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_LEF
 # The top's own flow and its targets. It comes ahead of the tile's rules, so that these
 # rules make the tile's views that the top reads.
 -include flow/top/top.mk
+-include flow/ir.mk
 # ------------------------------------------------------------------------------------------
 
 # TILE

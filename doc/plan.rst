@@ -188,3 +188,19 @@ Drain time. From the hub's issue of a test's last word to the last fold in its t
 takes at most 2 + floor(t/2) clocks to the tile, 1 clock to the pipeline, 3 shift
 cycles and 3 + RTAP_MAX clocks to the fold, which is below 2 x DESKEW_DEPTH + 8
 clocks. DRAIN_CLOCKS is 2 x DESKEW_DEPTH + 16 to leave margin for the record's move.
+
+Elevator hold budget. The down lanes cross the channel from the block's own pins to
+the tile. Inside the tile their capture flops are clocked up to 40 ps after the mean
+arrival, so with no delay outside the hold buffers at the pin ate the setup slack of
+the same paths (15 ps left at global route in the first routed run). The tile's
+budget therefore assumes at least 30 ps between the block's pin and the tile's, and
+the top provides it. Its hold repair reads the tile's hold arcs, and flat timing
+checks the result.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 2989d7d, the hub's last timing round. From here an RTL
+change needs a reason from a report, a review finding or a failing test, and is
+recorded with it. Line and branch coverage is part of CI from the freeze (99.7% and
+99.5% at the top, 99.0% and 99.0% in the tile, ``signoff --only coverage``).

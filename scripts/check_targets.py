@@ -65,7 +65,12 @@ def routing_settings(folders):
             for match in re.finditer(r"set_routing_layers\b[^\n]*-signal\s+\{?\$?([\w$]+)-\$?([\w$]+)", text):
                 found.append((file, match.group(1), match.group(2)))
             for match in re.finditer(r"set_routing_layers\b[^\n]*-signal\s+\$(\w+)\s", text):
-                found.append((file, "range:" + match.group(1), None))
+                # A range set in the script itself wins over the settings.
+                local = re.search(rf"^\s*set\s+{match.group(1)}\s+\$?([\w$]+)-\$?(\w+)\s*$", text, re.M)
+                if local:
+                    found.append((file, local.group(1), local.group(2)))
+                else:
+                    found.append((file, "range:" + match.group(1), None))
             for match in re.finditer(r"-(?:max|top)_routing_layer\s+\$?(\w+)", text):
                 found.append((file, None, match.group(1)))
     return found
@@ -78,10 +83,135 @@ def resolve_layer(name, settings):
     return value[0] if value and re.fullmatch(r"M\d+", value[0]) else None
 
 
+# FINAL DATABASES
+def report(name, detail):
+    print(f"INFO  {name}: {detail}")
+
+
+def read_block(path):
+    database = odb.dbDatabase.create()
+    odb.read_db(database, path)
+    return database.getChip().getBlock()
+
+
+def is_fill(master):
+    return master.getType() == "CORE_SPACER" or master.getName().startswith(("FILLER", "DECAP"))
+
+
+def flavour_shares(block):
+    # Logic cells only: fill, decap and taps are left out.
+    counts = {}
+    areas = {}
+    dbu = block.getDbUnitsPerMicron()
+    for instance in block.getInsts():
+        master = instance.getMaster()
+        match = re.search(r"_ASAP7_75t_(SL|L|R)$", master.getName())
+        if not match or is_fill(master) or master.getType() == "CORE_WELLTAP":
+            continue
+        flavour = {"L": "LVT", "R": "RVT", "SL": "SLVT"}[match.group(1)]
+        counts[flavour] = counts.get(flavour, 0) + 1
+        areas[flavour] = areas.get(flavour, 0.0) + master.getWidth() * master.getHeight() / dbu / dbu
+    cells = sum(counts.values())
+    area = sum(areas.values())
+    text = ", ".join(f"{flavour} {100.0 * counts.get(flavour, 0) / max(cells, 1):.1f}% of cells "
+                     f"and {100.0 * areas.get(flavour, 0.0) / max(area, 1e-9):.1f}% of area"
+                     for flavour in ("LVT", "RVT", "SLVT"))
+    return counts, areas, cells, area, text
+
+
+def signal_layers(block):
+    nets = {}
+    for net in block.getNets():
+        if net.getSigType() not in ("SIGNAL", "CLOCK") or net.getWire() is None:
+            continue
+        decoder = odb.dbWireDecoder()
+        decoder.begin(net.getWire())
+        while True:
+            operation = decoder.next()
+            if operation == odb.dbWireDecoder.END_DECODE:
+                break
+            layer = decoder.getLayer()
+            if layer is not None and layer.getRoutingLevel() > 0:
+                nets.setdefault(layer.getName(), set()).add(net.getId())
+    return {layer: len(ids) for layer, ids in nets.items()}
+
+
+def final_checks(tile_path, top_path, tile_settings, top_settings, block_top_layer):
+    # TILE
+    if not os.path.exists(tile_path):
+        check("tile database", False, f"{tile_path} does not exist")
+    else:
+        block = read_block(tile_path)
+        dbu = block.getDbUnitsPerMicron()
+        die = block.getDieArea()
+        core = block.getCoreArea()
+        cell_area = sum(instance.getMaster().getWidth() * instance.getMaster().getHeight()
+                        for instance in block.getInsts() if not is_fill(instance.getMaster())) / dbu / dbu
+        core_area = core.dx() * core.dy() / dbu / dbu
+        utilisation = 100.0 * cell_area / core_area
+        low = 100.0 * TARGET_UTILISATION - 5.0
+        high = 100.0 * TARGET_UTILISATION + 2.0
+        check("routed utilisation", low <= utilisation <= high,
+              f"{utilisation:.1f}% of {core_area:.0f} um2 (cells and taps), target {100 * TARGET_UTILISATION:.0f}%, "
+              f"window {low:.1f} to {high:.1f}%")
+        width = die.dx() / dbu
+        height = die.dy() / dbu
+        aspect = height / width
+        check("routed aspect", abs(aspect - ASPECT) <= ASPECT_TOLERANCE and height > width,
+              f"{width:.2f} x {height:.2f} um, height over width {aspect:.2f}, "
+              f"target {ASPECT:g} +- {ASPECT_TOLERANCE:g}")
+        report("tile threshold voltages", flavour_shares(block)[4])
+
+    # TOP
+    if not os.path.exists(top_path):
+        check("top database", False, f"{top_path} does not exist")
+        return
+    block = read_block(top_path)
+    dbu = block.getDbUnitsPerMicron()
+    module = top_settings["tile_module"][0]
+    tiles = sorted((instance for instance in block.getInsts() if instance.getMaster().getName() == module),
+                   key=lambda instance: instance.getBBox().yMin())
+    expected = sorted(top_settings["tile_instances"])
+    check("tile instances", sorted(instance.getName() for instance in tiles) == expected,
+          f"{len(tiles)} instances of {module}, expected {len(expected)}")
+    boxes = [instance.getBBox() for instance in tiles]
+    channels = [(upper.yMin() - lower.yMax()) / dbu for lower, upper in zip(boxes, boxes[1:])]
+    columns = {box.xMin() for box in boxes}
+    check("channels", channels and len(columns) == 1 and all(CHANNEL_UM[0] <= value <= CHANNEL_UM[1] for value in channels),
+          f"{len(channels)} channels of {min(channels, default=0):.3f} to {max(channels, default=0):.3f} um "
+          f"in {len(columns)} column, allowed {CHANNEL_UM[0]:g} to {CHANNEL_UM[1]:g} um")
+    # Tile origins snap to the track grid, so each may sit up to half a grid step off its pitch.
+    pitch = number(top_settings, "tile_pitch")
+    grid = number(top_settings, "tile_grid")
+    offsets = [(box.yMin() - boxes[0].yMin()) / dbu - index * pitch for index, box in enumerate(boxes)]
+    worst = max(offsets, key=abs, default=0.0)
+    check("tile pitch at the top", boxes and abs(worst) <= grid / 2 + 0.001 and pitch % BUMP_PITCH_UM == 0,
+          f"{pitch:g} um pitch on a bump pitch of {BUMP_PITCH_UM:g} um, tiles up to {worst:+.3f} um off it, "
+          f"allowed {grid / 2:.3f} um")
+
+    counts, areas, cells, area, text = flavour_shares(block)
+    check("top threshold voltages", cells and counts.get("SLVT", 0) == 0,
+          f"{counts.get('SLVT', 0)} SLVT of {cells} cells, {areas.get('SLVT', 0.0):.1f} of {area:.0f} um2; {text}")
+
+    # Sign-off's routing check judges signal layers against the limit, so they are only reported here.
+    layers = signal_layers(block)
+    if layers:
+        highest = max(layers, key=layer_number)
+        report("top routing layers", f"signal wires on {' '.join(sorted(layers, key=layer_number))}, "
+               f"{layers[highest]} nets on {highest}, limit {block_top_layer}, "
+               f"settings {top_settings['bottom_signal_layer'][0]} to {top_settings['top_signal_layer'][0]}")
+    else:
+        report("top routing layers", f"no signal wires in {top_path}, limit {block_top_layer}")
+
+
 # INPUTS
 parser = argparse.ArgumentParser(description="Floorplan and scan targets of the placed tile and the flow's settings.")
 parser.add_argument("--root", default=".", help="project root")
 parser.add_argument("--db", help="placed tile database (default ROOT/build/tam_tile/place.odb)")
+parser.add_argument("--final", action="store_true",
+                    help="check the routed tile and the top's database in place of the placed tile")
+parser.add_argument("--tile-final", help="routed tile (default ROOT/build/tam_tile/final.odb)")
+parser.add_argument("--top-db", help="top database (default ROOT/build/tam_top/final.odb)")
 args = parser.parse_args()
 
 root = args.root
@@ -90,6 +220,13 @@ tile_settings = read_settings(os.path.join(root, "flow/tile/settings.tcl"))
 top_settings = read_settings(os.path.join(root, "flow/top/settings.tcl"))
 tile_top_layer = top_layer(os.path.join(root, "signoff/tam_tile.limits.toml"))
 block_top_layer = top_layer(os.path.join(root, "signoff/tam_top.limits.toml"))
+
+if args.final:
+    final_checks(args.tile_final or os.path.join(root, "build/tam_tile/final.odb"),
+                 args.top_db or os.path.join(root, "build/tam_top/final.odb"),
+                 tile_settings, top_settings, block_top_layer)
+    print(f"{results.count(True)} passed, {results.count(False)} failed")
+    sys.exit(1 if False in results else 0)
 
 if not os.path.exists(database_path):
     check("database", False, f"{database_path} does not exist")

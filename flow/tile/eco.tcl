@@ -46,19 +46,16 @@ dict for {name entry} $locations {
 check_placement -verbose
 global_connect
 
-# ROUTES OF CHANGED NETS
-# The nets of every new buffer lose their old wires, so the router takes them again whole.
+# ROUTES
+# The router cannot take up the routed wires again (it stops on their zero-length
+# patches), so every signal wire is removed and routed afresh from the global routes.
 set changed 0
-foreach inst [$block getInsts] {
-  if {[dict exists $locations [$inst getName]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr changed
-    }
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr changed
   }
 }
 global_route -end_incremental

@@ -67,13 +67,12 @@ foreach name $tile_instances {
 }
 
 # ROWS
-# Rows west of the spine end below the tile column, so cells go to the hub and the spine only.
+# Rows west of the spine end at the top of the foot, so cells go to the hub and the spine
+# only. The half channel under the lowest tile lies in the grid's halo round the tiles,
+# and rows left there had no strap above them for 68 um (15.7% drop in the flat IR map).
 set spine_x [snap [expr {$tile_x + $tile_width + $east_channel}] $site_width]
 set spine_x_dbu [expr {round($spine_x * $dbu)}]
-set lowest_tile [lindex [lsort -integer [lmap name $tile_instances {
-  [[$block findInst $name] getBBox] yMin
-}]] 0]
-set column_bottom [expr {$lowest_tile - round($row_halo * $dbu)}]
+set column_bottom [expr {round($column_base * $dbu)}]
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMax] <= $column_bottom || [$box xMin] >= $spine_x_dbu} continue

@@ -1,0 +1,23 @@
+#!/usr/bin/env bash
+set -uo pipefail
+
+cd "$(dirname "$0")/../../.."
+scratch=$(mktemp -d)
+trap 'rm -rf "$scratch"' EXIT
+passed=0
+failed=0
+
+# The final checks must fail, not pass or crash, when a database is missing.
+output=$(python3 scripts/check_targets.py --final --tile-final "$scratch/none.odb" --top-db "$scratch/none.odb" 2>&1)
+status=$?
+if [ $status -eq 1 ] && grep -q "FAIL  tile database" <<< "$output" && grep -q "FAIL  top database" <<< "$output"; then
+  echo "PASS  missing databases: $(grep -c '^FAIL' <<< "$output") items fail"
+  passed=$((passed + 1))
+else
+  echo "FAIL  missing databases: exit $status"
+  tail -n 5 <<< "$output"
+  failed=$((failed + 1))
+fi
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
