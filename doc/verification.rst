@@ -88,10 +88,15 @@ plusargs               what the run does
                        after it ends
 +test=errors           words for an idle tower, two slots for one tower, configuration
                        to a running tower, an entry that can never fit, a short
-                       pattern count, a stream that stops mid-test (watchdog)
+                       pattern count, a stream that stops mid-test (watchdog), an
+                       abort in slot 0, a watchdog limit written below a running
+                       tower's quiet count, and four expiries each in the issue
+                       clock of a beat with two discarded headers
 +test=egress           egress held off and random ``egr_tready`` while tests end,
-                       with reads of spine and tile tables
-+test=budgets          budgets at their edges and rewritten while tests run
+                       with reads of spine and tile tables, and six tile reads
+                       queued on one tower behind its held done record
++test=budgets          budgets at their edges and rewritten while tests run, and a
+                       budget write and read in one beat held by broadcast pacing
 +test=latency          maximum and mixed lane delays, with exact latency assertions
                        for every shift cycle
 +test=deskew           every lane of every tower through each up and down delay
@@ -116,3 +121,47 @@ Besides the case checks, the bench asserts at the ports:
   ``egr_tready`` low, and every record ends with ``egr_tlast``;
 * ``ing_tready`` is low during reset, and a beat is taken in the first clock after
   it (T0).
+
+Review coverage
+---------------
+
+Two rows of the Design review gain stimulus from the mutant survivors of the top's
+sign-off:
+
+* R8: the queued tile reads on tower 3 in the egress run. Each read waits until the
+  read-back before it has reached the hub. A read released early by the done record
+  ahead of it reaches the tile while the earlier answer is still there, and a read-back
+  is lost or carries the wrong data.
+* S3: the watchdog limit rewritten in the errors run. A limit written below a tower's
+  quiet count expires the test in the clock after the write issues. An expiry of
+  tower 0 shares its clock with two code 1 records, so its record is the third one
+  queued in that clock. This is done four times, so that the record lands once in
+  each place of the error queue.
+
+The budgets run also checks that a spine read returns the value at the start of its
+issue clock when its beat waits, because the write in the same beat must not act
+before the beat issues.
+
+Equivalent mutants
+------------------
+
+Three mutants of the top's control draw change no port under any legal stimulus, so
+no case can kill them. We keep them as known survivors:
+
+* ``u_tile_1.control.lines_clean`` stuck at 1. The flag gates the up lines' stage taps
+  and sets ``str_ready``. It is low only from a tile reset until the lines are
+  flushed, and in that time every up delay is 0 (reset clears the tables), so the
+  gated taps are never selected. No word can reach a tile before T0, and T0 is set by
+  the tiles that still flush, so ``ing_tready`` rises as before.
+* ``u_tile_4.compactor.marker_line`` stage 9 not reset. A marker left in stage 9
+  leaves the 15-stage line during the DESKEW_DEPTH (8) line clocks after every reset,
+  while the round-trip tap is still 0. Note that this holds only up to a depth of 10.
+* ``u_tile_7.control`` read-back buffer flag cleared while its record is sent rather
+  than at its last word. The flag is read only when a record begins. It is cleared
+  early only during or after a read-back record, and a read that sets it after one
+  begins its own record in the next clock. A second read cannot reach the tile while
+  an answer is sent, because the hub holds it until that record reaches the hub.
+
+With each of the three applied by hand, the port traces of all eight runs, and of a
+reset sweep that cuts tests on towers 1 and 4 mid-stream, match the unchanged RTL
+clock for clock.

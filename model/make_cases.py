@@ -477,6 +477,13 @@ def changing_selects(rng, count):
     return selects
 
 
+def expect_errors(program, clock, expected):
+    found = [((r.words[0] >> 48) & 0xF, (r.words[0] >> 57) & 7) for r in program.hub.records
+             if r.kind[0] == "error" and r.clock == clock]
+    if found != expected:
+        raise RuntimeError(f"{program.name}: errors {found} in clock {clock}, expected {expected}")
+
+
 def close(program):
     program.settle()
     program.spine_read(ADDR_ERRORS, at=program.clock + 4)
@@ -660,6 +667,42 @@ def errors():
     program.abort(7, at=start7 + 40)
     program.settle()
 
+    # abort in slot 0 on tower 7
+    random_tile(program, 7, (0, depth - 1), (0, depth - 1), strobe=depth - 1)
+    program.schedule(10, 7, 0xF, 0, 20, 4, 4)
+    program.test(10, 7, 0, program.test_words(7, 0, 4, 16, 4, stop_after=10))
+    start10 = program.wait_start(10)
+    program.abort(10, at=start10 + 24)
+    program.settle()
+
+    # limit written below the quiet count of tower 7
+    # The count is 23 when the limit of 16 takes effect, so the test expires in the clock after
+    # the write's issue clock. Both values share their upper twelve bits.
+    program.schedule(11, 7, 0xF, 1, 20, 1, 4)
+    lapse = program.test(11, 7, 1, program.test_words(7, 1, 4, 16, 4, stop_after=6))
+    program.wait_start(11)
+    while not lapse.finished() or program.held is not None or program.hub.buffer:
+        program.step()
+    fed = program.hub.state.watch_base[7]
+    program.spine_write(ADDR_LIMIT, 16, at=fed + 20)
+    program.spine_write(ADDR_LIMIT, limit, at=fed + 26)
+    program.settle()
+    expect_errors(program, fed + 22, [(7, 7)])
+
+    # watchdog expiry of tower 0 in the clock of two discarded headers
+    # Each round queues three error records, so four rounds put the expiry's record at each
+    # of the four places of the error queue.
+    for entry in range(12, 16):
+        program.schedule(entry, 0, 0xF, 0, 20, 4, 4)
+        lapse = program.test(entry, 0, 0, program.test_words(0, 0, 4, 16, 4, stop_after=5))
+        program.wait_start(entry)
+        while not lapse.finished() or program.held is not None or program.hub.buffer:
+            program.step()
+        expiry = program.hub.state.watch_base[0] + limit - 1
+        program.beat([(descriptor(KIND_HEADER, 6), 0), (descriptor(KIND_HEADER, 7), 0)], at=expiry - 1)
+        program.settle()
+        expect_errors(program, expiry, [(1, 6), (1, 7), (7, 0)])
+
     # writes to read-only and unused spine addresses, and a refused abort in slot 1
     at = program.clock + 4
     program.spine_write(ADDR_SUMS, 0x3FF, at)
@@ -715,10 +758,15 @@ def egress():
     program.hold = (first_end - 10, 300)
 
     # tile reads that find the tower's done record still held in its tile
+    # Tower 3 has more reads queued behind its first, and each of them must wait until the
+    # read-back before it has reached the hub, not only the done record ahead of them.
+    queued = {1: (ADDR_DOWN + 4,),
+              3: (ADDR_DOWN + 6, ADDR_DOWN + 1, ADDR_MAPPING + 9, ADDR_DIE, ADDR_DOWN + 4, ADDR_TIMING)}
     for entry, tower in ((1, 1), (3, 3)):
         while program.end_of(entry) is None:
             program.step()
-        program.tile_read(tower, ADDR_DOWN + 3 + tower, at=program.end_of(entry) + 2 * depth + 20)
+        for address in queued[tower]:
+            program.tile_read(tower, address, at=program.end_of(entry) + 2 * depth + 20)
     while any(not s.finished() for s in program.streams) or program.items or program.held is not None:
         program.step()
     at = program.clock + 2
@@ -801,6 +849,22 @@ def budgets():
     program.test(12, 5, 0, program.test_words(5, 0, 1, 8, 4))
     start11 = program.wait_start(11)
     program.spine_read(ADDR_SUMS, at=start11 + 10)
+    program.settle()
+
+    # budget write and read in a beat held by broadcast pacing
+    # The read must return the budget as it was before the beat issued.
+    program.schedule(17, 6, 0xF, 1, 10, 1, 2)
+    words = program.test_words(6, 1, 2, 16, 4)
+    user, data, pause, _ = words[2]
+    words[2] = (user, data, pause,
+                ((descriptor(KIND_CONFIG), config_word(OP_WRITE, TARGET_SPINE, ADDR_POWER, 320)),
+                 (descriptor(KIND_CONFIG), config_word(OP_READ, TARGET_SPINE, ADDR_POWER))))
+    program.test(17, 6, 1, words, eager=True)
+    program.settle()
+    budget_read = config_word(OP_READ, TARGET_SPINE, ADDR_POWER)
+    held = [beat for beat in program.beats if any(data == budget_read for _, data in beat.slots)]
+    if len(held) != 1 or held[0].issued - held[0].taken < 2:
+        raise RuntimeError(f"{program.name}: the budget read did not wait for pacing")
     close(program)
     return program
 
