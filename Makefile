@@ -48,7 +48,7 @@ endif
 VIEWS := $(TILE)/views/tam_tile.lef $(foreach corner,ss tt ff,$(TILE)/views/tam_tile_$(corner).lib)
 
 .PHONY: tile tile-synth tile-count tile-floorplan tile-pdn tile-scan tile-place tile-cts tile-route \
-  tile-eco tile-final tile-gds tile-views FORCE
+  tile-eco tile-final tile-gds tile-views tile-picture FORCE
 
 tile: tile-place
 tile-synth: $(TILE)/synth.v
@@ -63,6 +63,7 @@ tile-eco: $(TILE)/eco.odb
 tile-final: $(TILE)/final.odb
 tile-gds: $(TILE)/final.gds
 tile-views: $(VIEWS)
+tile-picture: $(TILE)/tile_final.png
 
 FORCE:
 
@@ -145,6 +146,11 @@ $(TILE)/final.gds: $(TILE)/stamps/gds
 	$(RUN) gds $(TILE)/logs/gds.log $(PYTHON_EXE) flow/common/stream_gds.py $(TILE)/final.def $@ tam_tile \
 	  $(KIT)/KLayout/asap7.lyt $(LAYOUT_LEFS) $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
+# The picture leaves out fill and decap, which would cover every gap.
+$(TILE)/tile_final.png: $(TILE)/final.def flow/common/layout_image.py
+	grep -v -E '^\s*-\s+\S+\s+(FILLER|DECAP)' $< > $(TILE)/final_cells.def
+	$(PYTHON_EXE) flow/common/layout_image.py $(TILE)/final_cells.def $@ 1000 $(LAYOUT_LEFS)
+
 # Each corner's timing model is written in a session of its own.
 $(TILE)/views/tam_tile.lef $(TILE)/views/tam_tile_ss.lib &: $(TILE)/stamps/views
 	$(RUN) views_ss $(TILE)/logs/views_ss.log env $(TILE_ENV) $(VIEWS_ENV) SDC=$(TILE_VIEWS_SDC) CORNER=ss \
@@ -153,3 +159,4 @@ $(TILE)/views/tam_tile.lef $(TILE)/views/tam_tile_ss.lib &: $(TILE)/stamps/views
 $(TILE)/views/tam_tile_%.lib: $(TILE)/stamps/views
 	$(RUN) views_$* $(TILE)/logs/views_$*.log env $(TILE_ENV) $(VIEWS_ENV) SDC=$(TILE_VIEWS_SDC) CORNER=$* \
 	  WRITE_LEF=0 $(OPENROAD) flow/tile/views.tcl
+include flow/flat.mk
