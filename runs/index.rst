@@ -75,3 +75,35 @@ area. A dash means the stage did not produce the figure.
      - 0
      - 3,957
      - tile_signoff_1.rst
+   * - top-place-3
+     - tam_top
+     - 30af811
+     - placement
+     - +2.5
+     - 0
+     - \-
+     - \-
+     - \-
+     - 8,795
+     - top_place_3.rst
+   * - tile-signoff-2
+     - tam_tile
+     - 30af811
+     - routed, ECO, GDS, views, sign-off (PASS)
+     - +51.1
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 3,990
+     - tile_signoff_2.rst
+
+Function runs
+-------------
+
+* mutbench-final: ``signoff run --only lock,design,bench,mutants`` on commit a6d3650
+  (the new error, egress and budget stimulus). Top 30 of 30 mutants and 17 of 20
+  control mutants caught, tile 30 of 30 and 19 of 20. The survivors and the argument
+  that three of them are equivalent are in doc/verification.rst (Equivalent mutants).
+* signoff coverage on commit 30af811: top 99.7% of lines and 99.5% of branches, tile
+  99.0% and 99.0%.

@@ -8,36 +8,39 @@ and placed eight times, and `tam_top`, the block, which holds the spine (hub,
 admission scheduler, 24-entry schedule, trunk, stations and return chain) and the
 eight tile instances. There are no macros.
 
-![Placed tam_tile](doc/images/tam_tile_place.png)
+![Routed tam_tile](doc/images/tam_tile_final.png)
 
-The placed tile (run tile-place-1): flops in blue, logic in orange, the lane-band
-fences of the deskew lines hatched next to the east edge, where every pin sits. The
-placed block is in [doc/images/tam_top_place.png](doc/images/tam_top_place.png) (run
-top-place-2): the eight tiles in a column on the west, the spine on the east, and the
-hub's foot at the south.
+The routed and signed-off tile (run tile-signoff-2), fill left out: flops in blue,
+logic in orange, buffers in green, clock gates in red, the lane-band fences of the
+deskew lines hatched next to the east edge, where every pin sits. The placed block is
+in [doc/images/tam_top_place.png](doc/images/tam_top_place.png) (run top-place-2): the
+eight tiles in a column on the west, the spine on the east, and the hub's foot at the
+south.
 
 ## Targets and results
 
-The state is a placed trial netlist at both levels. Nothing is routed and nothing is
-signed off. Each figure names the run that gave it; runs are listed in
-[runs/index.rst](runs/index.rst).
+The tile is routed and signed off (`SIGNOFF PASS tam_tile`). The top is placed and
+its back end is in progress. Each figure names the run that gave it; runs are listed
+in [runs/index.rst](runs/index.rst).
 
 | target | required | measured | run |
 |---|---|---|---|
-| clk_core, slow corner (SS, 0.63 V, 100 C), setup | 1.0 GHz, WNS >= -50 ps at placement | tile +47.6 ps; top -2.1 ps (ideal clocks) | tile-place-1, top-place-2 |
+| clk_core, slow corner (SS), setup | 1.0 GHz | tile +51.1 ps routed (sign-off); top +2.5 ps placed, ideal clocks | tile-signoff-2, top-place-3 |
+| hold, fast corner (FF) | >= 0, and 10 ps kept in the tile for flat timing | tile +10.7 ps (sign-off) | tile-signoff-2 |
 | direct throughput, four towers | 4.0 shift cycles a clock | 4.000 | bench workload |
 | broadcast throughput, eight towers | 8.0 shift cycles a clock | 8.000 | bench broadcast |
-| tile cells | about 26,000 (estimate) | 22,319 at synthesis, 22,534 placed | count-1, tile-place-1 |
-| top cells | about 16,000 (estimate) | 51,132 at synthesis, 59,961 placed | top-place-2 |
+| tile cells | about 26,000 (estimate) | 22,319 at synthesis, 28,349 routed with buffers and taps | count-1, tile-signoff-2 |
+| top cells | about 16,000 (estimate) | 51,132 at synthesis, 59,811 placed | top-place-3 |
 | DESKEW_DEPTH | 8 to 24, nearest the estimate in the outline | 8 | count-1 |
-| tile utilisation | 58% | 53% placed (58% of the expected final area) | tile-place-1 |
+| tile utilisation | 58% | 62.2% routed (sign-off), over the 60% that scripts/check_targets.py allows | tile-signoff-2 |
 | tile aspect, long edge east | about 1.5:1 | 1.42:1 (67.7 x 96.1 um) | tile-place-1 |
 | channel between tiles | at most 12 um | 3.88 um | tile-place-1 |
-| SLVT share | at most 35% of cells | 0% (tile) | tile-place-1 |
+| SLVT share | at most 35% of cells | tile 0.4% (0.2% of area), top 0% | tile-signoff-2, top-place-3 |
 | scan chains | about 1,000 flops or fewer | tile 8 x 656, spine 12 x 852 at most | tile-place-1, top-place-2 |
-| mutants caught (bench) | 85% of 30, 70% of 20 in control | top 25 of 30 (pending) and 15 of 20, tile 30 of 30 and 19 of 20 | signoff mutants in CI, commit 149ef5d |
-| static IR drop at 1.25 x peak | 3% per rail (tile 0.6%, top 1.8% at peak) | not measured | - |
-| hold at FF, shift mode, routing, DRC, LVS | sign-off | not run | - |
+| static IR drop | tile 0.6%, top 1.8% at peak (3% at 1.25 x peak, flat) | tile 0.18% at peak (sign-off); flat not run on the routed top | tile-signoff-2 |
+| mutants caught (bench) | 85% of 30, 70% of 20 in control | top 30 of 30 and 17 of 20, tile 30 of 30 and 19 of 20 | mutbench-final |
+| line and branch coverage | 90% | top 99.7% and 99.5%, tile 99.0% and 99.0% | signoff coverage |
+| tile power, direct workload | (for the grid) | 11.4 mW | tile-signoff-2 |
 
 ## What is closed and what is open
 
@@ -48,24 +51,27 @@ Closed:
   ([doc/design_review.rst](doc/design_review.rst)) and verification plan
   ([doc/verification.rst](doc/verification.rst)).
 - Full RTL of both levels, the reference model (`model/`) and the cases it writes
-  (`tests/cases/`), and the top-level testbench (`tb/`). All seven bench runs pass.
-- Constraints by mode (`constraints/`), the sign-off configurations (`signoff/`), and
-  the tile flow through placement and views.
+  (`tests/cases/`), and the top-level testbench (`tb/`). All eight bench runs pass.
+- RTL freeze at commit 2989d7d (doc/plan.rst, RTL freeze). An RTL change from here
+  needs a reason from a report, a review finding or a failing test.
+- The tile from RTL to GDS and views: scan, clock tree, routing, ECO, fill, GDS, LEF
+  and Liberty at SS, TT and FF, and `SIGNOFF PASS tam_tile` with its figures in
+  [runs/signoff.csv](runs/signoff.csv)
+  ([runs/tile_signoff_2.rst](runs/tile_signoff_2.rst)).
+- Own checks, each seen to fail on a bad input: `scripts/check_targets.py`,
+  `scripts/xstate.sh` (four-state run), `scripts/scan_shift.py`,
+  `scripts/ir_maps.py` (flat IR maps at 1.25 x peak) and `scripts/flat_timing.tcl`
+  (flat timing of both levels in sta, with the port-register clock report).
 
 Open (each with its figure in [signoff/pending](signoff/pending) where `signoff` judges it):
 
-- Both levels are within the placement target with ideal clocks only; the top has no
-  slack to spare (-2.1 ps) before its clock tree.
-- Top mutants: 25 of 30 caught after the hub's timing rework moved the draw; the five
-  survivors in the hub have no better test yet.
+- The top's clock tree, routing, GDS, views and sign-off.
+- Flat timing and the flat IR maps on the routed top.
 - The top's synthesised netlist (51,132 cells) is above 1.5 times the 32,000-cell
-  figure that the size check allows.
-- Clock trees, routing, GDS, hand-off views, IR drop and a full sign-off run at both
-  levels. One run of the tile's back-end stages routed it with no router violation
-  (setup +18.2 ps at SS, hold -2.3 ps at FF) and its sign-off failed on net names,
-  slew, port buffers, hold and IR drop (0.81% against 0.6%), see
-  [runs/tile_signoff_1.rst](runs/tile_signoff_1.rst). That run is not repeated on the
-  committed scripts.
+  figure that the size check allows. Nothing was padded or cut.
+- Three control mutants at the top and one in the tile survive; the three at the top
+  are argued equivalent in doc/verification.rst (Equivalent mutants), and the tile's
+  (delay lines clocked between tests) needs a model of the idle clock stop first.
 
 ## Building and testing
 
@@ -73,18 +79,24 @@ The test command, which CI calls, is:
 
     .ci/run
 
-It runs `signoff run --only lock,design,bench,mutants` at both levels, the tile flow
-through placement with its report checks, the supply check, `scripts/check_targets.py`
-(floorplan and scan targets), and `signoff run --early` on the placed tile and the
-synthesised top. Other targets:
+It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, the
+tile flow through placement with its report checks, the supply check,
+`scripts/check_targets.py` (floorplan and scan targets), the four-state and scan-shift
+checks, the bad-input tests of the own checks, and `signoff run --early` on the placed
+tile and the synthesised top. The routed stages take too long for CI and are run by
+make. Other targets:
 
     make tile          # tile: synthesis, floorplan, grid, scan, placement
-    make tile-views    # tile LEF and Liberty at SS and FF for the top
+    make tile-gds      # tile: clock tree, routing, ECO, fill and GDS
+    make tile-views    # tile LEF and Liberty at SS, TT and FF for the top
+    make tile-picture  # picture of the routed tile
     make tile-count    # tile cells at DESKEW_DEPTH 8, 16 and 24
     make top-place     # top through placement, on the tile's views
+    make flat-timing   # both levels flat in sta, SS and FF, func and shift
+    make ir-maps       # flat IR maps at 1.25 x peak
     python3 model/make_cases.py   # regenerate the bench's cases
 
 Tools the project needs: `signoff` (the project's sign-off command), Yosys with
-`read_slang`, OpenROAD, Verilator 5, Icarus Verilog, KLayout, GNU make and Python 3.
+`read_slang`, OpenROAD, OpenSTA (`sta`), Verilator 5, Icarus Verilog, KLayout, GNU make and Python 3.
 The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`. `build/` holds every
 result and is rebuilt by make from the committed files.
