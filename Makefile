@@ -48,7 +48,7 @@ endif
 VIEWS := $(TILE)/views/tam_tile.lef $(foreach corner,ss tt ff,$(TILE)/views/tam_tile_$(corner).lib)
 
 .PHONY: tile tile-synth tile-count tile-floorplan tile-pdn tile-scan tile-place tile-cts tile-route \
-  tile-eco tile-final tile-gds tile-views tile-picture FORCE
+  tile-eco tile-final tile-gds tile-views tile-picture tile-handoff FORCE
 
 tile: tile-place
 tile-synth: $(TILE)/synth.v
@@ -64,6 +64,7 @@ tile-final: $(TILE)/final.odb
 tile-gds: $(TILE)/final.gds
 tile-views: $(VIEWS)
 tile-picture: $(TILE)/tile_final.png
+tile-handoff: $(TILE)/handoff/stamp
 
 FORCE:
 
@@ -145,6 +146,15 @@ $(TILE)/final.odb $(TILE)/final.def $(TILE)/final.v $(TILE)/final.spef &: $(TILE
 $(TILE)/final.gds: $(TILE)/stamps/gds
 	$(RUN) gds $(TILE)/logs/gds.log $(PYTHON_EXE) flow/common/stream_gds.py $(TILE)/final.def $@ tam_tile \
 	  $(KIT)/KLayout/asap7.lyt $(LAYOUT_LEFS) $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# HAND-OFF
+# What chip integration receives: layout, abstract, timing per corner, netlist,
+# parasitics and the constraints of both modes.
+TILE_HANDOFF := $(TILE)/final.gds $(VIEWS) $(TILE)/final.v $(TILE)/final.spef $(TILE_SDC) $(TILE_SHIFT_SDC)
+$(TILE)/handoff/stamp: $(TILE_HANDOFF)
+	mkdir -p $(TILE)/handoff
+	cp $(TILE_HANDOFF) $(TILE)/handoff/
+	cd $(TILE)/handoff && sha256sum $(notdir $(TILE_HANDOFF)) > stamp
 
 # The picture leaves out fill and decap, which would cover every gap.
 $(TILE)/tile_final.png: $(TILE)/final.def flow/common/layout_image.py

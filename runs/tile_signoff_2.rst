@@ -58,6 +58,10 @@ The views (LEF, Liberty at SS, TT and FF, one corner a session) were written fro
 database. The tile's mean clock latency is 154 ps at FF, 191 ps at TT and 257 ps at SS
 behind its clock pin.
 
+The scan shift check (``scripts/scan_shift.py`` on ``final.v``, out folder
+``build/scanshift/tam_tile_final``) flushed a pattern through all eight chains of the
+final netlist, 655 or 656 flops each, in 39 s.
+
 Not checked here: the tile inside the top (flat timing and the flat IR maps), which
 need the routed top.
 
