@@ -80,3 +80,37 @@ set scan_enable_grid {8 64}       ;# columns and rows of the scan enable's leaf 
 # ROUTING
 set bottom_signal_layer M2
 set top_signal_layer M7           ;# M8 and M9 carry power only
+
+# CLOCK TREE
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# A BUFx12f every 150 um of M5 gives the least delay a micron on the trunk and tile branches.
+set clock_repeater_spacing 150.0
+# Delay buffers balance the tiles and the gated branches. Each corner's step in ps is the
+# buffer's delay driving another, and an RVT swap trims by the difference.
+set clock_delay_buffer BUFx2_ASAP7_75t_L
+set clock_trim_buffer BUFx2_ASAP7_75t_R
+set clock_delay_step {ss 18.7 ff 10.3}
+set clock_trim_step {ss 5.5 ff 2.0}
+set clock_balance_rounds 6
+set repair_passes 10
+set hold_margin 10
+
+# ROUTING
+set clock_layers M4-M7
+set layer_adjustment 0.10            ;# 0.25 overflowed at global route on the placed top (1,691)
+set slew_margin 30                ;# percent
+set route_threads 8               ;# detailed routing only; every other stage runs on 4
+# The router of a tile may run beside this one and take up to 22 GB.
+set route_memory_gb 25
+set hold_mend_buffer BUFx2_ASAP7_75t_R
+set hold_mend_rounds 2
+
+# FILL
+# The filler next to a cell must match its threshold implant, so each flavour has its own.
+set fill_cells {}
+foreach tag $vt_tags {
+  foreach base {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${base}_ASAP7_75t_$tag
+  }
+}

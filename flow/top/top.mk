@@ -56,3 +56,79 @@ $(TOP_DIR)/place.odb: $(TOP_DIR)/stamps/place
 	$(RUN) place $(TOP_DIR)/logs/place.log env $(TOP_ENV) $(OPENROAD) flow/top/place.tcl
 	$(PYTHON_EXE) flow/top/picture.py $(TOP_DIR)/place.def $(TOP_DIR)/top_place.png \
 	  $(LAYOUT_LEFS) $(TOP_TILE_LEF)
+
+# BACK END
+# The tree, routing and final stages time both modes at SS and FF, each corner with the tile's
+# view of that corner. The balance of the tiles' clock reads the tile's latency from the clock
+# report beside each view.
+TOP_SHIFT_SDC ?= constraints/tam_top.shift.sdc
+TOP_VIEWS_SDC ?= constraints/tam_top.views.sdc
+TOP_TILE_LIB_FF ?= build/tam_tile/views/tam_tile_ff.lib
+TOP_TILE_LIB_TT ?= build/tam_tile/views/tam_tile_tt.lib
+TOP_TILE_GDS ?= build/tam_tile/final.gds
+TOP_TILE_LIBS := $(TOP_TILE_LIB) $(TOP_TILE_LIB_FF) $(patsubst %.lib,%_clock.txt,$(TOP_TILE_LIB) $(TOP_TILE_LIB_FF))
+TOP_BACK_ENV := $(TOP_ENV) SHIFT_SDC=$(TOP_SHIFT_SDC) TILE_LIB_FF=$(TOP_TILE_LIB_FF)
+TOP_VIEWS := $(TOP_DIR)/views/tam_top.lef $(foreach corner,ss tt ff,$(TOP_DIR)/views/tam_top_$(corner).lib)
+TOP_HANDOFF := $(TOP_DIR)/views/tam_top.v $(TOP_DIR)/views/tam_top.spef \
+  $(TOP_DIR)/views/tam_top.func.sdc $(TOP_DIR)/views/tam_top.shift.sdc
+top_corner_lib_ss = $(TOP_TILE_LIB)
+top_corner_lib_tt = $(TOP_TILE_LIB_TT)
+top_corner_lib_ff = $(TOP_TILE_LIB_FF)
+
+.PHONY: top-cts top-route top-final top-gds top-views
+
+top-cts: $(TOP_DIR)/cts.odb
+top-route: $(TOP_DIR)/route.odb
+top-final: $(TOP_DIR)/final.odb
+top-gds: $(TOP_DIR)/final.gds
+top-views: $(TOP_VIEWS) $(TOP_HANDOFF)
+
+# STAMPS
+$(TOP_DIR)/stamps/cts: $(TOP_DIR)/place.odb $(TOP_TILE_LIB) $(TOP_TILE_LIB_FF) FORCE
+	@$(STAMP) $@ $< $(TOP_TILE_LIBS) $(TOP_SDC) $(TOP_SHIFT_SDC) flow/top/cts.tcl $(TOP_SETTINGS) \
+	  $(COMMON_TCL)
+
+$(TOP_DIR)/stamps/route: $(TOP_DIR)/cts.odb FORCE
+	@$(STAMP) $@ $< $(TOP_TILE_LIBS) $(TOP_SDC) $(TOP_SHIFT_SDC) flow/top/route.tcl $(TOP_SETTINGS) \
+	  $(COMMON_TCL)
+
+$(TOP_DIR)/stamps/final: $(TOP_DIR)/route.odb FORCE
+	@$(STAMP) $@ $< $(TOP_TILE_LIBS) $(TOP_SDC) $(TOP_SHIFT_SDC) flow/top/final.tcl $(TOP_SETTINGS) \
+	  $(COMMON_TCL)
+
+$(TOP_DIR)/stamps/gds: $(TOP_DIR)/final.odb $(TOP_TILE_GDS) FORCE
+	@$(STAMP) $@ $(TOP_DIR)/final.def $(TOP_TILE_LEF) $(TOP_TILE_GDS) flow/common/stream_gds.py
+
+$(TOP_DIR)/stamps/views: $(TOP_DIR)/final.odb $(TOP_TILE_LIB_TT) FORCE
+	@$(STAMP) $@ $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(TOP_DIR)/final.v \
+	  $(foreach corner,ss tt ff,$(top_corner_lib_$(corner)) $(patsubst %.lib,%_clock.txt,$(top_corner_lib_$(corner)))) \
+	  $(TOP_VIEWS_SDC) $(TOP_SDC) $(TOP_SHIFT_SDC) flow/top/views.tcl $(TOP_SETTINGS) $(COMMON_TCL)
+
+# STAGES
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/stamps/cts
+	$(RUN) cts $(TOP_DIR)/logs/cts.log env $(TOP_BACK_ENV) $(OPENROAD) flow/top/cts.tcl
+
+$(TOP_DIR)/route.odb: $(TOP_DIR)/stamps/route
+	$(RUN) route $(TOP_DIR)/logs/route.log env $(TOP_BACK_ENV) $(OPENROAD) flow/top/route.tcl
+
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: $(TOP_DIR)/stamps/final
+	$(RUN) final $(TOP_DIR)/logs/final.log env $(TOP_BACK_ENV) $(OPENROAD) flow/top/final.tcl
+
+# The tile's cells are filled from its own stream, so its instances keep their full layout.
+$(TOP_DIR)/final.gds: $(TOP_DIR)/stamps/gds
+	$(RUN) gds $(TOP_DIR)/logs/gds.log $(PYTHON_EXE) flow/common/stream_gds.py $(TOP_DIR)/final.def $@ tam_top \
+	  $(KIT)/KLayout/asap7.lyt $(LAYOUT_LEFS) $(TOP_TILE_LEF) \
+	  $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(TOP_TILE_GDS)
+
+# Each corner's timing model is written in a session of its own, with that corner's tile view.
+$(TOP_DIR)/views/tam_top.lef $(TOP_DIR)/views/tam_top_ss.lib $(TOP_HANDOFF) &: $(TOP_DIR)/stamps/views
+	$(RUN) views_ss $(TOP_DIR)/logs/views_ss.log env $(TOP_ENV) SDC=$(TOP_VIEWS_SDC) CORNER=ss \
+	  TILE_LIB=$(top_corner_lib_ss) WRITE_LEF=1 $(OPENROAD) flow/top/views.tcl
+	cp $(TOP_DIR)/final.v $(TOP_DIR)/views/tam_top.v
+	cp $(TOP_DIR)/final.spef $(TOP_DIR)/views/tam_top.spef
+	cp $(TOP_SDC) $(TOP_DIR)/views/tam_top.func.sdc
+	cp $(TOP_SHIFT_SDC) $(TOP_DIR)/views/tam_top.shift.sdc
+
+$(TOP_DIR)/views/tam_top_%.lib: $(TOP_DIR)/stamps/views
+	$(RUN) views_$* $(TOP_DIR)/logs/views_$*.log env $(TOP_ENV) SDC=$(TOP_VIEWS_SDC) CORNER=$* \
+	  TILE_LIB=$(top_corner_lib_$*) WRITE_LEF=0 $(OPENROAD) flow/top/views.tcl
