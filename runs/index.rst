@@ -97,6 +97,17 @@ area. A dash means the stage did not produce the figure.
      - 0
      - 3,990
      - tile_signoff_2.rst
+   * - top-back-end-1
+     - tam_top
+     - 557a320
+     - clock tree, global route (detailed route not reached)
+     - -33.9 (tree), -55 (global route)
+     - -1,095 (tree)
+     - -69.4 (SS), -61.5 (FF)
+     - 0
+     - \-
+     - \-
+     - top_back_end_1.rst
 
 Function runs
 -------------

@@ -20,13 +20,14 @@ south.
 ## Targets and results
 
 The tile is routed and signed off (`SIGNOFF PASS tam_tile`). The top is placed and
-its back end is in progress. Each figure names the run that gave it; runs are listed
+has a clock tree and a global route, but no detailed route, GDS or sign-off yet
+(run top-back-end-1). Each figure names the run that gave it; runs are listed
 in [runs/index.rst](runs/index.rst).
 
 | target | required | measured | run |
 |---|---|---|---|
-| clk_core, slow corner (SS), setup | 1.0 GHz | tile +51.1 ps routed (sign-off); top +2.5 ps placed, ideal clocks | tile-signoff-2, top-place-3 |
-| hold, fast corner (FF) | >= 0, and 10 ps kept in the tile for flat timing | tile +10.7 ps (sign-off) | tile-signoff-2 |
+| clk_core, slow corner (SS), setup | 1.0 GHz | tile +51.1 ps routed (sign-off); top +2.5 ps placed with ideal clocks, -33.9 ps after its tree, -55 ps at global route | tile-signoff-2, top-place-3, top-back-end-1 |
+| hold, fast corner (FF) | >= 0, and 10 ps kept in the tile for flat timing | tile +10.7 ps (sign-off); top -61.5 ps after its tree | tile-signoff-2, top-back-end-1 |
 | direct throughput, four towers | 4.0 shift cycles a clock | 4.000 | bench workload |
 | broadcast throughput, eight towers | 8.0 shift cycles a clock | 8.000 | bench broadcast |
 | tile cells | about 26,000 (estimate) | 22,319 at synthesis, 28,349 routed with buffers and taps | count-1, tile-signoff-2 |
@@ -37,7 +38,7 @@ in [runs/index.rst](runs/index.rst).
 | channel between tiles | at most 12 um | 3.88 um | tile-place-1 |
 | SLVT share | at most 35% of cells | tile 0.4% (0.2% of area), top 0% | tile-signoff-2, top-place-3 |
 | scan chains | about 1,000 flops or fewer | tile 8 x 656, spine 12 x 852 at most | tile-place-1, top-place-2 |
-| static IR drop | tile 0.6%, top 1.8% at peak (3% at 1.25 x peak, flat) | tile 0.18% at peak (sign-off); flat not run on the routed top | tile-signoff-2 |
+| static IR drop | tile 0.6%, top 1.8% at peak (3% at 1.25 x peak, flat) | tile 0.18% at peak (sign-off); flat 1.64% at 1.25 x peak on the placed top, top cells at the tile's power density | tile-signoff-2, ir-maps-1 |
 | mutants caught (bench) | 85% of 30, 70% of 20 in control | top 30 of 30 and 17 of 20, tile 30 of 30 and 19 of 20 | mutbench-final |
 | line and branch coverage | 90% | top 99.7% and 99.5%, tile 99.0% and 99.0% | signoff coverage |
 | tile power, direct workload | (for the grid) | 11.4 mW | tile-signoff-2 |
@@ -65,8 +66,15 @@ Closed:
 
 Open (each with its figure in [signoff/pending](signoff/pending) where `signoff` judges it):
 
-- The top's clock tree, routing, GDS, views and sign-off.
-- Flat timing and the flat IR maps on the routed top.
+- The top's detailed route, fill, GDS, views and sign-off. After its tree the top
+  misses setup by 34 ps (the hub's slot-gate enables) and hold by up to 69 ps (the
+  ingress skid flops), and the first routing run crashed legalising its hold
+  buffers ([runs/top_back_end_1.rst](runs/top_back_end_1.rst)).
+- Flat timing and the flat IR maps on the routed top, and the scan shift check on the
+  top's final netlist (it passes on the placed top with the tile's final netlist, 76
+  chains).
+- The routed tile fills 62.2% of its core, above the 60% that the own target check
+  allows around 58%.
 - The top's synthesised netlist (51,132 cells) is above 1.5 times the 32,000-cell
   figure that the size check allows. Nothing was padded or cut.
 - Three control mutants at the top and one in the tile survive; the three at the top
