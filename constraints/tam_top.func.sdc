@@ -20,7 +20,12 @@ set_case_analysis 0 [get_ports scan_en]
 # The tile's Liberty gives its input pins no transition limit, so a scan or reset net
 # along the spine would otherwise reach a tile with several nanoseconds of slew.
 set_max_transition 150 [current_design]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+# The timing views leave the clock port undriven, because write_timing_model would add the
+# driver's delay to every arc of the block.
+if {![info exists ::top_views] || !$::top_views} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk_core]
+}
 set_load 5 [all_outputs]
 
 # PORT BUDGETS
