@@ -101,9 +101,9 @@ area. A dash means the stage did not produce the figure.
      - tam_top
      - 557a320
      - clock tree, global route (detailed route not reached)
-     - -33.9 (tree), -55 (global route)
+     - -33.9 (tree), -98.1 (global route)
      - -1,095 (tree)
-     - -69.4 (SS), -61.5 (FF)
+     - -61.5 (tree), -26.2 (global route), FF
      - 0
      - \-
      - \-

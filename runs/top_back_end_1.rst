@@ -33,13 +33,23 @@ The worst hold paths are the ingress inputs into the skid flops (``ing_tdata`` t
 Routing
 -------
 
-Global routing had no overflow at a layer adjustment of 0.10 (26.8% of the M2 to M7
-resources). Before repair it read -125 ps of setup and -70 ps of hold at func SS. Repair
-left setup at -55 ps on the slot-gate enables and added 90 hold buffers, and
-``mend_hold`` added 607 and 447 more. The legalisation after them crashed (signal 11 in
-``dbInst::setLocation``, called from ``detailed_placement`` during the incremental global
-route). A second run with the same order was in repair at the end of the session. No
-detailed route, fill, GDS, views or sign-off of the top exist yet.
+Global routing had no overflow at a layer adjustment of 0.10 (27% of the M2 to M7
+resources, 1,372 mm of wire). The first run crashed legalising the hold buffers that
+``mend_hold`` had added (signal 11 in ``dbInst::setLocation``); with ``mend_hold`` inside
+the incremental global route the second run got through. Its slacks at global route:
+
+=====================  ==============  ==============
+item                   before repair   after repair
+=====================  ==============  ==============
+setup, func at SS      -125.1 ps       -98.1 ps (TNS -10.5 ns)
+hold, func at FF       -65.1 ps        -26.2 ps
+hold, other scenes     negative        met
+slew over 150 ps       \-              about 1,000 pins, up to 278 ps
+=====================  ==============  ==============
+
+The hold buffers took back 34 ps of what setup repair had won. Detailed routing started
+at the end of the session on 8 threads and did not finish, so no fill, GDS, views or
+sign-off of the top exist yet.
 
 Next
 ----

@@ -26,8 +26,8 @@ in [runs/index.rst](runs/index.rst).
 
 | target | required | measured | run |
 |---|---|---|---|
-| clk_core, slow corner (SS), setup | 1.0 GHz | tile +51.1 ps routed (sign-off); top +2.5 ps placed with ideal clocks, -33.9 ps after its tree, -55 ps at global route | tile-signoff-2, top-place-3, top-back-end-1 |
-| hold, fast corner (FF) | >= 0, and 10 ps kept in the tile for flat timing | tile +10.7 ps (sign-off); top -61.5 ps after its tree | tile-signoff-2, top-back-end-1 |
+| clk_core, slow corner (SS), setup | 1.0 GHz | tile +51.1 ps routed (sign-off); top +2.5 ps placed with ideal clocks, -33.9 ps after its tree, -98.1 ps at global route | tile-signoff-2, top-place-3, top-back-end-1 |
+| hold, fast corner (FF) | >= 0, and 10 ps kept in the tile for flat timing | tile +10.7 ps (sign-off); top -61.5 ps after its tree, -26.2 ps at global route | tile-signoff-2, top-back-end-1 |
 | direct throughput, four towers | 4.0 shift cycles a clock | 4.000 | bench workload |
 | broadcast throughput, eight towers | 8.0 shift cycles a clock | 8.000 | bench broadcast |
 | tile cells | about 26,000 (estimate) | 22,319 at synthesis, 28,349 routed with buffers and taps | count-1, tile-signoff-2 |
@@ -68,8 +68,8 @@ Open (each with its figure in [signoff/pending](signoff/pending) where `signoff`
 
 - The top's detailed route, fill, GDS, views and sign-off. After its tree the top
   misses setup by 34 ps (the hub's slot-gate enables) and hold by up to 69 ps (the
-  ingress skid flops), and the first routing run crashed legalising its hold
-  buffers ([runs/top_back_end_1.rst](runs/top_back_end_1.rst)).
+  ingress skid flops); at global route setup misses by 98 ps and hold by 26 ps, and
+  detailed routing did not finish in the session ([runs/top_back_end_1.rst](runs/top_back_end_1.rst)).
 - Flat timing and the flat IR maps on the routed top, and the scan shift check on the
   top's final netlist (it passes on the placed top with the tile's final netlist, 76
   chains).
