@@ -33,8 +33,8 @@ foreach corner $corners {
   set handle [open $report]
   set text [read $handle]
   close $handle
-  if {![regexp {latency_mean_ps\s+([0-9.]+)} $text -> latency]} {
-    error "no latency_mean_ps in $report"
+  if {![regexp {latency_midpoint_ps\s+([0-9.]+)} $text -> latency]} {
+    error "no latency_midpoint_ps in $report"
   }
   dict set tile_latency $corner $latency
 }

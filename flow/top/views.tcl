@@ -21,9 +21,12 @@ if {$::env(WRITE_LEF)} {
 
 # CLOCK PINS
 # The registers' clock slew and arrival, and each tile's pin with the tile's own latency from
-# its views, against the registers' mean arrival.
+# its views (midway between early and late, as the port budgets count), against the
+# registers' mean arrival.
 set handle [open [file rootname $::env(TILE_LIB)]_clock.txt]
-regexp {latency_mean_ps\s+([0-9.]+)} [read $handle] -> tile_latency
+if {![regexp {latency_midpoint_ps\s+([0-9.]+)} [read $handle] -> tile_latency]} {
+  error "no latency_midpoint_ps in [file rootname $::env(TILE_LIB)]_clock.txt"
+}
 close $handle
 
 set worst_slew 0.0
