@@ -61,7 +61,8 @@
       "+test=egress",
       "+test=budgets",
       "+test=latency",
-      "+test=deskew"
+      "+test=deskew",
+      "+test=drain"
     ],
     "instance": "dut.u_tile_0"
   },

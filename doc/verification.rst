@@ -103,6 +103,10 @@ plusargs               what the run does
                        setting, tables used from reset before any header, read-back
                        of every tile table, all 24 entries, unspaced broadcast words
                        held by pacing
++test=drain            round-trip tap 0 under down delays of DESKEW_DEPTH-1 on
+                       every tower, with stack echoes that outlast each first
+                       test's drain, so that the first folds of each second test
+                       read what the down lines held since that drain
 =====================  ============================================================
 
 The shift rate is measured inside the shift phases: for each measured tower, the
@@ -121,6 +125,29 @@ Besides the case checks, the bench asserts at the ports:
   ``egr_tready`` low, and every record ends with ``egr_tlast``;
 * ``ing_tready`` is low during reset, and a beat is taken in the first clock after
   it (T0).
+
+Held down lines
+---------------
+
+The down lines are clocked only while a test runs or drains. With a round-trip tap below a
+lane's down delay, a fold can take a sample from before the test's start word, and it then
+reads what the line held when it last stopped. The interface note does not fix the clock at
+which a drain ends, so the model predicts such a fold only where the answer does not depend
+on it:
+
+* A sample from 3 or more clocks before the start word reached the tile is held, and one
+  from 2 or more clocks after it is fresh. In between, the two values must agree.
+* A held sample is the lane's response from DESKEW_DEPTH+2 clocks before the previous
+  test's closing fold to DRAIN_CLOCKS after it (for the tile's first test, the
+  DESKEW_DEPTH+16 clocks before T0), and that response must not change in this window.
+
+The model refuses a case that breaks either rule on a folded lane. The other runs keep the
+tap at or above every down delay, so none of their folds is held.
+
+In the drain run every lane returns 56 to 63 clocks late, and each tower's first test ends
+with a long all-ones pattern, so that the echo holds one value across the whole drain. Each
+second test starts after the echoes have died out. Its first DESKEW_DEPTH-6 data words fold
+held samples, and the next four are masked.
 
 Review coverage
 ---------------

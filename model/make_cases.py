@@ -967,7 +967,60 @@ def deskew():
     return program
 
 
-BUILDERS = (workload, broadcast, reset, errors, egress, budgets, latency, deskew)
+def drain():
+    program = Program("drain", 909)
+    rng = program.rng
+    depth = program.depth
+    limit = depth - 1
+
+    # TABLES
+    # With the longest down delay and a round-trip tap of 0, the first folds of a test sample the
+    # down lines from before its start word.
+    for tower in range(TOWERS):
+        round_trip = [rng.randint(56, 63) for _ in range(LANES)]
+        program.configure_tile(tower, [limit] * LANES, [limit] * LANES, [rng.randrange(DIES) for _ in range(LANES)],
+                               limit, round_trip, tap=0)
+    program.settle()
+
+    # FIRST TESTS
+    # A long pattern of all-ones stimulus keeps each lane's echo at one value from the closing
+    # fold until well after the drain, so the down lines stop holding it.
+    shifts = 2 * depth + 72
+    for tower in range(TOWERS):
+        words = [(descriptor(KIND_HEADER, tower), 0, 1, ())]
+        for _ in range(shifts):
+            mask = sum(1 << lane for lane in range(LANES) if rng.random() < 0.05)
+            words.append((descriptor(KIND_DATA, tower), direct_word(MASK64, mask), 1, ()))
+        words.append((descriptor(KIND_HEADER, tower, 1), 0, 1, ()))
+        for index in range(8):
+            words.append((descriptor(KIND_DATA, tower, 1 if index == 7 else 0),
+                          direct_word(rng.getrandbits(64), 0), 1, ()))
+        program.schedule(tower, tower, 0xF, 0, 10, 4, 1)
+        program.test(tower, tower, 0, words)
+    program.settle()
+
+    # SECOND TESTS
+    # By now the echoes have died out and every lane returns its idle value. The first data words
+    # fold what the lines held since the drain. The next four would fold samples from around the
+    # start word, so they are masked.
+    program.run_for(128)
+    for tower in range(TOWERS):
+        lead = [direct_word(rng.getrandbits(64), 0) for _ in range(limit - 5)]
+        lead += [direct_word(rng.getrandbits(64), MASK64) for _ in range(4)]
+        words = [(descriptor(KIND_DATA, tower), data, 1, ()) for data in lead]
+        words += program.test_words(tower, 0, 2, 16, 8)
+        program.schedule(TOWERS + tower, tower, 0xF, 0, 10, 4, 2)
+        program.test(TOWERS + tower, tower, 0, words)
+    program.settle()
+
+    for tile in run_tiles(program.hub, program.stack):
+        if len(tile.tests) != 2 or tile.tests[1].held_folds == 0:
+            raise RuntimeError(f"{program.name}: tower {tile.tower} folds nothing held in its down lines")
+    close(program)
+    return program
+
+
+BUILDERS = (workload, broadcast, reset, errors, egress, budgets, latency, deskew, drain)
 
 
 def main(names):

@@ -679,6 +679,9 @@ class TileTest:
         self.slots = []
         self.end_slot = None
         self.closed = False
+        self.start_clock = None
+        self.previous = None
+        self.held_folds = 0
 
 
 # The tile depends only on its own stream, so it is evaluated after the hub has run.
@@ -715,7 +718,10 @@ class Tile:
                                                [header, self.tables.read(address)], kind=("read", address)))
             elif kind == "start":
                 entry, dies, mode, count, _ = payload
+                previous = self.tests[-1] if self.tests else None
                 test = TileTest(entry, dies, mode, count, self.tables.snapshot())
+                test.start_clock = clock
+                test.previous = previous
                 self.tests.append(test)
             elif test is None or test.closed:
                 continue
@@ -777,6 +783,38 @@ class Tile:
         sent = self.up.get(clock - self.stack.round_trip[self.tower][lane], 0)
         return ((sent >> lane) & 1) ^ (lane & 1)
 
+    # A fold whose sample is older than the test's start word reads what the down line held when
+    # it stopped, at a clock of the previous drain that the interface does not fix. The response
+    # must therefore hold one value over the whole window. The model cannot see echoes from before
+    # a reset, so no case may fold held samples in the first test after one.
+    def held_response(self, test, lane):
+        previous = test.previous
+        if previous is None:
+            first, last = -(self.depth + 16), 0
+        else:
+            if previous.end_slot is None:
+                raise RuntimeError(f"tower {self.tower}: test started before the last one ended")
+            closing = previous.end_slot + 3 + previous.tables["tap"]
+            first, last = closing - self.depth - 2, closing + 2 * self.depth + 16
+        last = min(last, test.start_clock)
+        values = {self.response(lane, clock) for clock in range(first, last + 1)}
+        if len(values) != 1:
+            raise RuntimeError(f"tower {self.tower} lane {lane}: down line held no single value "
+                               f"from {first} to {last}")
+        return values.pop()
+
+    def sample(self, test, lane, clock):
+        fresh = self.response(lane, clock)
+        if clock >= test.start_clock + 2:
+            return fresh
+        held = self.held_response(test, lane)
+        if clock > test.start_clock - 3 and held != fresh:
+            raise RuntimeError(f"tower {self.tower} lane {lane}: sample of clock {clock} too close "
+                               f"to the start word at {test.start_clock}")
+        if clock <= test.start_clock - 3:
+            test.held_folds += 1
+        return held
+
     def fold(self, test):
         view = test.tables
         tap = view["tap"]
@@ -790,7 +828,7 @@ class Tile:
                     continue
                 if self.stack.unknown[self.tower][lane]:
                     raise RuntimeError(f"tower {self.tower} lane {lane}: unknown response folded at {fold_clock}")
-                if self.response(lane, fold_clock - 2 - view["down"][lane]):
+                if self.sample(test, lane, fold_clock - 2 - view["down"][lane]):
                     inputs[die] |= 1 << lane
             misrs = [misr_step(misrs[die], inputs[die]) for die in range(DIES)]
         test.misrs = misrs
