@@ -118,3 +118,9 @@ Function runs
   that three of them are equivalent are in doc/verification.rst (Equivalent mutants).
 * signoff coverage on commit 30af811: top 99.7% of lines and 99.5% of branches, tile
   99.0% and 99.0%.
+* mutbench-2: ``signoff run --only lock,design,bench,mutants`` with the new drain run
+  (commit aa580c3). Tile 30 of 30 mutants and 20 of 20 control mutants caught, top 30
+  of 30 and 17 of 20, the three top survivors being the equivalent ones in
+  doc/verification.rst (Equivalent mutants). Before it, the tile's survivor (the line
+  flush counter always counting) changed only which samples the down lines held
+  between tests, which no run read.
