@@ -63,13 +63,7 @@ repair_timing -hold -hold_margin $hold_margin -max_passes $repair_passes \
 # buffer each where setup allows it. The buffers go in after the incremental route has
 # started, since legalising cells on nets that it has not seen crashed it (signal 11).
 global_route -start_incremental
-# The timing repair leaves some nets over the slew limit even on placement parasitics (in
-# run top-back-end-1, u_hub.tower_failed[7] at 213 ps with 25 loads), so the limits are
-# repaired once more on them before the hold buffers go in. The new buffers' nets have no
-# global route until the incremental route ends, so the hold buffers are also placed on
-# placement parasitics.
-estimate_parasitics -placement
-repair_design -slew_margin $slew_margin
+source $flow_dir/top/mend_hold.tcl
 mend_hold $hold_margin $hold_mend_buffer $hold_mend_rounds
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/route_congestion_repair.rpt -verbose

@@ -75,13 +75,14 @@ top_corner_lib_ss = $(TOP_TILE_LIB)
 top_corner_lib_tt = $(TOP_TILE_LIB_TT)
 top_corner_lib_ff = $(TOP_TILE_LIB_FF)
 
-.PHONY: top-cts top-route top-final top-gds top-views
+.PHONY: top-cts top-route top-final top-gds top-views top-picture
 
 top-cts: $(TOP_DIR)/cts.odb
 top-route: $(TOP_DIR)/route.odb
 top-final: $(TOP_DIR)/final.odb
 top-gds: $(TOP_DIR)/final.gds
 top-views: $(TOP_VIEWS) $(TOP_HANDOFF)
+top-picture: $(TOP_DIR)/top_final.png
 
 # STAMPS
 $(TOP_DIR)/stamps/cts: $(TOP_DIR)/place.odb $(TOP_TILE_LIB) $(TOP_TILE_LIB_FF) FORCE
@@ -89,7 +90,7 @@ $(TOP_DIR)/stamps/cts: $(TOP_DIR)/place.odb $(TOP_TILE_LIB) $(TOP_TILE_LIB_FF) F
 	  $(COMMON_TCL)
 
 $(TOP_DIR)/stamps/route: $(TOP_DIR)/cts.odb FORCE
-	@$(STAMP) $@ $< $(TOP_TILE_LIBS) $(TOP_SDC) $(TOP_SHIFT_SDC) flow/top/route.tcl $(TOP_SETTINGS) \
+	@$(STAMP) $@ $< $(TOP_TILE_LIBS) $(TOP_SDC) $(TOP_SHIFT_SDC) flow/top/route.tcl flow/top/mend_hold.tcl $(TOP_SETTINGS) \
 	  $(COMMON_TCL)
 
 $(TOP_DIR)/stamps/final: $(TOP_DIR)/route.odb FORCE
@@ -132,3 +133,9 @@ $(TOP_DIR)/views/tam_top.lef $(TOP_DIR)/views/tam_top_ss.lib $(TOP_HANDOFF) &: $
 $(TOP_DIR)/views/tam_top_%.lib: $(TOP_DIR)/stamps/views
 	$(RUN) views_$* $(TOP_DIR)/logs/views_$*.log env $(TOP_ENV) SDC=$(TOP_VIEWS_SDC) CORNER=$* \
 	  TILE_LIB=$(top_corner_lib_$*) WRITE_LEF=0 $(OPENROAD) flow/top/views.tcl
+
+# PICTURE
+# Fill and decap cells are left out, so the picture shows the cells that do the work.
+$(TOP_DIR)/top_final.png: $(TOP_DIR)/final.def flow/top/picture.py
+	grep -v -E '^\s*-\s+\S+\s+(FILLER|DECAP)' $< > $(TOP_DIR)/final_cells.def
+	$(PYTHON_EXE) flow/top/picture.py $(TOP_DIR)/final_cells.def $@ $(LAYOUT_LEFS) $(TOP_TILE_LEF)
