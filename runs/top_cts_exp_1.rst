@@ -37,7 +37,22 @@ The later slot gates did what was expected. The trial is not better overall, how
 More endpoints fail, mostly the egress data registers and the read-back queues, and the
 worst tile at FF is still 26 ps late (tile 4, whose branch took a loop). We did not find
 the cause of the extra egress failures in this session, and the trial was not routed.
-The flow keeps its own script, and the changes are in ``build/top_exp/cts_exp.diff``.
+The changes are in ``build/top_exp/cts_exp.diff``.
+
+A second trial (``build/top_exp2``) made only the slot-gate change:
+
+================================  ==================  ==================
+item                              top-back-end-2      slot gates only
+================================  ==================  ==================
+tile offsets, SS                  +0.5 to +28.6 ps    -11.4 to +16.8 ps
+tile offsets, FF                  +3.2 to +33.4 ps    +1.7 to +25.0 ps
+setup, func at SS                 -37.3 ps (TNS -846)  -23.4 ps (TNS -256)
+hold, func at SS / FF             -81.1 / -64.7 ps    -90.1 / -72.9 ps
+================================  ==================  ==================
+
+This one helps setup everywhere. Its hold misses are larger before the route stage's
+own repair, and it was not routed. The tile offsets moved only because the balance
+started from other arrivals, not from anything aimed at the tiles.
 
 The worst setup endpoints in both runs are the ingress head registers. Their inputs
 carry hold buffers, because a port's minimum input delay counts from the early arrival

@@ -1,5 +1,8 @@
 include = ["signoff/tam_top.limits.toml", "signoff/tam_top.bumps.toml"]
 design = "designs/tam_top.json"
+# The top holds eight routed tiles, about 224,000 instances flat, so every tool gets four
+# times its usual time.
+patience = 4
 
 [files]
 synth = "build/tam_top/synth.v"
