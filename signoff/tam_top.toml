@@ -48,10 +48,11 @@ lib = { slow = "build/tam_tile/views/tam_tile_ss.lib", typical = "build/tam_tile
 
 # RESET
 [[crossing]]
-scheme = "synchroniser"
+scheme = "reset"
 from = ["rst_core_n"]
+to = ["u_reset_sync.stage1", "u_reset_sync.sync_rst_n"]
 modes = ["func"]
-reason = "the block reset is asynchronous at the pin and enters only the two flops of reset_sync"
+reason = "the block reset is asynchronous at the pin and asserts only the two flops of reset_sync, which release it on the clock"
 
 [[crossing]]
 scheme = "other"
