@@ -13,33 +13,36 @@ eight tile instances. There are no macros.
 The routed and signed-off tile (run tile-signoff-2), fill left out: flops in blue,
 logic in orange, buffers in green, clock gates in red, the lane-band fences of the
 deskew lines hatched next to the east edge, where every pin sits. The placed block is
-in [doc/images/tam_top_place.png](doc/images/tam_top_place.png) (run top-place-2): the
+in [doc/images/tam_top_place.png](doc/images/tam_top_place.png) (run top-place-2), and
+the first routed block, with the router's violations still in it, in
+[doc/images/tam_top_final.png](doc/images/tam_top_final.png) (run top-back-end-3): the
 eight tiles in a column on the west, the spine on the east, and the hub's foot at the
 south.
 
 ## Targets and results
 
-The tile is routed and signed off (`SIGNOFF PASS tam_tile`). The top is placed and
-has a clock tree and a global route, but no detailed route, GDS or sign-off yet
-(run top-back-end-1). Each figure names the run that gave it; runs are listed
+The tile is routed and signed off (`SIGNOFF PASS tam_tile`). The top has been taken
+through a trial route, fill, GDS, views and a full sign-off run, which fails (run
+top-back-end-3): its detailed route does not converge in the hub's foot, and it misses
+setup, hold and slew. Each figure names the run that gave it; runs are listed
 in [runs/index.rst](runs/index.rst).
 
 | target | required | measured | run |
 |---|---|---|---|
-| clk_core, slow corner (SS), setup | 1.0 GHz | tile +51.1 ps routed (sign-off); top +2.5 ps placed with ideal clocks, -33.9 ps after its tree, -98.1 ps at global route | tile-signoff-2, top-place-3, top-back-end-1 |
-| hold, fast corner (FF) | >= 0, and 10 ps kept in the tile for flat timing | tile +10.7 ps (sign-off); top -61.5 ps after its tree, -26.2 ps at global route | tile-signoff-2, top-back-end-1 |
+| clk_core, slow corner (SS), setup | 1.0 GHz | tile +51.1 ps routed (sign-off); top -91.3 ps at global route, -114.1 ps on the trial route (sign-off and flat timing) | tile-signoff-2, top-back-end-3 |
+| hold, fast corner (FF) | >= 0, and 10 ps kept in the tile for flat timing | tile +10.7 ps (sign-off); top -18.5 ps at global route, -50.5 ps on the trial route (sign-off), -54.4 ps flat, on `elv_dn` into tile 2 | tile-signoff-2, top-back-end-3 |
 | direct throughput, four towers | 4.0 shift cycles a clock | 4.000 | bench workload |
 | broadcast throughput, eight towers | 8.0 shift cycles a clock | 8.000 | bench broadcast |
 | tile cells | about 26,000 (estimate) | 22,319 at synthesis, 28,349 routed with buffers and taps | count-1, tile-signoff-2 |
-| top cells | about 16,000 (estimate) | 51,132 at synthesis, 59,811 placed | top-place-3 |
+| top cells | about 16,000 (estimate) | 51,132 at synthesis, 59,811 placed, 75,094 routed with buffers and taps; the size check passes | top-place-3, top-back-end-3 |
 | DESKEW_DEPTH | 8 to 24, nearest the estimate in the outline | 8 | count-1 |
 | tile utilisation | 58% | 62.2% routed (sign-off), over the 60% that scripts/check_targets.py allows | tile-signoff-2 |
 | tile aspect, long edge east | about 1.5:1 | 1.42:1 (67.7 x 96.1 um) | tile-place-1 |
 | channel between tiles | at most 12 um | 3.88 um | tile-place-1 |
-| SLVT share | at most 35% of cells | tile 0.4% (0.2% of area), top 0% | tile-signoff-2, top-place-3 |
-| scan chains | about 1,000 flops or fewer | tile 8 x 656, spine 12 x 852 at most | tile-place-1, top-place-2 |
-| static IR drop | tile 0.6%, top 1.8% at peak (3% at 1.25 x peak, flat) | tile 0.18% at peak (sign-off); flat 1.64% at 1.25 x peak on the placed top, top cells at the tile's power density | tile-signoff-2, ir-maps-1 |
-| mutants caught (bench) | 85% of 30, 70% of 20 in control | top 30 of 30 and 17 of 20, tile 30 of 30 and 19 of 20 | mutbench-final |
+| SLVT share | at most 35% of cells | tile 0.4% (0.2% of area), top 0% | tile-signoff-2, top-back-end-3 |
+| scan chains | about 1,000 flops or fewer | tile 8 x 656, spine 12 x 852 at most; the shift check passes on the final netlists of both levels (76 chains at the top) | tile-place-1, top-place-2, top-back-end-3 |
+| static IR drop | tile 0.6%, top 1.8% at peak (3% at 1.25 x peak, flat) | tile 0.18% at peak (sign-off); top's ir check passes; flat at 1.25 x peak with all eight tiles and the top's own power 2.02% (VSS) for the block, 0.92% at most in a tile | tile-signoff-2, top-back-end-3 |
+| mutants caught (bench) | 85% of 30, 70% of 20 in control | top 30 of 30 and 17 of 20, tile 30 of 30 and 20 of 20 | mutbench-2 |
 | line and branch coverage | 90% | top 99.7% and 99.5%, tile 99.0% and 99.0% | signoff coverage |
 | tile power, direct workload | (for the grid) | 11.4 mW | tile-signoff-2 |
 
