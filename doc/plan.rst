@@ -177,7 +177,9 @@ about 48,000 and the restructured hub about 51,100 (record top_place_2 in runs/)
 hub alone is about 26,000 cells: two 544-bit beat registers and their decode, the
 512-bit trunk stage, 24 schedule entries with four read ports, the record queues and
 the reset gating of the tables. The trunk stages and stations add about 5,000 flops.
-No logic was added to reach a size, and none was cut.
+No logic was added to reach a size, and none was cut. The sign-off's size check counts the
+top's cells without buffers and ties, 46,919 on the routed top against its limit of
+48,000 (1.5 times 32,000, run top-back-end-3).
 
 Elevator budget. The block's elevator ports have 400 ps outside. The tile's
 elevator registers sit at its pins and may use at most 250 ps inside the tile, which

@@ -108,6 +108,39 @@ area. A dash means the stage did not produce the figure.
      - \-
      - \-
      - top_back_end_1.rst
+   * - top-back-end-2
+     - tam_top
+     - 3f8b256
+     - clock tree, global route (detailed route stopped)
+     - -37.3 (tree), -242.8 (global route)
+     - -846 (tree)
+     - -64.7 (tree), -31.0 (global route), FF
+     - 0
+     - 142,524 after one pass
+     - \-
+     - top_back_end_2.rst
+   * - top-cts-exp-1
+     - tam_top
+     - 3f8b256 with trial changes
+     - clock tree only (two trials)
+     - -27.5 and -23.4
+     - -1,113 and -256
+     - -63.7 and -72.9, FF
+     - \-
+     - \-
+     - \-
+     - top_cts_exp_1.rst
+   * - top-back-end-3
+     - tam_top
+     - f774f9c, 9968fec
+     - trial route (two passes), fill, GDS, views, sign-off (FAIL)
+     - -91.3 (global route), -114.1 (final)
+     - -37,060 (final, sign-off)
+     - -18.5 (global route), -50.5 (final), FF
+     - 0
+     - 107,060
+     - 9,967
+     - top_back_end_3.rst
 
 Function runs
 -------------

@@ -70,7 +70,49 @@ Sign-off
 
 ``signoff run signoff/tam_top.toml -j 4`` on commit 9968fec (``build/signoff/tam_top``):
 
-RESULTS_TABLE
+Verdict: ``SIGNOFF FAIL tam_top``, 21 passed, failed rtl, crossings, routing, drc, lvs,
+slack, clocks, electrical and record, not applicable frozen, antenna, rebuilt and faults.
+The run took 77 minutes at patience 4, DRC (196 windows) the longest.
+
+=============  ======  ===========================================================
+check          result  figure or first miss
+=============  ======  ===========================================================
+bench          pass    12 of 12 items
+coverage       pass    3 of 3 items
+mutants        pass    2 of 2 items
+gatesim        pass    18 of 18 items, synthesised and final netlists
+equiv          pass    6 of 6 items
+size           pass    46,919 cells (at most 48,000), buffers and ties aside
+structure      pass    6 of 6 items
+placement      pass    4 of 4 items
+grid           pass    7 of 7 items
+power          pass    126.6 mW for the block, direct workload
+ir             pass    2 of 2 items
+corners        pass    11 of 11 items
+parasitics     pass    3 of 3 items
+sdc            pass    20 of 20 items
+constrained    pass    19 of 19 items
+exceptions     pass    3 of 3 items
+macros         pass    7 of 7 items
+rtl            fail    1,792 of 10,236 registers unproved, all through 22 RTL
+                       registers that synthesis merged or renamed
+crossings      fail    the reset listed as a synchroniser (see below)
+routing        fail    27,856 shorts and the router's other violations
+drc            fail    17 rules, for example M4 spacing (4,414 markers)
+lvs            fail    1,513 shorts, VDD to VSS among them
+slack          fail    setup -114.1 ps at SS (1,063 endpoints), hold -50.5 ps at FF
+                       (467 endpoints, ``elv_dn`` into ``u_tile_2``)
+clocks         fail    clock slew 103 ps at TT on 19 pins, against 60 ps
+electrical     fail    slew over 150 ps on 3,140 pins at SS, worst 332 ps
+record         fail    no row for the top in runs/signoff.csv
+=============  ======  ===========================================================
+
+Each miss is listed in signoff/pending with its figure. The rtl check's note names the
+cause: synthesis merged ``started_last`` of the admission scheduler into
+``trunk_start_valid``, which has the same next state, and named the trunk's start flags
+after the stages' ``out_start_valid`` ports, where the RTL names them
+``stage_start_valid``. The size check counts 46,919 cells against a limit of 48,000,
+where the earlier figure of 51,132 counted buffers and ties too.
 
 The crossings check failed only on its configuration: the reset's crossing was listed as
 a synchroniser, while the raw reset asserts both flops of ``reset_sync`` directly.

@@ -55,34 +55,46 @@ Closed:
   ([doc/design_review.rst](doc/design_review.rst)) and verification plan
   ([doc/verification.rst](doc/verification.rst)).
 - Full RTL of both levels, the reference model (`model/`) and the cases it writes
-  (`tests/cases/`), and the top-level testbench (`tb/`). All eight bench runs pass.
+  (`tests/cases/`), and the top-level testbench (`tb/`). All nine bench runs pass.
 - RTL freeze at commit 2989d7d (doc/plan.rst, RTL freeze). An RTL change from here
   needs a reason from a report, a review finding or a failing test.
 - The tile from RTL to GDS and views: scan, clock tree, routing, ECO, fill, GDS, LEF
   and Liberty at SS, TT and FF, and `SIGNOFF PASS tam_tile` with its figures in
   [runs/signoff.csv](runs/signoff.csv)
   ([runs/tile_signoff_2.rst](runs/tile_signoff_2.rst)).
+- The top through a trial route (two passes of the detailed router, violations kept),
+  fill, GDS with the tiles' layout, LEF, Liberty at SS, TT and FF, and a full sign-off
+  run: `SIGNOFF FAIL tam_top`, 21 checks passed, among them bench, coverage, mutants,
+  gatesim, equiv, size, grid, power and ir
+  ([runs/top_back_end_3.rst](runs/top_back_end_3.rst)). The trial route was run by
+  hand from `flow/top/route_trial.tcl`, and its database was copied into
+  `build/tam_top`; `make top-route` runs the full detailed route, which does not
+  converge yet.
 - Own checks, each seen to fail on a bad input: `scripts/check_targets.py`,
   `scripts/xstate.sh` (four-state run), `scripts/scan_shift.py`,
   `scripts/ir_maps.py` (flat IR maps at 1.25 x peak) and `scripts/flat_timing.tcl`
-  (flat timing of both levels in sta, with the port-register clock report).
+  (flat timing of both levels in sta, with the port-register clock report). On the
+  trial-routed top: flat timing -114.1 ps setup and -54.4 ps hold, the scan shift
+  check passes on all 76 chains, the target check passes except for the tile's
+  utilisation, and the flat IR maps give 2.02% at 1.25 x peak.
+- Every control mutant of the tile is caught (the drain run), and the three top
+  survivors are argued equivalent in doc/verification.rst (Equivalent mutants).
 
-Open (each with its figure in [signoff/pending](signoff/pending) where `signoff` judges it):
+Open (each with its figure in [signoff/pending](signoff/pending)):
 
-- The top's detailed route, fill, GDS, views and sign-off. After its tree the top
-  misses setup by 34 ps (the hub's slot-gate enables) and hold by up to 69 ps (the
-  ingress skid flops); at global route setup misses by 98 ps and hold by 26 ps, and
-  detailed routing did not finish in the session ([runs/top_back_end_1.rst](runs/top_back_end_1.rst)).
-- Flat timing and the flat IR maps on the routed top, and the scan shift check on the
-  top's final netlist (it passes on the placed top with the tile's final netlist, 76
-  chains).
+- Routing of the top. The full detailed route left 107,540 violations after two
+  passes and was stopped, and the trial route keeps 107,060; most lie in the hub's
+  foot, which is too dense. The sign-off's routing, drc and lvs checks fail on them.
+- Timing of the top on the trial route: setup -114.1 ps at SS on 1,063 endpoints,
+  hold -50.5 ps at FF on `elv_dn` into tile 2, whose routed clock branch is 55 ps late;
+  3,140 pins over the slew limit, and clock slew of 103 ps at TT on 19 pins. The tree
+  is balanced on estimated clock wires, and the tiles' offsets doubled once routed.
+- The rtl check fails through 22 registers that synthesis merged or renamed; they are
+  to be kept by name or listed as retimed. The crossings check failed on the reset's
+  listed scheme, which is now corrected (4 of 4 in `--only crossings`).
 - The routed tile fills 62.2% of its core, above the 60% that the own target check
   allows around 58%.
-- The top's synthesised netlist (51,132 cells) is above 1.5 times the 32,000-cell
-  figure that the size check allows. Nothing was padded or cut.
-- Three control mutants at the top and one in the tile survive; the three at the top
-  are argued equivalent in doc/verification.rst (Equivalent mutants), and the tile's
-  (delay lines clocked between tests) needs a model of the idle clock stop first.
+- The flat IR maps are to be repeated on a clean route of the top.
 
 ## Building and testing
 
@@ -103,6 +115,9 @@ make. Other targets:
     make tile-picture  # picture of the routed tile
     make tile-count    # tile cells at DESKEW_DEPTH 8, 16 and 24
     make top-place     # top through placement, on the tile's views
+    make top-gds       # top: clock tree, routing, fill and GDS
+    make top-views     # top LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC
+    make top-picture   # picture of the routed top
     make flat-timing   # both levels flat in sta, SS and FF, func and shift
     make ir-maps       # flat IR maps at 1.25 x peak
     python3 model/make_cases.py   # regenerate the bench's cases
