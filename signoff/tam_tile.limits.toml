@@ -20,3 +20,9 @@ name = "clk_core"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# OUTLINE
+# 58% of the routed tile's 3,990 um2 of cells is 6,880 um2 of core, with the die's margin
+[[goal]]
+figure = "die_area_um2"
+max = 7000

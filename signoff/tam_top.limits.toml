@@ -1,7 +1,8 @@
 # tam_top: the block, with eight hardened tam_tile instances
 kind = "block"
 kit = "asap7"
-cells = 32000                    # twice the top's own 16,000-cell estimate
+cells = 100000                   # twice the top's estimate as corrected at its first synthesis (about 50,000;
+                                 # 16,000 at first)
 
 [limits]
 ir_drop_pct = 1.8                # 3% at 1.25x peak is 2.4% at peak; the top's share
@@ -61,3 +62,10 @@ min = 4.0
 [[goal]]
 figure = "bench_broadcast_shifts_per_clock"
 min = 8.0
+
+# OUTLINE
+# Eight tile pitches of 100 um over tiles at 58% (at most 72.8 um wide), the channel and
+# the 35 um spine, and a foot for the hub's cells at about 45% so that its buses can route
+[[goal]]
+figure = "die_area_um2"
+max = 105000
