@@ -91,7 +91,7 @@ $(TILE)/stamps/place: $(TILE)/scan.odb FORCE
 	  flow/common/layout_image.py $(COMMON_TCL)
 
 $(TILE)/stamps/cts: $(TILE)/place.odb FORCE
-	@$(STAMP) $@ $< $(TILE_SDC) $(TILE_SHIFT_SDC) flow/tile/cts.tcl $(TILE_SETTINGS) $(COMMON_TCL)
+	@$(STAMP) $@ $< $(TILE_SDC) $(TILE_SHIFT_SDC) flow/tile/cts.tcl flow/common/scan.tcl $(TILE_SETTINGS) $(COMMON_TCL)
 
 $(TILE)/stamps/route: $(TILE)/cts.odb FORCE
 	@$(STAMP) $@ $< $(TILE_SDC) $(TILE_SHIFT_SDC) flow/tile/route.tcl $(TILE_SETTINGS) $(COMMON_TCL)
@@ -170,3 +170,4 @@ $(TILE)/views/tam_tile_%.lib: $(TILE)/stamps/views
 	$(RUN) views_$* $(TILE)/logs/views_$*.log env $(TILE_ENV) $(VIEWS_ENV) SDC=$(TILE_VIEWS_SDC) CORNER=$* \
 	  WRITE_LEF=0 $(OPENROAD) flow/tile/views.tcl
 include flow/flat.mk
+include flow/signoff.mk

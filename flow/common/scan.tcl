@@ -241,3 +241,143 @@ proc buffer_output_port {port master_name name} {
   $buffer setPlacementStatus PLACED
   return $buffer
 }
+
+# The scan flop whose SI the net reaches, directly or through buffers.
+proc scan_next_flop {net scan_name} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master getName] eq $scan_name && [[$iterm getMTerm] getName] eq "SI"} {
+      return $inst
+    }
+    if {[$master getType] eq "CORE" && [string match BUF* [$master getName]]} {
+      set found [scan_next_flop [[$inst findITerm Y] getNet] $scan_name]
+      if {$found ne ""} {
+        return $found
+      }
+    }
+  }
+  return ""
+}
+
+# Restitches each chain once the clock tree is built, so that neighbours in a chain share a
+# clock net. The flops keep their chain. They are grouped by the net on their clock pin, the
+# groups follow the mean stitched position of their flops, and each group keeps its order.
+# A window other than 0 groups only within runs of that many flops in stitched order, for
+# clock nets whose flops lie far apart. Buffers left driving nothing are removed. Returns
+# the chains as lists of instance names.
+proc scan_reorder_by_clock_net {scan_name chains in_bus out_bus {first 0} {window 0}} {
+  set block [ord::get_db_block]
+  set result {}
+  set moved 0
+  set freed {}
+  for {set chain $first} {$chain < $first + $chains} {incr chain} {
+    # STITCHED ORDER
+    set head [port_net "$in_bus\[$chain\]"]
+    set flops {}
+    set inst [scan_next_flop $head $scan_name]
+    while {$inst ne ""} {
+      lappend flops $inst
+      set inst [scan_next_flop [[$inst findITerm QN] getNet] $scan_name]
+    }
+    set head_net [[[lindex $flops 0] findITerm SI] getNet]
+    set tail_net [[[lindex $flops end] findITerm QN] getNet]
+
+    # GROUPS
+    set size [expr {$window > 0 ? $window : [llength $flops]}]
+    set ordered {}
+    for {set start 0} {$start < [llength $flops]} {incr start $size} {
+      set position $start
+      array unset group_sum
+      array unset group_members
+      foreach flop [lrange $flops $start [expr {$start + $size - 1}]] {
+        set clock [[[$flop findITerm CLK] getNet] getName]
+        set group_sum($clock) [expr {[info exists group_sum($clock)] ? $group_sum($clock) + $position : $position}]
+        lappend group_members($clock) $flop
+        incr position
+      }
+      set keyed {}
+      foreach clock [array names group_members] {
+        lappend keyed [list $clock [expr {double($group_sum($clock)) / [llength $group_members($clock)]}]]
+      }
+      foreach entry [lsort -real -index 1 $keyed] {
+        set ordered [concat $ordered $group_members([lindex $entry 0])]
+      }
+    }
+
+    # CONNECTIONS
+    # The tail's loads (the scan output buffer or port) move to the new last flop.
+    set tail_loads {}
+    foreach iterm [$tail_net getITerms] {
+      if {[$iterm isInputSignal] && [scan_is_chain_load $iterm $scan_name]} {
+        lappend tail_loads $iterm
+      }
+    }
+    set tail_terms [$tail_net getBTerms]
+    set previous $head_net
+    set names {}
+    foreach flop $ordered {
+      set si [$flop findITerm SI]
+      if {[$si getNet] ne $previous} {
+        lappend freed [[$si getNet] getName]
+        $si disconnect
+        $si connect $previous
+        incr moved
+      }
+      set previous [output_net $flop QN]
+      lappend names [$flop getName]
+    }
+    if {$previous ne $tail_net} {
+      foreach iterm $tail_loads {
+        $iterm disconnect
+        $iterm connect $previous
+      }
+      foreach term $tail_terms {
+        $term disconnect
+        $term connect $previous
+      }
+    }
+    lappend result $names
+  }
+  scan_remove_idle_buffers $freed
+  puts "scan_reorder_by_clock_net: $moved scan inputs moved in $chains chains"
+  return $result
+}
+
+# A load on a chain's last net that belongs to the chain's end: a buffer that reaches no
+# functional input, only the scan output port.
+proc scan_is_chain_load {iterm scan_name} {
+  set master [[$iterm getInst] getMaster]
+  if {![string match BUF* [$master getName]]} {
+    return 0
+  }
+  set net [[[$iterm getInst] findITerm Y] getNet]
+  return [expr {[llength [$net getBTerms]] > 0}]
+}
+
+# Removes the buffers that drove the given nets, where a net has no load left, and then
+# their own drivers alike.
+proc scan_remove_idle_buffers {names} {
+  set block [ord::get_db_block]
+  set names [lsort -unique $names]
+  while {[llength $names]} {
+    set net [$block findNet [lindex $names 0]]
+    set names [lrange $names 1 end]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0 || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set input [[[$driver findITerm A] getNet] getName]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    lappend names $input
+  }
+}

@@ -24,6 +24,12 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -repair_clock_nets
 detailed_placement
 
+# SCAN CHAIN ORDER
+# Chains were stitched by location before the tree existed. Neighbours on different clock
+# leaves see the leaves' skew on their shift paths, so each chain is restitched leaf by leaf.
+set chains [scan_reorder_by_clock_net $scan_flop_cell $scan_chains scan_in scan_out]
+write_scan_report $chains $out_dir/cts_scan_chains.txt $out_dir/cts_scan_chains.order
+
 # PROPAGATED CLOCKS
 # The port delays are set again, against the register nearest the mean clock arrival.
 set ::clock_tree_built 1

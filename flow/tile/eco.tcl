@@ -19,9 +19,8 @@ foreach scene [sta::scenes] {
 report_scene_slacks $out_dir/eco_before.txt
 
 # HOLD BUFFERS
-# Sign-off's extraction read hold a few ps worse than the router's estimate, so the margin
-# here is a little above the one of repair.
-set eco_hold_margin 12
+# Sign-off read hold 1.3 ps worse than this stage's own extraction (run tile-signoff-2).
+set eco_hold_margin 3
 # Only the new buffers may move, so every other cell keeps its routed place.
 set block [ord::get_db_block]
 set locations [dict create]
@@ -30,6 +29,19 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 set added [mend_hold $eco_hold_margin $hold_mend_buffer $hold_mend_rounds]
+
+# A routed database that needs no buffer is kept as it is.
+if {$added == 0} {
+  global_route -end_incremental
+  set handle [open $out_dir/eco_summary.txt w]
+  puts $handle "hold_buffers 0"
+  puts $handle "rerouted_nets 0"
+  puts $handle "router_violations 0"
+  puts $handle "routed [expr {[design_is_routed] ? "yes" : "no"}]"
+  close $handle
+  write_db $out_dir/eco.odb
+  exit
+}
 
 foreach inst [$block getInsts] {
   if {[dict exists $locations [$inst getName]] && ![$inst isFixed]} {

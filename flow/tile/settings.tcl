@@ -4,8 +4,9 @@
 set tile_rows 356
 set core_margin_rows 1
 set target_utilisation 0.58
-# Area added after synthesis, beyond the scan swap, by the clock tree, repair and taps
-set growth_after_synthesis 0.10
+# Area added after synthesis, beyond the scan swap, by the clock tree, repair, hold buffers
+# and taps. Global route of run tile-signoff-3 measured 11.8%.
+set growth_after_synthesis 0.12
 
 # PINS
 set pin_margin 0.5                ;# clear of the south and north corners
@@ -40,9 +41,10 @@ set scan_strip_height 2.16        ;# chains run west and east in strips of 8 row
 # CLOCK TREE
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-# Hold inside the tile reads 4 to 6 ps worse in the top's flat timing, so the tile keeps
-# 10 ps of its own on every hold path.
-set hold_margin 10
+# Inside the tile, hold in the top's flat timing equals hold in the tile alone; only the
+# port paths move, with the top's clock. The margin covers the step from global-route
+# estimates to extracted wires.
+set hold_margin 3
 
 # ROUTING
 set signal_layers M2-M6

@@ -1,0 +1,31 @@
+# SIGN-OFF
+# Every level to GDS and views, the sign-off of each with its record, and the project's own
+# checks. Each step runs even when an earlier one fails, and the summary names every failure.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_LOG := build/signoff_all
+
+.PHONY: signoff
+
+signoff:
+	mkdir -p $(SIGNOFF_LOG)
+	rm -f $(SIGNOFF_LOG)/summary.txt
+	failed=0; \
+	step() { \
+	  name=$$1; shift; \
+	  if "$$@" > $(SIGNOFF_LOG)/$$name.log 2>&1; then result=pass; else result=FAIL; failed=1; fi; \
+	  echo "$$result $$name" | tee -a $(SIGNOFF_LOG)/summary.txt; \
+	}; \
+	step tile $(MAKE) tile-handoff tile-picture; \
+	step top $(MAKE) top-views top-gds top-picture; \
+	step signoff_tile signoff run signoff/tam_tile.toml -j $(SIGNOFF_JOBS) --record; \
+	step signoff_top signoff run signoff/tam_top.toml -j $(SIGNOFF_JOBS) --record; \
+	step flat_timing $(MAKE) flat-timing; \
+	step scan_shift_tile $(PYTHON_EXE) scripts/scan_shift.py $(TILE)/final.v $(TILE)/cts_scan_chains.txt \
+	  --out build/scanshift/tam_tile_final; \
+	step scan_shift_top $(PYTHON_EXE) scripts/scan_shift.py $(TOP_DIR)/final.v $(TOP_DIR)/chains.txt \
+	  --tile $(TILE)/final.v --tile-report $(TILE)/cts_scan_chains.txt --out build/scanshift/tam_top_final; \
+	step xstate scripts/xstate.sh; \
+	step targets $(PYTHON_EXE) scripts/check_targets.py --final; \
+	step ir_maps $(MAKE) ir-maps; \
+	cat $(SIGNOFF_LOG)/summary.txt; \
+	[ $$failed -eq 0 ]
