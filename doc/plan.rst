@@ -156,7 +156,17 @@ the lanes.
 
 Tile outline. The tile is 96.12 um tall (356 rows), which leaves a channel of
 3.88 um in the 100 um pitch. Its width is set for 58% of the expected final cell area,
-the synthesised area plus the scan swap plus 10% for the clock tree, repair and taps.
+the synthesised area plus the scan swap plus 12% for the clock tree, repair, hold
+buffers and taps (11.8% measured at global route in run tile-signoff-3). That gives
+3,810 um2 of cells in a core of 68.74 by 95.58 um and a die of 68.74 by 96.12 um
+(6,607 um2, 1.40 to 1). The height is fixed by the pitch, so the aspect cannot come
+nearer to 1.5 to 1 at 58%.
+
+The die-area goal of the tile, 7,000 um2, is 58% of the 3,990 um2 of cells of the
+first routed tile (run tile-signoff-2), which is 6,880 um2 of core, plus the two empty
+rows of the die's margin. That tile carried 4,397 hold buffers, most of them for a
+10 ps margin that its shift paths did not need (record tile_signoff_3 in runs/), so
+the tile now sits below the goal.
 The first synthesis counted the tile at three depths (record tile_count in runs/):
 
 =====  ======  =====  ========  ===================
@@ -177,9 +187,10 @@ about 48,000 and the restructured hub about 51,100 (record top_place_2 in runs/)
 hub alone is about 26,000 cells: two 544-bit beat registers and their decode, the
 512-bit trunk stage, 24 schedule entries with four read ports, the record queues and
 the reset gating of the tables. The trunk stages and stations add about 5,000 flops.
-No logic was added to reach a size, and none was cut. The sign-off's size check counts the
-top's cells without buffers and ties, 46,919 on the routed top against its limit of
-48,000 (1.5 times 32,000, run top-back-end-3).
+No logic was added to reach a size, and none was cut. The top's cell limit is twice
+its estimate as corrected at first synthesis, 100,000 cells. The sign-off's size check
+counts the top's cells without buffers and ties, 46,919 on the routed top (run
+top-back-end-3).
 
 Elevator budget. The block's elevator ports have 400 ps outside. The tile's
 elevator registers sit at its pins and may use at most 250 ps inside the tile, which

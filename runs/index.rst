@@ -141,6 +141,28 @@ area. A dash means the stage did not produce the figure.
      - 107,060
      - 9,967
      - top_back_end_3.rst
+   * - tile-signoff-3
+     - tam_tile
+     - 34a2cf4
+     - routed, ECO, GDS, views, sign-off (FAIL: electrical, record)
+     - +8.5
+     - 0
+     - +0.1
+     - 0
+     - 0
+     - 3,776
+     - tile_signoff_3.rst
+   * - top-cts-exp-2
+     - tam_top
+     - 16e611e with trial changes
+     - clock tree only
+     - -42.5
+     - -633
+     - -66.6, FF
+     - \-
+     - \-
+     - \-
+     - top_cts_exp_2.rst
 
 Function runs
 -------------
