@@ -62,7 +62,9 @@
       "+test=budgets",
       "+test=latency",
       "+test=deskew",
-      "+test=drain"
+      "+test=drain",
+      "+test=limits",
+      "+test=slots"
     ]
   },
   "spec": "doc/interface.rst",

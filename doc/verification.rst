@@ -107,7 +107,23 @@ plusargs               what the run does
                        every tower, with stack echoes that outlast each first
                        test's drain, so that the first folds of each second test
                        read what the down lines held since that drain
++test=limits           watchdog expiries on every tower at limits from 1 to 255, a
+                       long pause with the watchdog off, shares of 5 to 7 started
+                       with the share sum exactly at the budget (up to 31) and
+                       refused above it (code 6), and the running sums read in
+                       each of the four clocks after a start
++test=slots            every schedule entry written and read from each of the
+                       four slots behind writes that the read must not see,
+                       pending writes, reads and aborts of running entries from
+                       each slot, and broadcast words of every tower held by
+                       pacing in slot 3 behind direct words in slots 0 to 2
 =====================  ============================================================
+
+In the limits run, towers 0 to 2 hold their weights on stopped streams while the entry of
+tower 3 starts, and one read of the running sums issues in each of the four clocks after the
+start, so the first clock whose sum includes the new weight is read. In the slots run, the
+slots ahead of slot 3 carry only direct words or idle slots while a broadcast tower is paced,
+so each held beat waits for slot 3 alone.
 
 The shift rate is measured inside the shift phases: for each measured tower, the
 shift cycles on ``elv_strobe`` divided by the clocks from the first to the last

@@ -8,8 +8,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from tam_model import (  # noqa: E402
     ADDR_CYCLES, ADDR_ERRORS, ADDR_LIMIT, ADDR_POWER, ADDR_SHARE, ADDR_SUMS, ADDR_TIMING, ADDR_UP,
-    ADDR_STATIC_MASK, ADDR_MAPPING, ADDR_DIE, ADDR_DOWN, DIES, KIND_CONFIG, KIND_DATA, KIND_HEADER, LANES, MASK64,
-    MAPPINGS, OP_ABORT, OP_READ, OP_WRITE, PENDING, REPO, SLOTS, TARGET_SPINE, TARGET_TILE, TIMESTAMP, TOWERS,
+    ADDR_STATIC_MASK, ADDR_MAPPING, ADDR_DIE, ADDR_DOWN, DIES, ENTRIES, KIND_CONFIG, KIND_DATA, KIND_HEADER, LANES,
+    MASK64, MAPPINGS, OP_ABORT, OP_READ, OP_WRITE, PENDING, REPO, SLOTS, TARGET_SPINE, TARGET_TILE, TIMESTAMP, TOWERS,
     Beat, Hub, Stack, broadcast_word, config_word, decode_slot, descriptor, direct_word, entry_word,
     read_deskew_depth, run_tiles, tile_table_writes,
 )
@@ -26,7 +26,7 @@ FLAG_RESET = 8
 # STREAMS
 
 class Stream:
-    def __init__(self, entry, tower, mode, words, gap, created, eager=False):
+    def __init__(self, entry, tower, mode, words, gap, created, eager=False, position=None):
         self.entry = entry
         self.tower = tower
         self.mode = mode
@@ -34,6 +34,7 @@ class Stream:
         self.gap = gap
         self.created = created
         self.eager = eager
+        self.position = position  # slot of its words, behind idle slots where needed
         self.index = 0
         self.start = None
         self.last_present = None
@@ -143,8 +144,8 @@ class Program:
 
     # An eager stream offers every word as soon as the last one is presented, so the hub's
     # broadcast pacing holds the beat.
-    def test(self, entry, tower, mode, words, gap=0, eager=False):
-        stream = Stream(entry, tower, mode, words, gap, self.clock, eager)
+    def test(self, entry, tower, mode, words, gap=0, eager=False, position=None):
+        stream = Stream(entry, tower, mode, words, gap, self.clock, eager, position)
         self.streams.append(stream)
         return stream
 
@@ -210,11 +211,14 @@ class Program:
                 if stream.start is None and self.hub.start_now == stream.entry:
                     stream.start = clock
         candidates = [s for s in self.streams if s.ready(clock) and s.tower not in towers]
-        candidates.sort(key=lambda s: (s.last_present if s.last_present is not None else -1, s.tower))
+        candidates.sort(key=lambda s: (s.position is not None, s.last_present if s.last_present is not None else -1,
+                                       s.tower))
         for stream in candidates:
             extra = len(stream.words[stream.index][3])
-            if len(slots) + 1 + extra > SLOTS:
+            first = len(slots) if stream.position is None else stream.position
+            if first < len(slots) or first + 1 + extra > SLOTS:
                 continue
+            slots.extend([(0, 0)] * (first - len(slots)))
             slots.extend(stream.take(clock))
             towers.add(stream.tower)
         if not slots:
@@ -256,8 +260,8 @@ class Program:
                 raise RuntimeError(f"{self.name}: did not settle by clock {self.clock}")
             self.step()
 
-    def wait_start(self, entry, limit=20000):
-        while self.start_of(entry) is None:
+    def wait_start(self, entry, limit=20000, since=0):
+        while self.start_of(entry) is None or self.start_of(entry) < since:
             if self.clock > limit:
                 raise RuntimeError(f"{self.name}: entry {entry} never started")
             self.step()
@@ -1020,7 +1024,186 @@ def drain():
     return program
 
 
-BUILDERS = (workload, broadcast, reset, errors, egress, budgets, latency, deskew, drain)
+def limits():
+    program = Program("limits", 1010)
+    depth = program.depth
+    for tower in range(TOWERS):
+        random_tile(program, tower, (0, depth - 1), (0, depth - 1), strobe=depth - 1)
+    program.settle()
+
+    # WATCHDOG ON EVERY TOWER
+    # Each tower's stream stops after a few words and expires under its own limit. Limits of
+    # 1 to 3 use direct mode, because a broadcast word comes only every four clocks.
+    plans = ((0, 40, 1, 6), (1, 1, 0, 9), (2, 7, 1, 5), (3, 2, 0, 4), (4, 3, 0, 12), (5, 255, 1, 3),
+             (6, 4, 1, 7), (7, 16, 0, 2))
+    for tower, limit, mode, stop in plans:
+        program.spine_write(ADDR_LIMIT, limit)
+        program.schedule(tower, tower, 0xF, mode, 20, 1 if mode else 4, 2)
+        program.test(tower, tower, mode, program.test_words(tower, mode, 2, 16, 8, stop_after=stop))
+        program.wait_start(tower)
+        while program.end_of(tower) is None:
+            program.step()
+        program.settle()
+    expiries = [(end, entry) for end, entry, _, failed in program.hub.ends if failed]
+    if len(expiries) != TOWERS:
+        raise RuntimeError(f"{program.name}: {len(expiries)} watchdog expiries, expected {TOWERS}")
+
+    # a long pause with the watchdog off
+    program.spine_write(ADDR_LIMIT, 0)
+    program.schedule(8, 2, 0xF, 1, 20, 1, 2)
+    program.test(8, 2, 1, program.test_words(2, 1, 2, 16, 8, pause_at=(4, 300)))
+    program.settle()
+
+    # SHARES OF 5 TO 7 AT THE SHARE BUDGET
+    # Each entry starts with the share sum exactly at the budget, and a share above the budget
+    # never fits.
+    for budget, share, tower in ((5, 5, 0), (6, 6, 1), (7, 7, 2)):
+        program.spine_write(ADDR_SHARE, budget)
+        program.schedule(9 + share - 5, tower, 0xF, 0, 20, share, 1)
+        program.test(9 + share - 5, tower, 0, program.test_words(tower, 0, 1, 8, 4))
+        program.settle()
+    program.spine_write(ADDR_SHARE, 4)
+    program.schedule(12, 3, 0xF, 0, 20, 5, 1)
+    program.run_for(16)
+    program.spine_write(ADDR_SHARE, 6)
+    program.schedule(13, 4, 0xF, 0, 20, 7, 1)
+    program.run_for(16)
+    program.settle()
+
+    # 5 and 7 together at a budget of 12, then a share of 1 that must wait
+    program.spine_write(ADDR_SHARE, 12)
+    program.schedule(14, 5, 0xF, 0, 20, 5, 1)
+    program.schedule(15, 6, 0xF, 0, 20, 7, 1)
+    program.schedule(16, 7, 0xF, 0, 20, 1, 1)
+    program.test(14, 5, 0, program.test_words(5, 0, 1, 8, 4))
+    program.test(15, 6, 0, program.test_words(6, 0, 1, 32, 8))
+    program.test(16, 7, 0, program.test_words(7, 0, 1, 8, 4))
+    program.settle()
+    if program.start_of(16) <= program.end_of(14):
+        raise RuntimeError(f"{program.name}: entry 16 did not wait for the share of entry 14")
+
+    # four shares of 7 and one of 3 fill the largest budget, and a fifth tower waits
+    program.spine_write(ADDR_SHARE, 31)
+    for index, (tower, share, words) in enumerate(((0, 7, 32), (1, 7, 24), (2, 7, 24), (3, 7, 24),
+                                                   (4, 3, 24), (5, 1, 8))):
+        program.schedule(index, tower, 0xF, 0, 20, share, 1)
+        program.test(index, tower, 0, program.test_words(tower, 0, 1, words, 4))
+    program.settle()
+    if program.start_of(5) <= min(program.end_of(entry) for entry in range(5)):
+        raise RuntimeError(f"{program.name}: entry 5 did not wait for the share budget")
+    program.spine_write(ADDR_SHARE, 16)
+
+    # RUNNING POWER SUM AROUND A START
+    # Towers 0 to 2 hold their weights while the entry of tower 3 starts, and the sums are read
+    # in each of the four clocks after the start. Most weight sets carry out of the low six bits
+    # when the new weight is added.
+    weights = ((63, 0, 0, 1), (36, 0, 0, 28), (255, 255, 0, 255), (200, 200, 200, 255), (1, 2, 60, 127),
+               (127, 127, 127, 127), (0, 0, 0, 64), (255, 255, 255, 255))
+    for held in weights:
+        for offset in range(1, 5):
+            since = program.clock
+            for tower in range(3):
+                entry = 17 + tower
+                program.schedule(entry, tower, 0xF, 0, held[tower], 0, 1)
+                program.test(entry, tower, 0, program.test_words(tower, 0, 1, 8, 4, stop_after=1))
+            for tower in range(3):
+                program.wait_start(17 + tower, since=since)
+            program.run_for(4)
+            written = program.clock
+            program.schedule(20, 3, 0xF, 0, held[3], 0, 1)
+            program.spine_read(ADDR_SUMS, at=written + 2 + offset)
+            program.test(20, 3, 0, program.test_words(3, 0, 1, 8, 4, stop_after=1))
+            start = program.wait_start(20, since=since)
+            program.run_for(8)
+            read = [clock for clock, _, address in program.hub.reads if address == ADDR_SUMS][-1]
+            if read - start != offset:
+                raise RuntimeError(f"{program.name}: sum read {read - start} clocks after the start, "
+                                   f"expected {offset}")
+            for entry in range(17, 21):
+                program.abort(entry, at=program.clock + 4 * (entry - 17))
+            program.settle()
+    close(program)
+    return program
+
+
+def slots():
+    program = Program("slots", 1111)
+    depth = program.depth
+    rng = program.rng
+
+    # SCHEDULE ENTRIES FROM EVERY SLOT
+    # Every entry is written and read from each of the four slots in turn. The slots ahead of
+    # a read carry writes to the same entry and to others, which the read must not see.
+    def spine_slot(op, address, value=0):
+        return (descriptor(KIND_CONFIG), config_word(op, TARGET_SPINE, address, value))
+
+    def random_entry():
+        return entry_word(rng.randrange(TOWERS), rng.randrange(16), rng.randrange(2), rng.randrange(256),
+                          rng.randrange(8), rng.getrandbits(16), pending=False)
+
+    for round_number in range(4):
+        at = program.clock + 2
+        for group in range(ENTRIES // SLOTS):
+            program.beat([spine_slot(OP_WRITE, SLOTS * group + (slot + round_number) % SLOTS, random_entry())
+                          for slot in range(SLOTS)], at + group)
+        at += ENTRIES // SLOTS + 2
+        for entry in range(ENTRIES):
+            position = (entry + round_number) % SLOTS
+            ahead = [spine_slot(OP_WRITE, entry if slot == 0 else (entry + 5 * slot) % ENTRIES, random_entry())
+                     for slot in range(position)]
+            program.beat(ahead + [spine_slot(OP_READ, entry)], at + 4 * entry)
+        program.run_until(at + 4 * ENTRIES + 4)
+        program.settle()
+
+    # pending writes and reads of running entries from every slot
+    for tower in range(TOWERS):
+        random_tile(program, tower, (0, depth - 1), (0, depth - 1), strobe=depth - 1)
+    program.settle()
+    for slot in range(SLOTS):
+        at = program.clock + 2
+        entries = [SLOTS * group + (slot + group) % SLOTS for group in range(ENTRIES // SLOTS)]
+        for index, entry in enumerate(entries):
+            tower = index
+            beat = [(0, 0)] * slot + [spine_slot(OP_WRITE, entry, entry_word(tower, 0xF, 0, 10, 1, 1))]
+            program.beat(beat, at + index)
+            program.test(entry, tower, 0, program.test_words(tower, 0, 1, 8, 4, stop_after=3))
+        for index, entry in enumerate(entries):
+            program.wait_start(entry)
+        at = program.clock + 2
+        for index, entry in enumerate(entries):
+            program.beat([(0, 0)] * slot + [spine_slot(OP_READ, entry)], at + 4 * index)
+        at += 4 * len(entries) + 4
+        for index, entry in enumerate(entries):
+            program.beat([(0, 0)] * slot + [spine_slot(OP_ABORT, entry)], at + 8 * index)
+        program.settle()
+
+    # STREAM WORDS HELD BY PACING IN THE LAST SLOT
+    # Each tower in turn runs an eager broadcast test whose words take slot 3, while direct tests
+    # of three other towers fill slots 0 to 2 for part of it. Only slot 3 holds each beat, and
+    # the held beats follow one another, so both places of the ingress buffer hold one at the head.
+    entry = 0
+    for tower in range(TOWERS):
+        others = [(tower + 1 + index) % TOWERS for index in range(3)]
+        program.schedule(entry, tower, 0xF, 1, 10, 1, 3)
+        program.test(entry, tower, 1, program.test_words(tower, 1, 3, 16, 8, mask_rate=0.1), eager=True,
+                     position=3)
+        entry += 1
+        for other in others:
+            program.schedule(entry, other, 0xF, 0, 10, 4, 2)
+            program.test(entry, other, 0, program.test_words(other, 0, 2, 12 + 4 * (other % 3), 4))
+            entry += 1
+        program.settle()
+        entry %= 20
+    held = [beat for beat in program.beats if beat.issued is not None and beat.issued - beat.taken > 1
+            and (beat.slots[3][0] & 3) in (KIND_HEADER, KIND_DATA)]
+    places = {index % 2 for index, beat in enumerate(program.beats) if beat in held}
+    if len(held) < 16 or places != {0, 1}:
+        raise RuntimeError(f"{program.name}: {len(held)} beats held by slot 3, buffer places {sorted(places)}")
+    close(program)
+    return program
+
+
+BUILDERS = (workload, broadcast, reset, errors, egress, budgets, latency, deskew, drain, limits, slots)
 
 
 def main(names):

@@ -179,3 +179,14 @@ Function runs
   doc/verification.rst (Equivalent mutants). Before it, the tile's survivor (the line
   flush counter always counting) changed only which samples the down lines held
   between tests, which no run read.
+* mutbench-3: ``signoff run --only lock,design,bench,coverage,mutants`` on the hub's
+  timing restructure with the new limits and slots runs. Before the two runs the top
+  caught 25 of 30 mutants (pacing.sv:81 '!limit_zero' stuck at 0, ingress_buffer.sv:189
+  slot 3 of the second view stuck at 0, config_decoder.sv:99 entry group 11 stuck at 0,
+  split_adder.sv:21 the upper carry inverted, admission_scheduler.sv:259 a share of 5
+  never admitted). With them the top caught 30 of 30 and 17 of 20 control mutants, with
+  99.7% of lines and 99.5% of branches; the tile 30 of 30 and 20 of 20, 99.0% and 99.0%.
+  Control mutant 93 (lines_clean stuck at 1), argued equivalent in doc/verification.rst,
+  was left undecided by its proof this time (stopped after about 6 s on a loaded machine)
+  and counts as a survivor. The slots run's generator assumes that the ingress buffer's
+  two places fill alternately, which the specification does not state.

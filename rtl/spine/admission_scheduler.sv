@@ -26,7 +26,7 @@ module admission_scheduler
   output logic [11:0]                       power_sum,
   output logic [4:0]                        share_sum,
   // test ends
-  input  logic [2:0]                        issue_terms,   // head valid, no tower waits, the reads fit
+  input  logic [2:0]                        issue_terms,   // head pointer and each entry's issue flag
   input  logic [TOWERS-1:0]                 word_to,
   input  logic [TOWERS-1:0]                 last_to,
   input  logic [TOWERS-1:0]                 abort_wanted,      // an abort names the tower's entry
@@ -52,8 +52,7 @@ module admission_scheduler
   output logic [2:0]                        failed_tower,
   // control words
   output logic                              trunk_start_valid,
-  output logic [2:0]                        trunk_start_tower,
-  output logic [31:0]                       trunk_start_word,
+  output logic [28:0]                       trunk_start_word,  // pattern count, mode, die set, tower, entry
   output logic [TOWERS-1:0]                 trunk_abort,
   output logic [2*TOWERS-1:0]               trunk_abort_cause
 );
@@ -63,7 +62,7 @@ module admission_scheduler
 
   logic issue;
 
-  assign issue = &issue_terms;
+  assign issue = issue_terms[2] ? issue_terms[1] : issue_terms[0];
 
   // Bit e is the OR of bits 0 to e-1, from the ORs of the groups of four below e's group
   // and the bits below e in its own group.
@@ -122,41 +121,56 @@ module admission_scheduler
   logic [11:0]                       power_held_next;
   logic [7:0]                        start_weight;
   logic [13:0]                       power_free;      // budget less the weights held
-  logic [SLOTS-1:0][13:0]            power_free_slot;
-  logic [13:0]                       power_free_written;
   logic [13:0]                       power_free_kept;
+  logic [SLOTS-1:0][13:0]            power_free_slot; // power free if the slot writes the budget
+  logic [13:0]                       power_free_written;
+  logic [13:0]                       power_room;      // power free less the start weight
+  (* keep *) logic [13:0]            kept_sum;        // carry-save terms of the running sums
+  (* keep *) logic [12:0]            kept_carry;
+  (* keep *) logic [13:0]            base_sum;
+  (* keep *) logic [12:0]            base_carry;
+  (* keep *) logic [SLOTS-1:0][13:0] slot_sum;
+  (* keep *) logic [SLOTS-1:0][12:0] slot_carry;
+  (* keep *) logic [5:0]             total_sum;
+  (* keep *) logic [4:0]             total_carry;
   logic [1:0][15:0][4:0]             share_subset;    // share sums of the subsets of four towers
   logic [1:0][4:0]                   share_quad;
+  (* keep *) logic [1:0][3:0][4:0]   quad_half;       // chosen by the test ends of the lower two towers
+  (* keep *) logic [1:0][4:0]        quad_on_issue;
+  (* keep *) logic [1:0][4:0]        quad_on_watchdog;
   logic [2:0]                        start_share_held;
 
-  logic [SCHED_ENTRIES-1:0]          eligible;
-  logic [SCHED_ENTRIES-1:0]          eligible_next;
+  (* keep *) logic [SCHED_ENTRIES-1:0] eligible_next;
+  logic [SCHED_ENTRIES-1:0]          chosen;          // the lowest eligible entry
+  logic                              chosen_any;
+  logic [SCHED_ENTRIES-1:0]          chosen_next;
   logic [SCHED_ENTRIES-1:0]          never_fits;
   logic [SCHED_ENTRIES-1:0]          never_fits_next;
-  logic [SCHED_ENTRIES-1:0]          pending_seen;
-  logic                              started_last;
+  logic [SCHED_ENTRIES-2:0]          pending_seen;    // the last entry is never passed over
+  logic [SCHED_ENTRIES-1:0]          higher_chosen;
 
   logic [TOWERS-1:0][SCHED_ENTRIES-1:0] pending_of_tower;
   logic [TOWERS-1:0][SCHED_ENTRIES-1:0] lower_of_tower;
   (* keep *) logic [TOWERS-1:0][GROUPS-1:0] tower_group_pending;
   (* keep *) logic [GROUPS-1:0]      group_blocking;
   logic [SCHED_ENTRIES-1:0]          lower_blocking;
-  logic [SCHED_ENTRIES-1:0]          lower_eligible;
   logic [SCHED_ENTRIES-1:0]          lower_never_fits;
-  logic [13:0]                       power_room;
   logic [5:0]                        share_total;
-  logic [6:0]                        share_room;
   logic [7:0]                        share_fits;      // bit k: a share of k fits
-  logic [SCHED_ENTRIES-1:0]          power_fits;
+  (* keep *) logic [SCHED_ENTRIES-1:0] base_fits;
+  (* keep *) logic [SCHED_ENTRIES-1:0] share_fits_entry;
+  (* keep *) logic [SCHED_ENTRIES-1:0] power_fits;
+  (* keep *) logic [SCHED_ENTRIES-1:0] weight_high_above;  // room[7:4] above the weight's upper nibble
+  (* keep *) logic [SCHED_ENTRIES-1:0] weight_high_equal;
+  (* keep *) logic [SCHED_ENTRIES-1:0] weight_low_fits;
+  (* keep *) logic                     room_large;          // the room is 256 or more
+  (* keep *) logic [SCHED_ENTRIES-1:0] group_has;           // an eligible entry below, in the entry's group
+  (* keep *) logic [GROUPS-1:0]        group_eligible;
+  (* keep *) logic [GROUPS-1:0]        group_below;         // a lower group holds an eligible entry
 
-  (* keep *) logic [GROUPS-1:0]      group_eligible;
-  (* keep *) logic [GROUPS-1:0]      group_first;     // lowest group with an eligible entry
-  (* keep *) logic [GROUPS-1:0][TOWERS-1:0] group_tower;  // tower of the group's first eligible entry
-  (* keep *) logic [1:0][TOWERS-1:0] half_tower;
-  logic [SCHED_ENTRIES-1:0]          first_in_group;
-  logic                              any_eligible;
   logic [39:0]                       start_field;
   logic [TOWERS-1:0]                 start_tower_hot;
+  (* keep *) logic [GROUPS-1:0][TOWERS-1:0] group_tower;  // tower of the group's chosen entry
   logic [SCHED_ENTRIES-1:0][7:0]     entry_field;
   logic [SCHED_ENTRIES-1:0]          failed_terms;
   logic [7:0]                        failed_field;
@@ -184,9 +198,8 @@ module admission_scheduler
   // The sums are kept in registers, so that the clock of a decision holds only a short
   // adder. A start joins them through start_weight and start_share_held for one clock, and
   // the registers after that. Each share register covers four towers and is chosen by their
-  // test ends from the sixteen subset sums, which are ready early. A budget write is
-  // subtracted for every slot, and the slot is chosen last. A weight is released one clock
-  // after drain_count reaches 2, so its pair is formed at 3.
+  // test ends from the sixteen subset sums, which are ready early. A weight is released one
+  // clock after drain_count reaches 2, so its pair is formed at 3.
   always_comb begin
     for (int k = 0; k < TOWERS / 2; k++) begin
       release_pair_next[k] = (drain_count[2*k] == DRAIN_BITS'(3) ? 9'(tower_weight[2*k]) : 9'd0)
@@ -200,32 +213,54 @@ module admission_scheduler
     end
     power_release_next = (11'(release_pair[0]) + 11'(release_pair[1])) + (11'(release_pair[2]) + 11'(release_pair[3]));
     power_held_next = power_held + 12'(start_weight) - 12'(power_release);
-    power_free_written = 14'd0;
-    power_free_kept = power_free - 14'(start_weight) + 14'(power_release);
-    for (int s = 0; s < SLOTS; s++) begin
-      power_free_slot[s] = 14'(slot_power[s]) - 14'(power_held) - 14'(start_weight) + 14'(power_release);
-      power_free_written = power_free_written | ({14{power_write_slot[s]}} & power_free_slot[s]);
+
+    // power free kept
+    kept_sum = power_free ^ 14'(power_release) ^ ~14'(start_weight);
+    kept_carry = 13'((power_free & 14'(power_release)) | (power_free & ~14'(start_weight))
+                     | (14'(power_release) & ~14'(start_weight)));
+    // release less held and start weight, for a budget write
+    base_sum = 14'(power_release) ^ ~14'(power_held) ^ ~14'(start_weight);
+    base_carry = 13'((14'(power_release) & ~14'(power_held)) | (14'(power_release) & ~14'(start_weight))
+                     | (~14'(power_held) & ~14'(start_weight)));
+
+    // The test ends arrive late, so the share that stays is chosen in two steps of four.
+    for (int q = 0; q < 2; q++) begin
+      for (int u = 0; u < 4; u++) begin
+        quad_half[q][u] = share_subset[q][{2'(u), ~end_on_issue[4*q +: 2]}];
+      end
+      quad_on_issue[q] = quad_half[q][~end_on_issue[4*q+2 +: 2]];
+      quad_on_watchdog[q] = share_subset[q][~watchdog_due[4*q +: 4]];
     end
 
-    share_total = 6'(share_quad[0]) + 6'(share_quad[1]) + 6'(start_share_held);
+    total_sum = 6'(share_quad[0]) ^ 6'(share_quad[1]) ^ 6'(start_share_held);
+    total_carry = 5'((6'(share_quad[0]) & 6'(share_quad[1])) | (6'(share_quad[0]) & 6'(start_share_held))
+                      | (6'(share_quad[1]) & 6'(start_share_held)));
+  end
+
+  // Each sum of three is reduced to two in carry-save form above, so that only one carry
+  // runs through its width. A budget write is summed for every slot, and the slot and issue
+  // choose last. The share fits compare the total with the budget less each share, which
+  // follows from the budget register alone.
+  always_comb begin
+    power_free_kept = kept_sum + {kept_carry, 1'b1};
+    power_free_written = 14'd0;
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_sum[s] = 14'(slot_power[s]) ^ base_sum ^ {base_carry, 1'b1};
+      slot_carry[s] = 13'((14'(slot_power[s]) & base_sum) | (14'(slot_power[s]) & {base_carry, 1'b1})
+                          | (base_sum & {base_carry, 1'b1}));
+      power_free_slot[s] = slot_sum[s] + {slot_carry[s], 1'b1};
+      power_free_written = power_free_written | ({14{power_write_slot[s]}} & power_free_slot[s]);
+    end
+    power_room = power_free + ~14'(start_weight) + 14'd1;
+
+    share_total = total_sum + {total_carry, 1'b0};
     share_sum = share_total[4:0];
-    share_room = 7'(share_budget) - 7'(share_total);
     for (int k = 0; k < 8; k++) begin
-      share_fits[k] = !share_room[6] && share_room[5:0] >= 6'(k);
+      share_fits[k] = 6'(share_budget) >= 6'(k) && share_total <= 6'(share_budget) - 6'(k);
     end
   end
 
-  // The power room feeds every entry's fit, and the power sum every read of 0x24.
-  split_adder #(
-    .WIDTH (14),
-    .LOW   (7)
-  ) u_power_room (
-    .a        (power_free),
-    .b        (~14'(start_weight)),
-    .carry_in (1'b1),
-    .sum      (power_room)
-  );
-
+  // The power sum feeds every read of 0x24.
   split_adder #(
     .WIDTH (12),
     .LOW   (6)
@@ -253,83 +288,100 @@ module admission_scheduler
     end
   end
 
+  // Each entry's power fit compares its weight with the shared room, nibble by nibble, so
+  // that the compare is a few gates. The terms from the registers alone are kept apart, so
+  // that the fits enter the eligibility last. The lowest eligible entry is found by groups
+  // of four.
+  assign room_large = power_room[12:8] != 5'd0;
+
   always_comb begin
     for (int t = 0; t < TOWERS; t++) begin
       lower_of_tower[t] = lower_or_grouped(pending_of_tower[t], tower_group_pending[t]);
     end
     lower_blocking = lower_or_grouped(entry_pending & entry_blocking, group_blocking);
     for (int e = 0; e < SCHED_ENTRIES; e++) begin
-      power_fits[e] = !power_room[13] && power_room[12:0] >= 13'(entry_weight[e]);
-      eligible_next[e] = entry_pending[e]
-                         && tower_idle[entry_tower[e]]
-                         && !lower_of_tower[entry_tower[e]][e]
-                         && power_fits[e]
-                         && share_fits[entry_share[e]]
-                         && !lower_blocking[e];
+      weight_high_above[e] = power_room[7:4] > entry_weight[e][7:4];
+      weight_high_equal[e] = power_room[7:4] == entry_weight[e][7:4];
+      weight_low_fits[e] = power_room[3:0] >= entry_weight[e][3:0];
+      power_fits[e] = !power_room[13]
+                      && (room_large || weight_high_above[e] || (weight_high_equal[e] && weight_low_fits[e]));
+      base_fits[e] = entry_pending[e]
+                     && tower_idle[entry_tower[e]]
+                     && !lower_of_tower[entry_tower[e]][e]
+                     && !lower_blocking[e];
+      share_fits_entry[e] = share_fits[entry_share[e]];
+      eligible_next[e] = base_fits[e] && share_fits_entry[e] && power_fits[e];
       never_fits_next[e] = entry_pending[e]
                            && (12'(entry_weight[e]) > power_budget || 5'(entry_share[e]) > share_budget)
                            && !mark_failed[e];
+    end
+
+    for (int g = 0; g < GROUPS; g++) begin
+      group_eligible[g] = eligible_next[4*g +: 4] != '0;
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      group_below[g] = (group_eligible & ((GROUPS'(1) << g) - GROUPS'(1))) != '0;
+    end
+    for (int e = 0; e < SCHED_ENTRIES; e++) begin
+      group_has[e] = (eligible_next[e/4*4 +: 4] & ((4'd1 << (e % 4)) - 4'd1)) != '0;
+      chosen_next[e] = eligible_next[e] && !group_has[e] && !group_below[e/4];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      eligible <= '0;
+      chosen <= '0;
+      chosen_any <= 1'b0;
       never_fits <= '0;
       pending_seen <= '0;
-      started_last <= 1'b0;
     end else begin
-      eligible <= eligible_next;
+      chosen <= chosen_next;
+      chosen_any <= group_eligible != '0;
       never_fits <= never_fits_next;
-      pending_seen <= entry_pending;
-      started_last <= start_valid;
+      pending_seen <= entry_pending[SCHED_ENTRIES-2:0];
     end
   end
 
   // DECISION
+  // The lowest eligible entry is chosen from the state of the last clock and registered, so
+  // a start settles in a gate from flops. No start follows the clock of a start, whose
+  // trunk_start_valid is still high.
   always_comb begin
-    lower_eligible = lower_or(eligible);
     lower_never_fits = lower_or(never_fits);
-    start_valid = !started_last && any_eligible;
+    start_valid = chosen_any && !trunk_start_valid;
     start_tower = start_tower_hot & {TOWERS{start_valid}};
-    for (int e = 0; e < SCHED_ENTRIES; e++) begin
-      start_entry[e] = first_in_group[e] && group_first[e/4] && !started_last;
+    start_entry = chosen & {SCHED_ENTRIES{!trunk_start_valid}};
+    higher_chosen[SCHED_ENTRIES-1] = 1'b0;
+    for (int e = SCHED_ENTRIES - 2; e >= 0; e--) begin
+      higher_chosen[e] = higher_chosen[e+1] | chosen[e+1];
     end
-    passed_over = pending_seen & ~(lower_eligible | eligible) & {SCHED_ENTRIES{start_valid}};
+    passed_over = {1'b0, pending_seen & higher_chosen[SCHED_ENTRIES-2:0]} & {SCHED_ENTRIES{start_valid}};
     failed_valid = never_fits != '0;
     mark_failed = never_fits & ~lower_never_fits;
   end
 
   // SELECTED ENTRY FIELDS
-  // The lowest eligible entry is chosen in two steps, the lowest group of four entries with
-  // an eligible entry and the first eligible entry of every group, so that the start flags
-  // of the towers settle in a few gates. The group signals are kept as nets of their own,
-  // because synthesis otherwise chains the choice over all 24 entries.
+  // The fields are taken from the choice alone, and the start flags qualify them where
+  // they are used.
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
-      group_eligible[g] = eligible[4*g +: 4] != '0;
       group_tower[g] = '0;
       for (int i = 0; i < 4; i++) begin
-        first_in_group[4*g+i] = eligible[4*g+i] && (eligible[4*g +: 4] & ((4'd1 << i) - 4'd1)) == '0;
-        group_tower[g] = group_tower[g] | ({TOWERS{first_in_group[4*g+i]}} & (TOWERS'(1) << entry_tower[4*g+i]));
+        group_tower[g] = group_tower[g] | ({TOWERS{chosen[4*g+i]}} & (TOWERS'(1) << entry_tower[4*g+i]));
       end
     end
-  end
-
-  always_comb begin
+    start_tower_hot = '0;
     for (int g = 0; g < GROUPS; g++) begin
-      group_first[g] = group_eligible[g] && (group_eligible & ((GROUPS'(1) << g) - GROUPS'(1))) == '0;
+      start_tower_hot = start_tower_hot | group_tower[g];
     end
-    for (int h = 0; h < 2; h++) begin
-      half_tower[h] = '0;
-      for (int g = h * GROUPS / 2; g < (h + 1) * GROUPS / 2; g++) begin
-        half_tower[h] = half_tower[h] | ({TOWERS{group_first[g]}} & group_tower[g]);
-      end
+    start_field = '0;
+    for (int e = 0; e < SCHED_ENTRIES; e++) begin
+      start_field = start_field | ({40{chosen[e]}} & {5'(e), entry_tower[e], entry_die_set[e], entry_mode[e],
+                                                        entry_weight[e], entry_share[e], entry_pattern_count[e]});
     end
-    any_eligible = group_eligible != '0;
+    {start_index, start_tower_number, start_die_set, start_mode, start_weight_select, start_share,
+     start_pattern_count} = start_field;
   end
-
-  assign start_tower_hot = half_tower[0] | half_tower[1];
 
   // NEVER-FIT ENTRY FIELDS
   always_comb begin
@@ -343,16 +395,6 @@ module admission_scheduler
       failed_field[b] = |failed_terms;
     end
     {failed_index, failed_tower} = failed_field;
-  end
-
-  always_comb begin
-    start_field = '0;
-    for (int e = 0; e < SCHED_ENTRIES; e++) begin
-      start_field = start_field | ({40{start_entry[e]}} & {5'(e), entry_tower[e], entry_die_set[e], entry_mode[e],
-                                                           entry_weight[e], entry_share[e], entry_pattern_count[e]});
-    end
-    {start_index, start_tower_number, start_die_set, start_mode, start_weight_select, start_share,
-     start_pattern_count} = start_field;
   end
 
   // PER-TOWER TEST REGISTERS
@@ -414,21 +456,13 @@ module admission_scheduler
       share_quad <= '0;
     end else begin
       power_held <= power_held_next;
-      if (power_write) begin
-        power_free <= power_free_written;
-      end else begin
-        power_free <= power_free_kept;
-      end
+      power_free <= power_write ? power_free_written : power_free_kept;
       start_weight <= start_valid ? start_weight_select : 8'd0;
       start_share_held <= start_valid ? start_share : 3'd0;
       power_release <= power_release_next;
       release_pair <= release_pair_next;
       for (int q = 0; q < 2; q++) begin
-        if (issue) begin
-          share_quad[q] <= share_subset[q][~end_on_issue[4*q +: 4]];
-        end else begin
-          share_quad[q] <= share_subset[q][~watchdog_due[4*q +: 4]];
-        end
+        share_quad[q] <= issue ? quad_on_issue[q] : quad_on_watchdog[q];
       end
     end
   end
@@ -455,8 +489,7 @@ module admission_scheduler
 
   always_ff @(posedge clk) begin
     if (start_valid) begin
-      trunk_start_tower <= start_tower_number;
-      trunk_start_word <= {start_pattern_count, 3'd0, start_mode, start_die_set, start_tower_number, start_index};
+      trunk_start_word <= {start_pattern_count, start_mode, start_die_set, start_tower_number, start_index};
     end
   end
 

@@ -5,12 +5,13 @@ module config_decoder
   input  logic                              clk,
   input  logic                              rst_n,
   // spine commands of the head beat
-  input  logic [2:0]                        issue_terms,   // head valid, no tower waits, the reads fit
+  input  logic [2:0]                        issue_terms,   // head pointer and each entry's issue flag
   input  logic [SLOTS-1:0]                  spine_write,
   input  logic [SLOTS-1:0]                  spine_abort,
   input  logic [SLOTS-1:0][5:0]             slot_address,
   input  logic [SLOTS-1:0][2:0]             slot_entry_group,  // entry address, bits 4:3 one-hot
   input  logic [SLOTS-1:0][7:0]             slot_entry_low,    // and bits 2:0
+  input  logic [SLOTS-1:0][7:0]             slot_register_hot, // register 0x20 + n, n one-hot
   input  logic [SLOTS-1:0][63:0]            slot_data,
   // read answers of the slots
   output logic [SLOTS-1:0][63:0]            read_data,
@@ -18,6 +19,7 @@ module config_decoder
   input  logic [SCHED_ENTRIES-1:0][2:0]     entry_state,
   input  logic [SCHED_ENTRIES-1:0]          entry_pending,
   input  logic [SCHED_ENTRIES-1:0]          entry_running,
+  input  logic [SCHED_ENTRIES-1:0]          entry_written,     // the fields hold a written value
   input  logic [SCHED_ENTRIES-1:0][2:0]     entry_tower,
   input  logic [SCHED_ENTRIES-1:0][3:0]     entry_die_set,
   input  logic [SCHED_ENTRIES-1:0]          entry_mode,
@@ -40,8 +42,6 @@ module config_decoder
   output logic [15:0]                       watchdog_limit,
   output logic                              limit_zero,        // watchdog_limit is 0
   output logic                              limit_one,         // watchdog_limit is 1
-  output logic                              limit_write,
-  output logic [15:0]                       limit_write_data,
   input  logic [15:0]                       error_sticky,
   input  logic [15:0]                       error_count,
   input  logic [11:0]                       power_sum,
@@ -57,7 +57,7 @@ module config_decoder
 
   logic issue;
 
-  assign issue = &issue_terms;
+  assign issue = issue_terms[2] ? issue_terms[1] : issue_terms[0];
 
   logic [SCHED_ENTRIES-1:0]            entry_busy;
   logic [SLOTS-1:0][4:0]               entry_index;
@@ -76,7 +76,7 @@ module config_decoder
   logic [SCHED_ENTRIES-1:0][63:0]      entry_word;
   logic [6:0][63:0]                    register_word;
   logic [SLOTS-1:0][SCHED_ENTRIES-1:0] slot_entry_hot;
-  logic [SLOTS-1:0][6:0]               slot_register_hot;
+  logic [SLOTS-1:0][SCHED_ENTRIES-1:0] slot_entry_read;   // addressed and written since reset
 
   // ENTRY STATES
   always_comb begin
@@ -97,15 +97,16 @@ module config_decoder
       entry_index[s] = slot_address[s][4:0];
       for (int e = 0; e < SCHED_ENTRIES; e++) begin
         slot_entry_hot[s][e] = slot_entry_group[s][e/8] && slot_entry_low[s][e%8];
+        slot_entry_read[s][e] = slot_entry_hot[s][e] && entry_written[e];
         write_hit[s][e] = spine_write[s] && slot_entry_hot[s][e];
         if (write_hit[s][e]) begin
           write_wanted[e] = 1'b1;
         end
       end
-      write_power[s] = spine_write[s] && slot_address[s] == 6'h20;
-      write_share[s] = spine_write[s] && slot_address[s] == 6'h21;
-      write_limit[s] = spine_write[s] && slot_address[s] == 6'h22;
-      write_errors[s] = spine_write[s] && slot_address[s] == 6'h23;
+      write_power[s] = spine_write[s] && slot_register_hot[s][0];
+      write_share[s] = spine_write[s] && slot_register_hot[s][1];
+      write_limit[s] = spine_write[s] && slot_register_hot[s][2];
+      write_errors[s] = spine_write[s] && slot_register_hot[s][3];
       if (write_power[s]) begin
         power_data = slot_data[s][11:0];
       end
@@ -120,7 +121,8 @@ module config_decoder
 
       abort_taken[s] = 1'b0;
       for (int t = 0; t < TOWERS; t++) begin
-        abort_match[s][t] = spine_abort[s] && tower_entry[t] == entry_index[s];
+        abort_match[s][t] = spine_abort[s] && slot_entry_group[s][tower_entry[t][4:3]]
+                            && slot_entry_low[s][tower_entry[t][2:0]];
         if (abort_match[s][t] && running[t] && !last_to[t]) begin
           abort_taken[s] = 1'b1;
         end
@@ -129,7 +131,7 @@ module config_decoder
       refused_busy[s] = (slot_entry_hot[s] & entry_busy) != '0;
       refused_tower[s] = 3'd0;
       for (int e = 0; e < SCHED_ENTRIES; e++) begin
-        refused_tower[s] = refused_tower[s] | ({3{slot_entry_hot[s][e]}} & entry_tower[e]);
+        refused_tower[s] = refused_tower[s] | ({3{slot_entry_read[s][e]}} & entry_tower[e]);
       end
       entry_refused[s] = (spine_abort[s] && !abort_taken[s]) || (spine_write[s] && refused_busy[s]);
       refused_entry[s] = entry_index[s];
@@ -144,8 +146,6 @@ module config_decoder
       end
     end
     power_write = issue && write_power != '0;
-    limit_write = issue && write_limit != '0;
-    limit_write_data = limit_data;
     for (int s = 0; s < SLOTS; s++) begin
       power_write_slot[s] = write_power[s] && (write_power >> (s + 1)) == '0;
     end
@@ -198,10 +198,9 @@ module config_decoder
     for (int s = 0; s < SLOTS; s++) begin
       read_data[s] = 64'd0;
       for (int e = 0; e < SCHED_ENTRIES; e++) begin
-        read_data[s] = read_data[s] | ({64{slot_entry_hot[s][e]}} & entry_word[e]);
+        read_data[s] = read_data[s] | ({64{slot_entry_read[s][e]}} & entry_word[e]);
       end
       for (int k = 0; k < 7; k++) begin
-        slot_register_hot[s][k] = slot_address[s][5] && slot_address[s][2:0] == 3'(k);
         read_data[s] = read_data[s] | ({64{slot_register_hot[s][k]}} & register_word[k]);
       end
     end

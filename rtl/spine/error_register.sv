@@ -4,7 +4,7 @@ module error_register
 (
   input  logic                   clk,
   input  logic                   rst_n,
-  input  logic [2:0]             issue_terms,    // head valid, no tower waits, the reads fit
+  input  logic [2:0]             issue_terms,    // head pointer and each entry's issue flag
   input  logic [SLOTS-1:0][3:0]  slot_code,      // outcomes if the beat issues
   input  logic [SLOTS-1:0]       slot_discard,   // the slot's word is discarded (codes 1 to 4)
   input  logic [SLOTS-1:0][15:0] clear_sticky,
@@ -18,7 +18,7 @@ module error_register
 
   logic issue;
 
-  assign issue = &issue_terms;
+  assign issue = issue_terms[2] ? issue_terms[1] : issue_terms[0];
 
   // The events of a clock are registered with the issue flag and applied one clock later,
   // to keep the issue decision out of the count adder. The outputs include the pending

@@ -20,8 +20,7 @@ module hub
   output logic [511:0] trunk_data,
   output logic [31:0]  trunk_user,
   output logic         trunk_start_valid,
-  output logic [2:0]   trunk_start_tower,
-  output logic [31:0]  trunk_start_word,
+  output logic [28:0]  trunk_start_word,
   output logic [7:0]   trunk_abort,
   output logic [15:0]  trunk_abort_cause,
   // return chain
@@ -34,48 +33,58 @@ module hub
 
   // INGRESS
   logic             live;
-  logic             head_valid;
   logic [511:0]     head_data;
   logic [31:0]      head_user;
   logic [SLOTS-1:0][TOWERS-1:0] head_tower_hot;
   logic [SLOTS-1:0][2:0] head_entry_group;
   logic [SLOTS-1:0][7:0] head_entry_low;
+  logic [SLOTS-1:0][7:0] head_register_hot;
   logic [SLOTS-1:0] head_stream;
-  logic [SLOTS-1:0] head_data_word;
-  logic [SLOTS-1:0] head_last_word;
   logic [SLOTS-1:0] head_tile_config;
-  logic [SLOTS-1:0] head_tile_read;
   logic [SLOTS-1:0] head_spine_write;
   logic [SLOTS-1:0] head_spine_read;
   logic [SLOTS-1:0] head_spine_abort;
+  logic [SLOTS-1:0] head_second;
+  logic [TOWERS-1:0] head_word_claim;
+  logic [TOWERS-1:0] head_data_claim;
+  logic [TOWERS-1:0] head_last_claim;
+  logic [TOWERS-1:0] head_read_claim;
   logic [2:0]       issue_terms;
   logic [31:0]      cycle_count;
+  logic [TOWERS-1:0] pace_hold;
+  logic [TOWERS-1:0] read_outstanding;
+  logic [SLOTS:1]   readback_room;
 
   ingress_buffer u_ingress_buffer (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .towers_ready (towers_ready),
-    .ing_tdata    (ing_tdata),
-    .ing_tuser    (ing_tuser),
-    .ing_tvalid   (ing_tvalid),
-    .ing_tready   (ing_tready),
-    .issue_terms  (issue_terms),
-    .live         (live),
-    .head_valid       (head_valid),
-    .head_data        (head_data),
-    .head_user        (head_user),
-    .head_tower_hot   (head_tower_hot),
-    .head_entry_group (head_entry_group),
-    .head_entry_low   (head_entry_low),
-    .head_stream      (head_stream),
-    .head_data_word   (head_data_word),
-    .head_last_word   (head_last_word),
-    .head_tile_config (head_tile_config),
-    .head_tile_read   (head_tile_read),
-    .head_spine_write (head_spine_write),
-    .head_spine_read  (head_spine_read),
-    .head_spine_abort (head_spine_abort)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .scan_en           (scan_en),
+    .towers_ready      (towers_ready),
+    .ing_tdata         (ing_tdata),
+    .ing_tuser         (ing_tuser),
+    .ing_tvalid        (ing_tvalid),
+    .ing_tready        (ing_tready),
+    .pace_hold         (pace_hold),
+    .read_outstanding  (read_outstanding),
+    .readback_room     (readback_room),
+    .issue_terms       (issue_terms),
+    .live              (live),
+    .head_data         (head_data),
+    .head_user         (head_user),
+    .head_tower_hot    (head_tower_hot),
+    .head_entry_group  (head_entry_group),
+    .head_entry_low    (head_entry_low),
+    .head_register_hot (head_register_hot),
+    .head_stream       (head_stream),
+    .head_tile_config  (head_tile_config),
+    .head_spine_write  (head_spine_write),
+    .head_spine_read   (head_spine_read),
+    .head_spine_abort  (head_spine_abort),
+    .head_second       (head_second),
+    .head_word_claim   (head_word_claim),
+    .head_data_claim   (head_data_claim),
+    .head_last_claim   (head_last_claim),
+    .head_read_claim   (head_read_claim)
   );
 
   // Timestamps read 0 in T0, the first clock with ing_tready high. The upper half counts
@@ -104,10 +113,8 @@ module hub
   logic [TOWERS-1:0]      running;
   logic [TOWERS-1:0]      draining;
   logic [TOWERS-1:0]      tower_busy;
-  logic [TOWERS-1:0]      pace_hold;
   logic [TOWERS-1:0]      start_tower;
   logic [TOWERS-1:0]      read_release;
-  logic [SLOTS:1]         readback_room;
   logic [TOWERS-1:0]      word_to;
   logic [TOWERS-1:0]      data_to;
   logic [TOWERS-1:0]      last_to;
@@ -130,25 +137,25 @@ module hub
     .clk              (clk),
     .rst_n            (rst_n),
     .scan_en          (scan_en),
-    .head_valid       (head_valid),
+    .issue_terms      (issue_terms),
     .head_data        (head_data),
     .head_user        (head_user),
     .head_tower_hot   (head_tower_hot),
     .head_stream      (head_stream),
-    .head_data_word   (head_data_word),
-    .head_last_word   (head_last_word),
     .head_tile_config (head_tile_config),
-    .head_tile_read   (head_tile_read),
     .head_spine_write (head_spine_write),
     .head_spine_read  (head_spine_read),
     .head_spine_abort (head_spine_abort),
+    .head_second      (head_second),
+    .head_word_claim  (head_word_claim),
+    .head_data_claim  (head_data_claim),
+    .head_last_claim  (head_last_claim),
+    .head_read_claim  (head_read_claim),
     .running          (running),
     .busy             (tower_busy),
-    .pace_hold        (pace_hold),
     .start_tower      (start_tower),
     .read_release     (read_release),
-    .readback_room    (readback_room),
-    .issue_terms      (issue_terms),
+    .read_outstanding (read_outstanding),
     .word_to          (word_to),
     .data_to          (data_to),
     .last_to          (last_to),
@@ -164,8 +171,6 @@ module hub
   logic [15:0]       watchdog_limit;
   logic              limit_zero;
   logic              limit_one;
-  logic              limit_write;
-  logic [15:0]       limit_write_data;
   logic [TOWERS-1:0] watchdog_due;
   logic [TOWERS-1:0] watchdog_expired;
   logic [TOWERS-1:0] test_end;
@@ -183,8 +188,6 @@ module hub
     .watchdog_limit   (watchdog_limit),
     .limit_zero       (limit_zero),
     .limit_one        (limit_one),
-    .limit_write      (limit_write),
-    .limit_write_data (limit_write_data),
     .pace_hold        (pace_hold),
     .watchdog_due     (watchdog_due)
   );
@@ -200,6 +203,7 @@ module hub
   logic [SCHED_ENTRIES-1:0]       entry_pending;
   logic [SCHED_ENTRIES-1:0]       entry_running;
   logic [SCHED_ENTRIES-1:0]       entry_blocking;
+  logic [SCHED_ENTRIES-1:0]       entry_written;
   logic [SCHED_ENTRIES-1:0][2:0]  entry_tower;
   logic [SCHED_ENTRIES-1:0][3:0]  entry_die_set;
   logic [SCHED_ENTRIES-1:0]       entry_mode;
@@ -223,6 +227,7 @@ module hub
     .pending       (entry_pending),
     .running       (entry_running),
     .blocking      (entry_blocking),
+    .written       (entry_written),
     .tower         (entry_tower),
     .die_set       (entry_die_set),
     .mode          (entry_mode),
@@ -294,7 +299,6 @@ module hub
     .failed_index        (failed_index),
     .failed_tower        (failed_tower),
     .trunk_start_valid   (trunk_start_valid),
-    .trunk_start_tower   (trunk_start_tower),
     .trunk_start_word    (trunk_start_word),
     .trunk_abort         (trunk_abort),
     .trunk_abort_cause   (trunk_abort_cause)
@@ -319,11 +323,13 @@ module hub
     .slot_address        (slot_address),
     .slot_entry_group    (head_entry_group),
     .slot_entry_low      (head_entry_low),
+    .slot_register_hot   (head_register_hot),
     .slot_data           (slot_data),
     .read_data           (read_data),
     .entry_state         (entry_state),
     .entry_pending       (entry_pending),
     .entry_running       (entry_running),
+    .entry_written       (entry_written),
     .entry_tower         (entry_tower),
     .entry_die_set       (entry_die_set),
     .entry_mode          (entry_mode),
@@ -344,8 +350,6 @@ module hub
     .watchdog_limit      (watchdog_limit),
     .limit_zero          (limit_zero),
     .limit_one           (limit_one),
-    .limit_write         (limit_write),
-    .limit_write_data    (limit_write_data),
     .error_sticky        (error_sticky),
     .error_count         (error_count),
     .power_sum           (power_sum),

@@ -8,21 +8,19 @@ module pacing
   input  logic [TOWERS-1:0] tower_mode,
   input  logic [TOWERS-1:0] start_tower,
   input  logic [TOWERS-1:0] test_end,
-  input  logic [2:0]        issue_terms,   // head valid, no tower waits, the reads fit
+  input  logic [2:0]        issue_terms,   // head pointer and each entry's issue flag
   input  logic [TOWERS-1:0] word_to,
   input  logic [TOWERS-1:0] data_to,
   input  logic [15:0]       watchdog_limit,
   input  logic              limit_zero,
   input  logic              limit_one,
-  input  logic              limit_write,     // watchdog_limit is written in this clock
-  input  logic [15:0]       limit_write_data,
   output logic [TOWERS-1:0] pace_hold,       // a stream word for the tower must wait
   output logic [TOWERS-1:0] watchdog_due     // expires unless a word issues for it
 );
 
   logic issue;
 
-  assign issue = &issue_terms;
+  assign issue = issue_terms[2] ? issue_terms[1] : issue_terms[0];
 
   logic [TOWERS-1:0][1:0]  pace_count;
   logic [TOWERS-1:0]       paced_word;
@@ -31,15 +29,11 @@ module pacing
   logic [TOWERS-1:0][15:0] quiet_clocks;   // clocks up to and including this one without a word
   logic [TOWERS-1:0][15:0] quiet_next;
   logic [TOWERS-1:0]       limit_reached;  // quiet_count is at least the limit
-  logic [TOWERS-1:0]       reached_kept;
-  logic [TOWERS-1:0]       reached_written;
 
   // The comparisons are made by nibbles, which are kept as nets of their own, because
   // synthesis otherwise chains all sixteen bits.
-  (* keep *) logic [TOWERS-1:0][3:0] kept_above;
-  (* keep *) logic [TOWERS-1:0][3:0] kept_equal;
-  (* keep *) logic [TOWERS-1:0][3:0] written_above;
-  (* keep *) logic [TOWERS-1:0][3:0] written_equal;
+  (* keep *) logic [TOWERS-1:0][3:0] nibble_above;
+  (* keep *) logic [TOWERS-1:0][3:0] nibble_equal;
 
   // QUIET CLOCKS
   // A start or an issued word only sets the fed flag, and the count restarts from it in the
@@ -56,48 +50,34 @@ module pacing
     end
   end
 
+  // The count is read only while the tower runs, and a start sets the fed flag, so the count
+  // restarts from it and needs no reset.
   always_ff @(posedge clk) begin
     for (int t = 0; t < TOWERS; t++) begin
       if (!rst_n) begin
         fed[t] <= 1'b0;
-        quiet_count[t] <= 16'd0;
       end else begin
         fed[t] <= start_tower[t] || (issue && word_to[t]);
-        quiet_count[t] <= quiet_next[t];
       end
-    end
-  end
-
-  // WATCHDOG
-  // The comparison of the count with the limit is registered from the next count and the
-  // next limit, so that the expiry follows from registers in a few gates. The limit that is
-  // written in this clock is compared as well, and the write selects last.
-  always_comb begin
-    for (int t = 0; t < TOWERS; t++) begin
-      for (int n = 0; n < 4; n++) begin
-        kept_above[t][n] = quiet_next[t][4*n +: 4] > watchdog_limit[4*n +: 4];
-        kept_equal[t][n] = quiet_next[t][4*n +: 4] == watchdog_limit[4*n +: 4];
-        written_above[t][n] = quiet_next[t][4*n +: 4] > limit_write_data[4*n +: 4];
-        written_equal[t][n] = quiet_next[t][4*n +: 4] == limit_write_data[4*n +: 4];
-      end
-      reached_kept[t] = kept_above[t][3] | (kept_equal[t][3] & (kept_above[t][2] | (kept_equal[t][2]
-                        & (kept_above[t][1] | (kept_equal[t][1] & (kept_above[t][0] | kept_equal[t][0]))))));
-      reached_written[t] = written_above[t][3] | (written_equal[t][3] & (written_above[t][2]
-                           | (written_equal[t][2] & (written_above[t][1] | (written_equal[t][1]
-                           & (written_above[t][0] | written_equal[t][0]))))));
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      limit_reached <= '1;
-    end else begin
-      limit_reached <= limit_write ? reached_written : reached_kept;
-    end
+    quiet_count <= quiet_next;
   end
 
+  // WATCHDOG
+  // The count and the limit are both registers, so the expiry follows from flops in a few
+  // gates, and a limit written in one clock governs the next.
   always_comb begin
     for (int t = 0; t < TOWERS; t++) begin
+      for (int n = 0; n < 4; n++) begin
+        nibble_above[t][n] = quiet_count[t][4*n +: 4] > watchdog_limit[4*n +: 4];
+        nibble_equal[t][n] = quiet_count[t][4*n +: 4] == watchdog_limit[4*n +: 4];
+      end
+      limit_reached[t] = nibble_above[t][3] | (nibble_equal[t][3] & (nibble_above[t][2]
+                         | (nibble_equal[t][2] & (nibble_above[t][1] | (nibble_equal[t][1]
+                         & (nibble_above[t][0] | nibble_equal[t][0]))))));
       watchdog_due[t] = running[t] && !limit_zero && (fed[t] ? limit_one : limit_reached[t]);
     end
   end

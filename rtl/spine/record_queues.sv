@@ -7,7 +7,7 @@ module record_queues
   input  logic                   scan_en,
   input  logic [31:0]            cycle_count,
   // events of the clock, the slot events valid only if the beat issues
-  input  logic [2:0]             issue_terms,     // head valid, no tower waits, the reads fit
+  input  logic [2:0]             issue_terms,     // head pointer and each entry's issue flag
   input  logic [SLOTS-1:0]       slot_error,
   input  logic [SLOTS-1:0][3:0]  slot_code,
   input  logic [SLOTS-1:0][2:0]  slot_error_tower,
@@ -55,7 +55,7 @@ module record_queues
 
   logic issue;
 
-  assign issue = &issue_terms;
+  assign issue = issue_terms[2] ? issue_terms[1] : issue_terms[0];
 
   // Saturating counts up to four, as thermometer codes (bit k-1: at least k).
   function automatic logic [3:0] merge_counts(input logic [3:0] a, input logic [3:0] b);
@@ -99,14 +99,14 @@ module record_queues
 
   logic [START_DEPTH-1:0][12:0]    start_record_q;   // tower, entry, die set, mode
   logic [START_DEPTH-1:0][31:0]    start_time_q;
-  logic [START_DEPTH-1:0][7:0]     start_sequence_q;
+  logic [START_DEPTH-1:0][4:0]     start_batch_q;    // the order key is KEY_START
   logic [2:0]                      start_write;
   logic [2:0]                      start_read;
   logic [3:0]                      start_count;
 
   logic [READBACK_DEPTH-1:0][5:0]  readback_address_q;
   logic [READBACK_DEPTH-1:0][63:0] readback_data_q;
-  logic [READBACK_DEPTH-1:0][7:0]  readback_sequence_q;
+  logic [READBACK_DEPTH-1:0][6:0]  readback_sequence_q;  // batch and slot
   logic [1:0]                      readback_write;
   logic [READBACK_DEPTH-1:0]       readback_issue_hot;   // next place for an answer
   logic [1:0]                      readback_read;
@@ -116,55 +116,6 @@ module record_queues
   logic [ERROR_DEPTH-1:0]          error_read_hot;
   logic [START_DEPTH-1:0]          start_read_hot;
   logic [READBACK_DEPTH-1:0]       readback_read_hot;
-
-  // READ ANSWERS
-  // Answers are written in the issue clock and become visible with their sequence number
-  // one clock later, when the other records of that clock are ordered.
-  logic [SLOTS-1:0][1:0]       issue_rank;
-  logic [2:0]                  reads_issued;
-  logic [SLOTS-1:0]            place_used;
-  logic [SLOTS-1:0][5:0]       read_address;
-  logic [SLOTS-1:0][SLOTS-1:0] read_select;       // the slot whose answer lands in the place
-  logic [SLOTS-1:0][63:0]      place_answer;
-
-  always_comb begin
-    reads_issued = 3'd0;
-    for (int s = 0; s < SLOTS; s++) begin
-      issue_rank[s] = reads_issued[1:0];
-      reads_issued = reads_issued + 3'(spine_read[s]);
-    end
-    for (int p = 0; p < SLOTS; p++) begin
-      read_address[p] = 6'd0;
-      place_answer[p] = 64'd0;
-      for (int s = 0; s < SLOTS; s++) begin
-        read_select[p][s] = spine_read[s] && readback_issue_hot[2'(p) - issue_rank[s]];
-        read_address[p] = read_address[p] | ({6{read_select[p][s]}} & slot_address[s]);
-        place_answer[p] = place_answer[p] | ({64{read_select[p][s]}} & read_data[s]);
-      end
-      place_used[p] = read_select[p] != '0;
-    end
-  end
-
-  for (genvar p = 0; p < READBACK_DEPTH; p++) begin : g_readback
-    logic        place_clk;
-    logic [5:0]  place_address;
-    logic [63:0] place_data;
-
-    clock_gate u_place_gate (
-      .clk         (clk),
-      .enable      (issue & place_used[p]),
-      .test_enable (scan_en),
-      .gated_clk   (place_clk)
-    );
-
-    always_ff @(posedge place_clk) begin
-      place_address <= read_address[p];
-      place_data <= place_answer[p];
-    end
-
-    assign readback_address_q[p] = place_address;
-    assign readback_data_q[p] = place_data;
-  end
 
   // EVENT REGISTER
   logic [31:0]            ev_time;
@@ -266,6 +217,79 @@ module record_queues
     end
   end
 
+  // READ ANSWERS
+  // Each slot's answer is held in a register of its own in the issue clock, and moves to its
+  // place one clock later, when the other records of that clock are ordered and the
+  // answers become visible with their sequence number. This keeps the choice of place out
+  // of the issue clock.
+  logic [2:0]                  reads_issued;
+  logic [SLOTS-1:0][5:0]       answer_address;
+  logic [SLOTS-1:0][63:0]      answer_data;
+  logic [SLOTS-1:0][SLOTS-1:0] place_select;      // the slot whose answer moves to the place
+  logic [SLOTS-1:0][5:0]       place_address_next;
+  logic [SLOTS-1:0][63:0]      place_answer;
+
+  always_comb begin
+    reads_issued = 3'd0;
+    for (int s = 0; s < SLOTS; s++) begin
+      reads_issued = reads_issued + 3'(spine_read[s]);
+    end
+  end
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_answer
+    logic        answer_clk;
+    logic [5:0]  address_q;
+    logic [63:0] data_q;
+
+    clock_gate u_answer_gate (
+      .clk         (clk),
+      .enable      (issue & spine_read[s]),
+      .test_enable (scan_en),
+      .gated_clk   (answer_clk)
+    );
+
+    always_ff @(posedge answer_clk) begin
+      address_q <= slot_address[s];
+      data_q <= read_data[s];
+    end
+
+    assign answer_address[s] = address_q;
+    assign answer_data[s] = data_q;
+  end
+
+  always_comb begin
+    for (int p = 0; p < SLOTS; p++) begin
+      place_address_next[p] = 6'd0;
+      place_answer[p] = 64'd0;
+      for (int s = 0; s < SLOTS; s++) begin
+        place_select[p][s] = ev_read[s] && readback_write + read_rank[s] == 2'(p);
+        place_address_next[p] = place_address_next[p] | ({6{place_select[p][s]}} & answer_address[s]);
+        place_answer[p] = place_answer[p] | ({64{place_select[p][s]}} & answer_data[s]);
+      end
+    end
+  end
+
+  for (genvar p = 0; p < READBACK_DEPTH; p++) begin : g_readback
+    logic        place_clk;
+    logic [5:0]  place_address;
+    logic [63:0] place_data;
+
+    clock_gate u_place_gate (
+      .clk         (clk),
+      .enable      (place_select[p] != '0),
+      .test_enable (scan_en),
+      .gated_clk   (place_clk)
+    );
+
+    always_ff @(posedge place_clk) begin
+      place_address <= place_address_next[p];
+      place_data <= place_answer[p];
+    end
+
+    assign readback_address_q[p] = place_address;
+    assign readback_data_q[p] = place_data;
+  end
+
   // ERROR QUEUE
   // A kept candidate of rank r goes to the place r after the write pointer.
   always_comb begin
@@ -333,7 +357,7 @@ module record_queues
     if (start_keep) begin
       start_record_q[start_write] <= ev_start_record;
       start_time_q[start_write] <= ev_time;
-      start_sequence_q[start_write] <= {batch, KEY_START};
+      start_batch_q[start_write] <= batch;
     end
   end
 
@@ -341,7 +365,7 @@ module record_queues
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
       if (ev_read[s]) begin
-        readback_sequence_q[readback_write + read_rank[s]] <= {batch, 3'(s)};
+        readback_sequence_q[readback_write + read_rank[s]] <= {batch, 2'(s)};
       end
     end
   end
@@ -406,20 +430,22 @@ module record_queues
   // or, when the queue runs empty, the first record that this clock queues. A record that
   // enters an empty queue is the first of its kind in the clock.
   logic [2:0] error_first_key;
-  logic [2:0] readback_first_key;
+  logic [1:0] readback_first_slot;
   logic [7:0] error_second_sequence;
-  logic [7:0] start_second_sequence;
-  logic [7:0] readback_second_sequence;
+  logic [4:0] start_second_batch;
+  logic [6:0] readback_second_sequence;
+  logic [4:0] start_head_batch;
+  logic [6:0] readback_head_sequence;
 
   always_comb begin
     error_first_key = KEY_LATE;
-    readback_first_key = 3'd0;
+    readback_first_slot = 2'd0;
     for (int s = SLOTS - 1; s >= 0; s--) begin
       if (candidate[s]) begin
         error_first_key = 3'(s);
       end
       if (ev_read[s]) begin
-        readback_first_key = 3'(s);
+        readback_first_slot = 2'(s);
       end
     end
     error_second_sequence = 8'd0;
@@ -428,13 +454,13 @@ module record_queues
         error_second_sequence = error_second_sequence | error_sequence_q[q];
       end
     end
-    start_second_sequence = 8'd0;
+    start_second_batch = 5'd0;
     for (int q = 0; q < START_DEPTH; q++) begin
       if (start_read_hot[(q + START_DEPTH - 1) % START_DEPTH]) begin
-        start_second_sequence = start_second_sequence | start_sequence_q[q];
+        start_second_batch = start_second_batch | start_batch_q[q];
       end
     end
-    readback_second_sequence = 8'd0;
+    readback_second_sequence = 7'd0;
     for (int q = 0; q < READBACK_DEPTH; q++) begin
       if (readback_read_hot[(q + READBACK_DEPTH - 1) % READBACK_DEPTH]) begin
         readback_second_sequence = readback_second_sequence | readback_sequence_q[q];
@@ -449,16 +475,21 @@ module record_queues
       error_sequence <= error_second_sequence;
     end
     if (start_pop ? start_count < 4'd2 : start_count == 4'd0) begin
-      start_sequence <= {batch, KEY_START};
+      start_head_batch <= batch;
     end else if (start_pop) begin
-      start_sequence <= start_second_sequence;
+      start_head_batch <= start_second_batch;
     end
     if (readback_pop ? readback_count < 3'd2 : readback_count == 3'd0) begin
-      readback_sequence <= {batch, readback_first_key};
+      readback_head_sequence <= {batch, readback_first_slot};
     end else if (readback_pop) begin
-      readback_sequence <= readback_second_sequence;
+      readback_head_sequence <= readback_second_sequence;
     end
   end
+
+  // The order keys of the start and read-back heads are constants or slot numbers, so only
+  // their varying bits are stored.
+  assign start_sequence = {start_head_batch, KEY_START};
+  assign readback_sequence = {readback_head_sequence[6:2], 1'b0, readback_head_sequence[1:0]};
 
   assign error_ready = error_count != 3'd0;
   assign error_word = {REC_ERROR, error_record_q[error_read][7:0], error_record_q[error_read][13:10],

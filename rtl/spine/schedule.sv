@@ -17,6 +17,7 @@ module schedule
   output logic [SCHED_ENTRIES-1:0]          pending,
   output logic [SCHED_ENTRIES-1:0]          running,
   output logic [SCHED_ENTRIES-1:0]          blocking,
+  output logic [SCHED_ENTRIES-1:0]          written,        // written since the last reset
   output logic [SCHED_ENTRIES-1:0][2:0]     tower,
   output logic [SCHED_ENTRIES-1:0][3:0]     die_set,
   output logic [SCHED_ENTRIES-1:0]          mode,
@@ -40,12 +41,23 @@ module schedule
   // STATE
   // A test end reaches the entry state one clock late, through the ending flag. The entry
   // reads as done or failed in that clock already, so every user sees the state of S(i+1).
+  // The test ends arrive late, so each entry's tower is decoded beforehand and the ends
+  // enter an AND-OR last.
+  logic [SCHED_ENTRIES-1:0][TOWERS-1:0] tower_hot;
+  (* keep *) logic [SCHED_ENTRIES-1:0][2:0] state_kept;  // next state without a write
+
+  always_comb begin
+    for (int e = 0; e < SCHED_ENTRIES; e++) begin
+      tower_hot[e] = TOWERS'(1) << tower[e];
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < SCHED_ENTRIES; e++) begin
       if (!rst_n) begin
         ending[e] <= 1'b0;
       end else begin
-        ending[e] <= state_q[e] == STATE_RUNNING && !ending[e] && test_end[tower[e]];
+        ending[e] <= running[e] && (test_end & tower_hot[e]) != '0;
       end
     end
   end
@@ -65,14 +77,17 @@ module schedule
       running[e] = state_q[e] == STATE_RUNNING && !ending[e];
       blocking[e] = pass_count[e][3];
 
+      if (start[e]) begin
+        state_kept[e] = STATE_RUNNING;
+      end else if (mark_failed[e]) begin
+        state_kept[e] = STATE_FAILED;
+      end else begin
+        state_kept[e] = state[e];
+      end
       if (write_enable[e]) begin
         state_next[e] = entry_data[e][60] ? STATE_PENDING : STATE_EMPTY;
-      end else if (start[e]) begin
-        state_next[e] = STATE_RUNNING;
-      end else if (mark_failed[e]) begin
-        state_next[e] = STATE_FAILED;
       end else begin
-        state_next[e] = state[e];
+        state_next[e] = state_kept[e];
       end
     end
   end
@@ -95,6 +110,19 @@ module schedule
   end
 
   // ENTRY FIELDS
+  // The fields are not reset. Each entry has a written flag instead, which qualifies every
+  // read of its fields, so an entry reads as zeros from a reset until its first write.
+  // Every other user reads the fields only while the entry is pending or running.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < SCHED_ENTRIES; e++) begin
+      if (!rst_n) begin
+        written[e] <= 1'b0;
+      end else if (write_enable[e]) begin
+        written[e] <= 1'b1;
+      end
+    end
+  end
+
   for (genvar e = 0; e < SCHED_ENTRIES; e++) begin : g_entry
     logic       field_clk;
     logic [2:0] tower_q;
@@ -106,27 +134,18 @@ module schedule
 
     clock_gate u_field_gate (
       .clk         (clk),
-      .enable      (write_enable[e] | !rst_n),
+      .enable      (write_enable[e]),
       .test_enable (scan_en),
       .gated_clk   (field_clk)
     );
 
     always_ff @(posedge field_clk) begin
-      if (!rst_n) begin
-        tower_q <= 3'd0;
-        die_set_q <= 4'd0;
-        mode_q <= 1'b0;
-        weight_q <= 8'd0;
-        share_q <= 3'd0;
-        pattern_count_q <= 16'd0;
-      end else begin
-        tower_q <= entry_data[e][58:56];
-        die_set_q <= entry_data[e][55:52];
-        mode_q <= entry_data[e][51];
-        weight_q <= entry_data[e][47:40];
-        share_q <= entry_data[e][38:36];
-        pattern_count_q <= entry_data[e][15:0];
-      end
+      tower_q <= entry_data[e][58:56];
+      die_set_q <= entry_data[e][55:52];
+      mode_q <= entry_data[e][51];
+      weight_q <= entry_data[e][47:40];
+      share_q <= entry_data[e][38:36];
+      pattern_count_q <= entry_data[e][15:0];
     end
 
     assign tower[e] = tower_q;

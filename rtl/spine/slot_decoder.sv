@@ -18,42 +18,51 @@ module slot_decoder
   logic [3:0]  op;
   logic [3:0]  target;
   logic [15:0] address;
-  logic        config_word;
-  logic        spine_target;
-  logic        tile_target;
-  logic        address_short;
-  logic        entry_address;
-  logic        register_address;
-  logic        status_address;
-  logic        tile_address;
 
-  always_comb begin
-    kind = descriptor[1:0];
-    op = command[31:28];
-    target = command[27:24];
-    address = command[15:0];
+  assign kind = descriptor[1:0];
+  assign op = command[31:28];
+  assign target = command[27:24];
+  assign address = command[15:0];
 
-    // KINDS
-    data_word = kind == KIND_DATA && descriptor[7:6] == 2'd0;
-    stream = kind == KIND_HEADER || data_word;
-    last_word = data_word && descriptor[5];
-    config_word = kind == KIND_CONFIG && descriptor[7:5] == 3'd0;
-    spine_target = config_word && target == TARGET_SPINE;
-    tile_target = config_word && target == TARGET_TILE;
+  // The decode feeds the issue decision of a beat taken in the last clock, so every term is
+  // formed from the flops in parallel and kept, and each class is a single AND of terms.
+  (* keep *) logic config_word;
+  (* keep *) logic spine_target;
+  (* keep *) logic tile_target;
+  (* keep *) logic op_write;
+  (* keep *) logic op_read;
+  (* keep *) logic op_abort;
+  (* keep *) logic address_short;
+  (* keep *) logic entry_address;
+  (* keep *) logic register_address;
+  (* keep *) logic status_address;
+  (* keep *) logic tile_address;
 
-    // ADDRESS RANGES
-    address_short = address[15:6] == 10'd0;
-    entry_address = address_short && !address[5] && !(address[4] && address[3]);
-    register_address = address_short && address[5:2] == 4'b1000;
-    status_address = address_short && address[5:2] == 4'b1001 && address[1:0] != 2'b11;
-    tile_address = address_short && (!address[5] || address[4:2] == 3'd0);
+  // TERMS
+  assign config_word = kind == KIND_CONFIG && descriptor[7:5] == 3'd0;
+  assign spine_target = target == TARGET_SPINE;
+  assign tile_target = target == TARGET_TILE;
+  assign op_write = op == OP_WRITE;
+  assign op_read = op == OP_READ;
+  assign op_abort = op == OP_ABORT;
+  assign address_short = address[15:6] == 10'd0;
+  assign entry_address = !address[5] && !(address[4] && address[3]);
+  assign register_address = address[5:2] == 4'b1000;
+  assign status_address = address[5:2] == 4'b1001 && address[1:0] != 2'b11;
+  assign tile_address = !address[5] || address[4:2] == 3'd0;
 
-    // COMMANDS
-    spine_write = spine_target && op == OP_WRITE && (entry_address || register_address);
-    spine_read = spine_target && op == OP_READ && (entry_address || register_address || status_address);
-    spine_abort = spine_target && op == OP_ABORT && entry_address;
-    tile_config = tile_target && (op == OP_WRITE || op == OP_READ) && tile_address;
-    tile_read = tile_config && op == OP_READ;
-  end
+  // KINDS
+  assign data_word = kind == KIND_DATA && descriptor[7:6] == 2'd0;
+  assign stream = kind == KIND_HEADER || data_word;
+  assign last_word = data_word && descriptor[5];
+
+  // COMMANDS
+  assign spine_write = config_word && spine_target && op_write && address_short
+                       && (entry_address || register_address);
+  assign spine_read = config_word && spine_target && op_read && address_short
+                      && (entry_address || register_address || status_address);
+  assign spine_abort = config_word && spine_target && op_abort && address_short && entry_address;
+  assign tile_config = config_word && tile_target && (op_write || op_read) && address_short && tile_address;
+  assign tile_read = config_word && tile_target && op_read && address_short && tile_address;
 
 endmodule

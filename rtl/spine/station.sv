@@ -11,8 +11,7 @@ module station
   input  logic [511:0] trunk_data,
   input  logic [31:0]  trunk_user,
   input  logic         trunk_start_valid,
-  input  logic [2:0]   trunk_start_tower,
-  input  logic [31:0]  trunk_start_word,
+  input  logic [28:0]  trunk_start_word,  // pattern count, mode, die set, tower, entry
   input  logic         trunk_abort,       // abort request for this tower
   input  logic [1:0]   trunk_abort_cause,
 
@@ -52,17 +51,19 @@ module station
   logic rst_n;
 
   // RESET
-  // The station enters reset with the hub and leaves it with its tile, so no
-  // stale word or pulse from before a short reset can reach the hub.
+  // The station and its tile share one reset register, which follows the block reset by a
+  // clock. The station therefore enters reset one clock after the hub, which is still in
+  // reset then and ignores what the station sends, and it leaves reset with its tile.
   always_ff @(posedge clk) begin
     tile_rst_n <= rst_in_n;
   end
 
-  assign rst_n = rst_in_n & tile_rst_n;
+  assign rst_n = tile_rst_n;
 
   // SLOT SELECT
+  // The hub sends a tower at most one word in a clock, a slot or a control word, so the
+  // words that match are OR'ed together.
   logic [SLOTS-1:0] slot_match;
-  logic [SLOTS-1:0] slot_pick;
   logic             start_here;
   logic             control_here;
   logic [127:0]     control_data;
@@ -76,22 +77,8 @@ module station
     end
   end
 
-  assign start_here = trunk_start_valid & (trunk_start_tower == TOWER_ID);
+  assign start_here = trunk_start_valid & (trunk_start_word[7:5] == TOWER_ID);
   assign control_here = start_here | trunk_abort;
-
-  // A control word takes the port ahead of any slot, and the lowest slot wins
-  // among slots. The hub never sends both in one clock.
-  always_comb begin
-    slot_pick = '0;
-    if (!control_here) begin
-      for (int slot = SLOTS - 1; slot >= 0; slot--) begin
-        if (slot_match[slot]) begin
-          slot_pick = '0;
-          slot_pick[slot] = 1'b1;
-        end
-      end
-    end
-  end
 
   // CONTROL WORD
   always_comb begin
@@ -102,7 +89,7 @@ module station
       control_data[1:0] = trunk_abort_cause;
     end else begin
       control_data[127:124] = OP_START;
-      control_data[31:0] = trunk_start_word;
+      control_data[31:0] = {trunk_start_word[28:13], 3'd0, trunk_start_word[12:0]};
     end
   end
 
@@ -111,8 +98,8 @@ module station
     word_data = control_here ? control_data : '0;
     word_user = control_here ? {3'b000, TOWER_ID, KIND_CONFIG} : '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
-      word_data = word_data | ({128{slot_pick[slot]}} & trunk_data[128*slot +: 128]);
-      word_user = word_user | ({8{slot_pick[slot]}} & trunk_user[8*slot +: 8]);
+      word_data = word_data | ({128{slot_match[slot]}} & trunk_data[128*slot +: 128]);
+      word_user = word_user | ({8{slot_match[slot]}} & trunk_user[8*slot +: 8]);
     end
   end
 
@@ -121,16 +108,24 @@ module station
   // STREAM PORT
   // A word is dropped rather than sent while str_ready is low. That happens
   // only around a reset, because the hub holds the ingress until every tile
-  // is ready.
+  // is ready. The tower bits of the descriptor are the station's own number,
+  // which every word to this tile carries.
+  logic [1:0] str_kind;
+  logic [2:0] str_flags;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       str_valid <= 1'b0;
-      str_user <= '0;
+      str_kind <= KIND_IDLE;
+      str_flags <= 3'd0;
     end else begin
       str_valid <= word_valid & str_ready;
-      str_user <= str_ready ? word_user : '0;
+      str_kind <= str_ready ? word_user[1:0] : KIND_IDLE;
+      str_flags <= str_ready ? word_user[7:5] : 3'd0;
     end
   end
+
+  assign str_user = {str_flags, TOWER_ID, str_kind};
 
   always_ff @(posedge clk) begin
     str_data <= word_data;
@@ -278,12 +273,11 @@ module station
   end
 
   // TOWERS READY
-  // Cleared with the hub's reset so that the hub never sees a stale ready.
   always_ff @(posedge clk) begin
-    if (!rst_in_n) begin
+    if (!rst_n) begin
       ready_out <= 1'b0;
     end else begin
-      ready_out <= ready_in & tile_rst_n & str_ready;
+      ready_out <= ready_in & str_ready;
     end
   end
 

@@ -5,25 +5,25 @@ module stream_issue
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   scan_en,
-  input  logic                   head_valid,
+  input  logic [2:0]             issue_terms,      // head pointer and each entry's issue flag
   input  logic [511:0]           head_data,
   input  logic [31:0]            head_user,
   input  logic [SLOTS-1:0][TOWERS-1:0] head_tower_hot,
   input  logic [SLOTS-1:0]       head_stream,
-  input  logic [SLOTS-1:0]       head_data_word,
-  input  logic [SLOTS-1:0]       head_last_word,
   input  logic [SLOTS-1:0]       head_tile_config,
-  input  logic [SLOTS-1:0]       head_tile_read,
   input  logic [SLOTS-1:0]       head_spine_write,
   input  logic [SLOTS-1:0]       head_spine_read,
   input  logic [SLOTS-1:0]       head_spine_abort,
+  input  logic [SLOTS-1:0]       head_second,
+  input  logic [TOWERS-1:0]      head_word_claim,
+  input  logic [TOWERS-1:0]      head_data_claim,
+  input  logic [TOWERS-1:0]      head_last_claim,
+  input  logic [TOWERS-1:0]      head_read_claim,
   input  logic [TOWERS-1:0]      running,
   input  logic [TOWERS-1:0]      busy,             // running or draining
-  input  logic [TOWERS-1:0]      pace_hold,
   input  logic [TOWERS-1:0]      start_tower,
   input  logic [TOWERS-1:0]      read_release,
-  input  logic [SLOTS:1]         readback_room,    // bit k: at least k free places
-  output logic [2:0]             issue_terms,      // head valid, no tower waits, the reads fit
+  output logic [TOWERS-1:0]      read_outstanding,
   output logic [TOWERS-1:0]      word_to,
   output logic [TOWERS-1:0]      data_to,
   output logic [TOWERS-1:0]      last_to,
@@ -37,96 +37,41 @@ module stream_issue
   logic [SLOTS-1:0][7:0]        descriptor;
   logic [SLOTS-1:0][2:0]        tower;
   logic [SLOTS-1:0][TOWERS-1:0] tower_hot;
-  logic [SLOTS-1:0]             addresses_tower;
   logic [SLOTS-1:0]             reserved;
-  logic [SLOTS-1:0]             second;
   logic [SLOTS-1:0]             tower_running;
   logic [SLOTS-1:0]             tower_busy;
   logic [SLOTS-1:0]             starting;
   logic [SLOTS-1:0]             stream_to_tower;
   logic [SLOTS-1:0]             config_free;      // a tile configuration word that only a start can stop
   logic                         issue;
-  logic [TOWERS-1:0]            stream_towers;
-  logic [TOWERS-1:0]            read_towers;
-  logic [TOWERS-1:0]            tower_wait;
-  logic [TOWERS-1:0]            word_claim;       // addressed by a slot that is not a second slot
-  logic [TOWERS-1:0]            data_claim;
-  logic [TOWERS-1:0]            last_claim;
-  logic [TOWERS-1:0]            read_claim;
   logic [SLOTS-1:0]             send;
-  logic [SLOTS:1]               spine_reads;      // bit k: at least k spine reads
-  logic [TOWERS-1:0]            read_outstanding;
   logic [TOWERS-1:0]            tile_read_sent;
 
-  // SECOND SLOTS
+  assign issue = issue_terms[2] ? issue_terms[1] : issue_terms[0];
+
+  // OUTCOME
+  // Nothing here is qualified by issue, which settles last. The users apply it at their
+  // registers, and the error codes are qualified one clock later. The tower claims come
+  // from the head alone, and the running state enters last.
   always_comb begin
+    word_to = head_word_claim & running;
+    data_to = head_data_claim & running;
+    last_to = head_last_claim & running;
+
     for (int s = 0; s < SLOTS; s++) begin
       descriptor[s] = head_user[8*s +: 8];
       tower[s] = descriptor[s][4:2];
       tower_hot[s] = head_tower_hot[s];
-      addresses_tower[s] = head_stream[s] | head_tile_config[s];
       reserved[s] = descriptor[s][1:0] != KIND_IDLE && !head_stream[s] && !head_tile_config[s]
                     && !head_spine_write[s] && !head_spine_read[s] && !head_spine_abort[s];
-    end
-
-    for (int s = 0; s < SLOTS; s++) begin
-      second[s] = 1'b0;
-      for (int earlier = 0; earlier < s; earlier++) begin
-        if (addresses_tower[earlier] && tower[earlier] == tower[s]) begin
-          second[s] = addresses_tower[s];
-        end
-      end
-    end
-  end
-
-  // WAITS
-  // The towers that the beat's stream words and tile reads address are collected from the
-  // head first, and the registered wait flags enter last.
-  always_comb begin
-    stream_towers = '0;
-    read_towers = '0;
-    for (int s = 0; s < SLOTS; s++) begin
-      stream_towers = stream_towers | (tower_hot[s] & {TOWERS{head_stream[s]}});
-      read_towers = read_towers | (tower_hot[s] & {TOWERS{head_tile_read[s]}});
-    end
-    tower_wait = (stream_towers & pace_hold) | (read_towers & read_outstanding);
-
-    spine_reads[1] = head_spine_read != '0;
-    spine_reads[2] = (head_spine_read[0] & head_spine_read[1]) | (head_spine_read[0] & head_spine_read[2])
-                     | (head_spine_read[0] & head_spine_read[3]) | (head_spine_read[1] & head_spine_read[2])
-                     | (head_spine_read[1] & head_spine_read[3]) | (head_spine_read[2] & head_spine_read[3]);
-    spine_reads[3] = (head_spine_read[0] & head_spine_read[1] & head_spine_read[2])
-                     | (head_spine_read[0] & head_spine_read[1] & head_spine_read[3])
-                     | (head_spine_read[0] & head_spine_read[2] & head_spine_read[3])
-                     | (head_spine_read[1] & head_spine_read[2] & head_spine_read[3]);
-    spine_reads[4] = head_spine_read == '1;
-  end
-
-  // Every unit forms issue from these terms itself, so that each drives only its own load.
-  assign issue_terms = {head_valid, tower_wait == '0, (spine_reads & ~readback_room) == '0};
-  assign issue = &issue_terms;
-
-  // OUTCOME
-  // Nothing here is qualified by issue, which settles last. The users apply it at their
-  // registers, and the error codes are qualified one clock later. The tower flags are
-  // collected from the head alone, and the running state enters last.
-  always_comb begin
-    word_claim = '0;
-    data_claim = '0;
-    last_claim = '0;
-    for (int s = 0; s < SLOTS; s++) begin
-      tower_running[s] = running[tower[s]];
-      tower_busy[s] = busy[tower[s]];
+      tower_running[s] = (tower_hot[s] & running) != '0;
+      tower_busy[s] = (tower_hot[s] & busy) != '0;
       starting[s] = (tower_hot[s] & start_tower) != '0;
-      stream_to_tower[s] = head_stream[s] && !second[s] && tower_running[s];
-
-      word_claim = word_claim | (tower_hot[s] & {TOWERS{head_stream[s] && !second[s]}});
-      data_claim = data_claim | (tower_hot[s] & {TOWERS{head_data_word[s] && !second[s]}});
-      last_claim = last_claim | (tower_hot[s] & {TOWERS{head_last_word[s] && !second[s]}});
+      stream_to_tower[s] = head_stream[s] && !head_second[s] && tower_running[s];
 
       if (reserved[s]) begin
         slot_code[s] = ERR_RESERVED;
-      end else if (second[s]) begin
+      end else if (head_second[s]) begin
         slot_code[s] = ERR_SECOND_SLOT;
       end else if (head_stream[s] && !tower_running[s]) begin
         slot_code[s] = ERR_IDLE_TOWER;
@@ -136,24 +81,19 @@ module stream_issue
         slot_code[s] = 4'd0;
       end
       slot_tower[s] = reserved[s] ? 3'd0 : tower[s];
-      slot_error[s] = reserved[s] || second[s] || (head_stream[s] && !tower_running[s])
+      slot_error[s] = reserved[s] || head_second[s] || (head_stream[s] && !tower_running[s])
                       || (head_tile_config[s] && tower_busy[s]) || (head_tile_config[s] && starting[s]);
     end
-    word_to = word_claim & running;
-    data_to = data_claim & running;
-    last_to = last_claim & running;
   end
 
   // TILE READS
   // As for the tower flags, the start decision and issue enter last.
   always_comb begin
-    read_claim = '0;
     for (int s = 0; s < SLOTS; s++) begin
-      config_free[s] = head_tile_config[s] && !second[s] && !tower_busy[s];
-      send[s] = issue && (stream_to_tower[s] || (config_free[s] && (tower_hot[s] & start_tower) == '0));
-      read_claim = read_claim | (tower_hot[s] & {TOWERS{head_tile_read[s] && !second[s]}});
+      config_free[s] = head_tile_config[s] && !head_second[s] && !tower_busy[s];
+      send[s] = issue && (stream_to_tower[s] || (config_free[s] && !starting[s]));
     end
-    tile_read_sent = read_claim & ~busy & ~start_tower & {TOWERS{issue}};
+    tile_read_sent = head_read_claim & ~busy & ~start_tower & {TOWERS{issue}};
   end
 
   always_ff @(posedge clk) begin

@@ -35,12 +35,12 @@ module tam_top
   );
 
   // TRUNK STAGES
-  // Stage 0 is the hub's own output register. Stage k feeds stations 2k and 2k+1.
+  // Stage 0 is the hub's own output register. Stage k feeds stations 2k and 2k+1, and is
+  // reset with station 2k, beside which it is placed.
   logic [511:0] stage_data [4];
   logic [31:0]  stage_user [4];
   logic         stage_start_valid [4];
-  logic [2:0]   stage_start_tower [4];
-  logic [31:0]  stage_start_word [4];
+  logic [28:0]  stage_start_word [4];
   logic [7:0]   stage_abort [4];
   logic [15:0]  stage_abort_cause [4];
 
@@ -87,7 +87,6 @@ module tam_top
     .trunk_data        (stage_data[0]),
     .trunk_user        (stage_user[0]),
     .trunk_start_valid (stage_start_valid[0]),
-    .trunk_start_tower (stage_start_tower[0]),
     .trunk_start_word  (stage_start_word[0]),
     .trunk_abort       (stage_abort[0]),
     .trunk_abort_cause (stage_abort_cause[0]),
@@ -101,18 +100,16 @@ module tam_top
   // TRUNK REGISTERS
   trunk_stage u_trunk_1 (
     .clk             (clk_core),
-    .rst_n           (block_rst_n),
+    .rst_n           (tile_rst_n[2]),
     .in_data         (stage_data[0]),
     .in_user         (stage_user[0]),
     .in_start_valid  (stage_start_valid[0]),
-    .in_start_tower  (stage_start_tower[0]),
     .in_start_word   (stage_start_word[0]),
     .in_abort        (stage_abort[0]),
     .in_abort_cause  (stage_abort_cause[0]),
     .out_data        (stage_data[1]),
     .out_user        (stage_user[1]),
     .out_start_valid (stage_start_valid[1]),
-    .out_start_tower (stage_start_tower[1]),
     .out_start_word  (stage_start_word[1]),
     .out_abort       (stage_abort[1]),
     .out_abort_cause (stage_abort_cause[1])
@@ -120,18 +117,16 @@ module tam_top
 
   trunk_stage u_trunk_2 (
     .clk             (clk_core),
-    .rst_n           (block_rst_n),
+    .rst_n           (tile_rst_n[4]),
     .in_data         (stage_data[1]),
     .in_user         (stage_user[1]),
     .in_start_valid  (stage_start_valid[1]),
-    .in_start_tower  (stage_start_tower[1]),
     .in_start_word   (stage_start_word[1]),
     .in_abort        (stage_abort[1]),
     .in_abort_cause  (stage_abort_cause[1]),
     .out_data        (stage_data[2]),
     .out_user        (stage_user[2]),
     .out_start_valid (stage_start_valid[2]),
-    .out_start_tower (stage_start_tower[2]),
     .out_start_word  (stage_start_word[2]),
     .out_abort       (stage_abort[2]),
     .out_abort_cause (stage_abort_cause[2])
@@ -139,18 +134,16 @@ module tam_top
 
   trunk_stage u_trunk_3 (
     .clk             (clk_core),
-    .rst_n           (block_rst_n),
+    .rst_n           (tile_rst_n[6]),
     .in_data         (stage_data[2]),
     .in_user         (stage_user[2]),
     .in_start_valid  (stage_start_valid[2]),
-    .in_start_tower  (stage_start_tower[2]),
     .in_start_word   (stage_start_word[2]),
     .in_abort        (stage_abort[2]),
     .in_abort_cause  (stage_abort_cause[2]),
     .out_data        (stage_data[3]),
     .out_user        (stage_user[3]),
     .out_start_valid (stage_start_valid[3]),
-    .out_start_tower (stage_start_tower[3]),
     .out_start_word  (stage_start_word[3]),
     .out_abort       (stage_abort[3]),
     .out_abort_cause (stage_abort_cause[3])
@@ -165,7 +158,6 @@ module tam_top
     .trunk_data        (stage_data[0]),
     .trunk_user        (stage_user[0]),
     .trunk_start_valid (stage_start_valid[0]),
-    .trunk_start_tower (stage_start_tower[0]),
     .trunk_start_word  (stage_start_word[0]),
     .trunk_abort       (stage_abort[0][0]),
     .trunk_abort_cause (stage_abort_cause[0][1:0]),
@@ -200,7 +192,6 @@ module tam_top
     .trunk_data        (stage_data[0]),
     .trunk_user        (stage_user[0]),
     .trunk_start_valid (stage_start_valid[0]),
-    .trunk_start_tower (stage_start_tower[0]),
     .trunk_start_word  (stage_start_word[0]),
     .trunk_abort       (stage_abort[0][1]),
     .trunk_abort_cause (stage_abort_cause[0][3:2]),
@@ -235,7 +226,6 @@ module tam_top
     .trunk_data        (stage_data[1]),
     .trunk_user        (stage_user[1]),
     .trunk_start_valid (stage_start_valid[1]),
-    .trunk_start_tower (stage_start_tower[1]),
     .trunk_start_word  (stage_start_word[1]),
     .trunk_abort       (stage_abort[1][2]),
     .trunk_abort_cause (stage_abort_cause[1][5:4]),
@@ -270,7 +260,6 @@ module tam_top
     .trunk_data        (stage_data[1]),
     .trunk_user        (stage_user[1]),
     .trunk_start_valid (stage_start_valid[1]),
-    .trunk_start_tower (stage_start_tower[1]),
     .trunk_start_word  (stage_start_word[1]),
     .trunk_abort       (stage_abort[1][3]),
     .trunk_abort_cause (stage_abort_cause[1][7:6]),
@@ -305,7 +294,6 @@ module tam_top
     .trunk_data        (stage_data[2]),
     .trunk_user        (stage_user[2]),
     .trunk_start_valid (stage_start_valid[2]),
-    .trunk_start_tower (stage_start_tower[2]),
     .trunk_start_word  (stage_start_word[2]),
     .trunk_abort       (stage_abort[2][4]),
     .trunk_abort_cause (stage_abort_cause[2][9:8]),
@@ -340,7 +328,6 @@ module tam_top
     .trunk_data        (stage_data[2]),
     .trunk_user        (stage_user[2]),
     .trunk_start_valid (stage_start_valid[2]),
-    .trunk_start_tower (stage_start_tower[2]),
     .trunk_start_word  (stage_start_word[2]),
     .trunk_abort       (stage_abort[2][5]),
     .trunk_abort_cause (stage_abort_cause[2][11:10]),
@@ -375,7 +362,6 @@ module tam_top
     .trunk_data        (stage_data[3]),
     .trunk_user        (stage_user[3]),
     .trunk_start_valid (stage_start_valid[3]),
-    .trunk_start_tower (stage_start_tower[3]),
     .trunk_start_word  (stage_start_word[3]),
     .trunk_abort       (stage_abort[3][6]),
     .trunk_abort_cause (stage_abort_cause[3][13:12]),
@@ -410,7 +396,6 @@ module tam_top
     .trunk_data        (stage_data[3]),
     .trunk_user        (stage_user[3]),
     .trunk_start_valid (stage_start_valid[3]),
-    .trunk_start_tower (stage_start_tower[3]),
     .trunk_start_word  (stage_start_word[3]),
     .trunk_abort       (stage_abort[3][7]),
     .trunk_abort_cause (stage_abort_cause[3][15:14]),

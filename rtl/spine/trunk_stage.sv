@@ -8,16 +8,14 @@ module trunk_stage
   input  logic [511:0] in_data,
   input  logic [31:0]  in_user,
   input  logic         in_start_valid,
-  input  logic [2:0]   in_start_tower,
-  input  logic [31:0]  in_start_word,
+  input  logic [28:0]  in_start_word,
   input  logic [7:0]   in_abort,
   input  logic [15:0]  in_abort_cause,
 
   output logic [511:0] out_data,
   output logic [31:0]  out_user,
   output logic         out_start_valid,
-  output logic [2:0]   out_start_tower,
-  output logic [31:0]  out_start_word,
+  output logic [28:0]  out_start_word,
   output logic [7:0]   out_abort,
   output logic [15:0]  out_abort_cause
 );
@@ -47,7 +45,6 @@ module trunk_stage
   // DATA
   always_ff @(posedge clk) begin
     out_data <= in_data;
-    out_start_tower <= in_start_tower;
     out_start_word <= in_start_word;
     out_abort_cause <= in_abort_cause;
     for (int slot = 0; slot < SLOTS; slot++) begin
