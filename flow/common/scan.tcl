@@ -242,6 +242,28 @@ proc buffer_output_port {port master_name name} {
   return $buffer
 }
 
+# A buffer at an input port, between the pin and every load the port drove, so that no
+# port meets logic directly. Placed beside the pin, as buffer_output_port does.
+proc buffer_input_port {port master_name name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set term [$block findBTerm $port]
+  set net [$term getNet]
+  set box [lindex [[lindex [$term getBPins] 0] getBoxes] 0]
+
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_output]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr {[$box xMin] - [$master getWidth]}] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 # The scan flop whose SI the net reaches, directly or through buffers.
 proc scan_next_flop {net scan_name} {
   foreach iterm [$net getITerms] {

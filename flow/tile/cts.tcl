@@ -7,11 +7,14 @@ set modes [dict create func $::env(SDC) shift $::env(SHIFT_SDC)]
 
 load_scenes $out_dir/place.odb $modes
 
-# SCAN OUTPUT BUFFERS
+# SCAN PORT BUFFERS
 # A chain's last flop also drives functional logic, so each scan output gets a buffer of
-# its own at the pin.
+# its own at the pin. Each scan input gets one too, so that no port meets a flop directly:
+# the sign-off's port buffer check failed on scan_in[6] and scan_in[7] once the hold margin
+# no longer put a hold buffer there (run tile-signoff-3).
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   buffer_output_port "scan_out\[$chain\]" $buffer_cell scan_out_buffer_$chain
+  buffer_input_port "scan_in\[$chain\]" $buffer_cell scan_in_buffer_$chain
 }
 global_connect
 detailed_placement
