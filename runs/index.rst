@@ -152,6 +152,17 @@ area. A dash means the stage did not produce the figure.
      - 0
      - 3,776
      - tile_signoff_3.rst
+   * - tile-signoff-4
+     - tam_tile
+     - 43c9f83
+     - routed, ECO, GDS, views, sign-off (PASS, recorded)
+     - +7.3
+     - 0
+     - +1.2
+     - 0
+     - 0
+     - 3,749
+     - tile_signoff_4.rst
    * - top-cts-exp-2
      - tam_top
      - 16e611e with trial changes

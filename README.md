@@ -21,7 +21,7 @@ south.
 
 ## Targets and results
 
-The tile was signed off in run tile-signoff-2 (`SIGNOFF PASS tam_tile`) at 62.2% utilisation. It has since been rebuilt wider, with its hold buffers cut from 4,397 to 1,272 (run tile-signoff-3, 57.5%), and that build fails sign-off on two unbuffered scan inputs and on its record, so the tile is not signed off at present. The top has been taken
+The tile is signed off: `SIGNOFF PASS tam_tile` in run tile-signoff-4, at 57.5% routed utilisation with 1,293 hold buffers (4,397 in tile-signoff-2), its figures recorded in runs/signoff.csv. The top has been taken
 through a trial route, fill, GDS, views and a full sign-off run, which fails (run
 top-back-end-3): its detailed route does not converge in the hub's foot, and it misses
 setup, hold and slew. Each figure names the run that gave it; runs are listed
@@ -29,15 +29,15 @@ in [runs/index.rst](runs/index.rst).
 
 | target | required | measured | run |
 |---|---|---|---|
-| clk_core, slow corner (SS), setup | 1.0 GHz | tile +8.5 ps routed (sign-off, tile-signoff-3; +51.1 ps in tile-signoff-2); top -91.3 ps at global route, -114.1 ps on the trial route (sign-off and flat timing) | tile-signoff-3, top-back-end-3 |
-| hold, fast corner (FF) | >= 0 | tile +0.1 ps (sign-off, tile-signoff-3); top -18.5 ps at global route, -50.5 ps on the trial route (sign-off), -54.4 ps flat, on `elv_dn` into tile 2 | tile-signoff-3, top-back-end-3 |
+| clk_core, slow corner (SS), setup | 1.0 GHz | tile +7.3 ps routed (sign-off, tile-signoff-4; +51.1 ps in tile-signoff-2 at 62.2%); top -91.3 ps at global route, -114.1 ps on the trial route (sign-off and flat timing) | tile-signoff-4, top-back-end-3 |
+| hold, fast corner (FF) | >= 0 | tile +1.2 ps (sign-off, tile-signoff-4); top -18.5 ps at global route, -50.5 ps on the trial route (sign-off), -54.4 ps flat, on `elv_dn` into tile 2 | tile-signoff-4, top-back-end-3 |
 | direct throughput, four towers | 4.0 shift cycles a clock | 4.000 | bench workload |
 | broadcast throughput, eight towers | 8.0 shift cycles a clock | 8.000 | bench broadcast |
 | tile cells | about 26,000 (estimate) | 22,319 at synthesis, 28,349 routed with buffers and taps | count-1, tile-signoff-2 |
 | top cells | about 16,000 (estimate) | 51,132 at synthesis, 59,811 placed, 75,094 routed with buffers and taps; the size check passes | top-place-3, top-back-end-3 |
 | DESKEW_DEPTH | 8 to 24, nearest the estimate in the outline | 8 | count-1 |
-| tile utilisation | 58% | 57.5% routed (scripts/check_targets.py --final); 62.2% in tile-signoff-2 | tile-signoff-3 |
-| tile aspect, long edge east | about 1.5:1 | 1.40:1 (68.74 x 96.12 um, 6,607 um2 against the outline goal of 7,000) | tile-signoff-3 |
+| tile utilisation | 58% | 57.5% routed (scripts/check_targets.py --final); 62.2% in tile-signoff-2 | tile-signoff-4 |
+| tile aspect, long edge east | about 1.5:1 | 1.40:1 (68.74 x 96.12 um, 6,607 um2 against the outline goal of 7,000) | tile-signoff-4 |
 | channel between tiles | at most 12 um | 3.88 um | tile-place-1 |
 | SLVT share | at most 35% of cells | tile 0.4% (0.2% of area), top 0% | tile-signoff-2, top-back-end-3 |
 | scan chains | about 1,000 flops or fewer | tile 8 x 656, spine 12 x 852 at most; the shift check passes on the final netlists of both levels (76 chains at the top) | tile-place-1, top-place-2, top-back-end-3 |
@@ -61,7 +61,9 @@ Closed:
 - The tile from RTL to GDS and views: scan, clock tree, routing, ECO, fill, GDS, LEF
   and Liberty at SS, TT and FF, and `SIGNOFF PASS tam_tile` with its figures in
   [runs/signoff.csv](runs/signoff.csv)
-  ([runs/tile_signoff_2.rst](runs/tile_signoff_2.rst)).
+  ([runs/tile_signoff_4.rst](runs/tile_signoff_4.rst)). Setup (+7.3 ps) and hold
+  (+1.2 ps) are thin; the binding setup path is the enable of the deskew strobe
+  register's clock gate, which the tree clocked about 130 ps early in tile-signoff-3.
 - The top through a trial route (two passes of the detailed router, violations kept),
   fill, GDS with the tiles' layout, LEF, Liberty at SS, TT and FF, and a full sign-off
   run: `SIGNOFF FAIL tam_top`, 21 checks passed, among them bench, coverage, mutants,
@@ -92,8 +94,6 @@ Open (each with its figure in [signoff/pending](signoff/pending)):
 - The rtl check fails through 22 registers that synthesis merged or renamed; they are
   to be kept by name or listed as retimed. The crossings check failed on the reset's
   listed scheme, which is now corrected (4 of 4 in `--only crossings`).
-- The routed tile fills 62.2% of its core, above the 60% that the own target check
-  allows around 58%.
 - The flat IR maps are to be repeated on a clean route of the top.
 
 ## Building and testing
