@@ -184,3 +184,192 @@ Second review
        the result buffer is full.
      - bench egress (records held back while the next test starts on time), bench
        workload (back-to-back tests on one tower)
+
+Third review
+------------
+
+This review reads the hub's two timing rounds (a registered admission choice, the
+ingress decode at the pins, one-hot towers and entry addresses, carry-save sums and a
+reset register per station) against the requirements and the plan. We read the
+Interface, Plan and Verification notes and the run records, but not the RTL, the
+testbench or the model, so several rows give a case that the bench does not yet run
+rather than a failure we saw, and carry the severity of that failure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The second round was judged at placement, where setup at SS is +1.8 ps and 688
+       endpoints sit below the +50 ps that the flow aims for. Run top-place-3 placed
+       the top at +2.5 ps, and that design reached -108.7 ps at global route and
+       -114.1 ps routed and extracted (run top-back-end-3). A placed figure of this
+       size has not yet closed a route on this top.
+     - high
+     - Take the restructured top through the clock tree, global route and repair
+       before the round is accepted, and compare the endpoints in the
+       ``admission_scheduler`` and the ingress beat entries with top-back-end-3. Where
+       they lose as much as before, the next cut is chosen from the routed paths.
+     - setup at SS in the top's sign-off and flat timing, and a run record with the
+       figures before and after
+   * - T2
+     - The control part of the foot is the remaining hot spot (Plan, Hub foot), and a
+       third of its M2 and M3 wire joins the schedule's entries to their two readers.
+       The second round adds 120 flops to the ``schedule`` (8 tower flops in place of
+       3 in each of 24 entries) and a one-hot entry address in each beat entry, up to
+       24 wires a slot after the head multiplexer in place of 5. Unless every entry
+       turns its tower back into 3 bits before the read multiplexer, five more wires
+       an entry reach each reader, in the area where the trial route left most of its
+       markers.
+     - high
+     - Use the one-hot tower only in the eligibility logic beside each entry, and read
+       back and record the 3-bit tower through the multiplexer as before. Decode the
+       entry address in the ``config_decoder`` next to the schedule, unless global
+       route shows that the wider bus is cheaper. Measure the foot before and after
+       the round with the bins at 80, 90 and 95% of M2 and M3, as in the Plan.
+     - global route of the placed top (the Plan's bin table), the trial route's marker
+       count in the foot
+   * - T3
+     - A budget lowered below the running sum must hold every start until the sum
+       drains below it. With four weights of 250 running and the power budget
+       rewritten to 600, the room 600 - 1,000 wraps to 3,696 in 12 bits, and a
+       pending entry of weight 100 would start and take the sum to 1,100. The share
+       test has the same hazard. Budget minus share minus total lies between -38 and
+       31, so with a share budget of 4, a total of 16 and a share of 4 the result
+       (-16) reads as 16 in 5 bits.
+     - high
+     - The power room keeps its borrow, and the fit compares in a width that holds
+       -2,295 to 4,095 (13 bits with the sign). The share test is carried to 7 bits
+       with its sign. The carry-select room, the carry-save share test and the
+       rebuilt ``split_adder`` are each proved equal to plain arithmetic with a Yosys
+       equivalence run on the unit. The share test is small enough to check
+       exhaustively.
+     - bench budgets, extended with a power budget and a share budget each written
+       below the running sum while a pending entry's weight or share fits the wrapped
+       room, and held until the tests drain
+   * - T4
+     - The power sum now exists twice, as the carry-save pair and as the register read
+       at 0x24 that is loaded from its next state. A path that updates one and not
+       the other (a share release at the last word, a weight release at the end of a
+       drain, an abort, a watchdog expiry, or a start in the clock of a release)
+       leaves the read wrong for good while admission stays right, or the reverse.
+       The Verification note lists reads of 0x24 only in the four clocks after a
+       start.
+     - medium
+     - Read 0x24 in the clock of and the clock after each of those events, and in a
+       clock where a start meets a release on another tower. The bench also asserts
+       that the register equals the sum of the carry-save pair in every clock.
+     - bench limits (reads at every release boundary), the new assertion in every
+       run
+   * - T5
+     - The scheduler marks never-fit entries from S(c-1) in clock c, and with the
+       registered choice the start in clock c also uses S(c-1). Entry 0 of weight 200
+       is written pending in clock w under a power budget of 100, and the next beat
+       (clock w+1) raises the budget to 300. The Admission section then gives a code
+       6 record in clock w+2 and a start in clock w+3, after the entry has turned
+       failed in S(w+3). If any part of the start checks for a pending entry in
+       S(w+3), the entry stays failed while the sums and the tower take the start,
+       and the weight is never released.
+     - medium
+     - The choice made in clock c-1 leaves out the entry marked in that clock, so a
+       code 6 is final. The Admission section states this, and the model follows.
+     - bench budgets (budget raised in the beat after an entry that cannot fit, and
+       the sums read once the tower is idle)
+   * - T6
+     - The Reset section puts the whole block in reset from the first clock edge at
+       which the pin is low, but a tile takes its reset from a station register, so
+       its elevator outputs move for at least one clock after that edge. The count is
+       not given, so neither the model nor the bench fixes it. The first round changed
+       the stations' reset, and the stage left out (T7) would add one more clock. An
+       extra strobe after a reset shifts the stacked dies' wrapper chains once more.
+     - medium
+     - The Reset section gives, for the stations and tiles, the last clock after the
+       pin is sampled low in which ``elv_up``, ``elv_strobe``, ``elv_capture`` and the
+       return chain can still move, and the clock in which each leaves reset.
+     - bench reset, with elevator events compared clock by clock through the reset
+   * - T7
+     - The stations' reset (+15 ps placed over 800 um) was left out because a register
+       stage would move T0. With the route loss of T1 this path is likely to fail once
+       routed. By the Interface note's own figures the stage need not move T0. By our
+       count the farthest tile's ``str_ready`` rises near r + DESKEW_DEPTH + 5, and no
+       word can reach a tile before T0 + 3 = r + DESKEW_DEPTH + 17.
+     - medium
+     - Add the stage in the middle of the spine and keep T0 at r + DESKEW_DEPTH + 14.
+       The hub counts T0 from its own synchroniser, not from the station copies. The
+       Reset section records the new clocks (T6).
+     - bench reset (T0 and a beat in its first clock), the four-state simulation,
+       routed setup at SS on the reset net
+   * - T8
+     - The beat entries are clocked 20 ps before the mean so that the 544 ingress
+       inputs need no hold buffers (Plan, Hub foot). The 288 decode flops read the
+       same pins through logic. On the mean clock they bring back hold buffers in the
+       band, which is 39% full at placement. On the early clock their input paths
+       lose 20 ps of the 470 ps left after the 500 ps input delay and the uncertainty.
+     - medium
+     - Place the decode flops in the band beside their pins on the beat entries' early
+       leaf, and report their input setup at SS and hold at FF in both modes
+       separately from the beat entries.
+     - hold at FF in the top's sign-off, the place stage's hold buffer count in the
+       band, the floorplan check of the band's fill
+   * - T9
+     - Removing ``started_last`` is sound only if the trunk bit that replaced it is set
+       by start words alone. Abort and watchdog words also travel north on the trunk
+       to the tiles. If that bit also marks them, a start due in the clock after an
+       abort or an expiry on another tower moves one clock later, and with it the
+       start record and the first words that the tower accepts.
+     - low
+     - Confirm which words set the bit, and restore ``started_last`` if aborts set it
+       too.
+     - bench errors, extended with an entry made pending so that its start falls in
+       the clock after an abort and, again, after a watchdog expiry
+   * - T10
+     - After a reset every entry must read empty with all fields 0, and 0x24 must read
+       0. If the one-hot tower flops, the carry-save pair or the read register are
+       treated as data flops, they keep what a scan load left. A tower field with
+       bits 1 and 2 set is eligible when either tower is idle, while the start word
+       and the records carry tower 3. The four-state simulation checks control
+       outputs only, so it does not show a read-back left unknown.
+     - low
+     - Reset these flops with the tables, behind the same clock gates. The Plan's scan
+       section states that the functional mode starts with a reset after a scan load.
+     - the four-state simulation, extended with reads of every entry and of 0x24
+       before any write
+   * - T11
+     - The spine address map marks 0x24 to 0x26 as read-only but gives no outcome for
+       a write to them, and 0x24 is now a register. A write decoded into its load
+       enable would change the sum that test software reads, while admission still
+       uses the carry-save pair.
+     - low
+     - The Interface note discards such a write and reports it as code 3 (reserved
+       address), and the model follows.
+     - bench errors (a write to each of 0x24 to 0x26 from each slot, then a read)
+
+We found nothing wrong in the following items:
+
+* Admission order and fairness. The Admission section already decides a start from
+  S(c-1), and no start follows a start, so every choice sees the sums of the last
+  start. An AND-OR over the towers, with an OR of the lower pending entries for each
+  tower, picks the same lowest entry. Apart from T5 and T9 we found no case that moves
+  a start.
+* Latencies. No stage was added between a beat's flops and its issue, or between a
+  start and its control word, so the issue in clock a+1 and the arrival at the tile in
+  clock c + 2 + floor(t/2) stand. The latency and slots runs check both.
+* Decodes written with the beat. The class, the towers, the tile reads and the entry
+  address depend on the word alone, so a schedule change in the same clock cannot
+  make them stale. The state that they meet (running, draining, a start decided, the
+  entry's state, the room for a read) is still read in the issue clock. This holds
+  only while no decode kept with a beat reads state.
+* Scan chains. The latest chain report of the scan stage gives 10,372 spine flops with
+  a longest chain of 883. The second round's flops, about 600 with every decode kept,
+  leave every chain near 920 at most, so the 76 scan ports stand.
+* Cells and area. About 51,500 cells against the ceiling of 100,000. The hub's fill of
+  the foot rises from 38% to about 40% at placement, which the outline holds. Where
+  the added cells land is T2.
+* Power budget. A start still adds its weight as it starts, and the weight is released
+  only after the drain, so the grid's sizing for all eight tiles at peak is not
+  affected. The width of the fit test is T3.
