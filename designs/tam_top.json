@@ -64,7 +64,8 @@
       "+test=deskew",
       "+test=drain",
       "+test=limits",
-      "+test=slots"
+      "+test=slots",
+      "+test=admission"
     ]
   },
   "spec": "doc/interface.rst",

@@ -85,7 +85,8 @@ plusargs               what the run does
 +test=broadcast        eight broadcast towers with a mapping change on every
                        pattern. Prints ``FIGURE broadcast_shifts_per_clock``
 +test=reset            reset in mid-traffic, with a beat taken in the first clock
-                       after it ends
+                       after it ends, and every entry, budget and sum read back
+                       from that clock before any write
 +test=errors           words for an idle tower, two slots for one tower, configuration
                        to a running tower, an entry that can never fit, a short
                        pattern count, a stream that stops mid-test (watchdog), an
@@ -115,15 +116,25 @@ plusargs               what the run does
 +test=slots            every schedule entry written and read from each of the
                        four slots behind writes that the read must not see,
                        pending writes, reads and aborts of running entries from
-                       each slot, and broadcast words of every tower held by
-                       pacing in slot 3 behind direct words in slots 0 to 2
+                       each slot, aborts of idle entries of odd towers from
+                       every slot (code 5 with the entry's tower), and
+                       broadcast words of every tower held by pacing in slot 3
+                       behind direct words in slots 0 to 2
++test=admission        budgets written below the running power and share sums,
+                       with entries that fit only a wrapped room, reads of the
+                       running sums and tower state around every kind of
+                       release, starts in the clock after an abort or an expiry,
+                       entries held behind a lower pending entry of their tower,
+                       and an entry marked never-fit in the clock before a
+                       budget raise
 =====================  ============================================================
 
 In the limits run, towers 0 to 2 hold their weights on stopped streams while the entry of
 tower 3 starts, and one read of the running sums issues in each of the four clocks after the
 start, so the first clock whose sum includes the new weight is read. In the slots run, the
 slots ahead of slot 3 carry only direct words or idle slots while a broadcast tower is paced,
-so each held beat waits for slot 3 alone.
+so each held beat waits for slot 3 alone. The model compares the tower field of code 5
+records, which carry the entry's stored tower; it had left that field uncompared before.
 
 The shift rate is measured inside the shift phases: for each measured tower, the
 shift cycles on ``elv_strobe`` divided by the clocks from the first to the last
@@ -184,6 +195,43 @@ sign-off:
 The budgets run also checks that a spine read returns the value at the start of its
 issue clock when its beat waits, because the write in the same beat must not act
 before the beat issues.
+
+Five rows of the third review are run in the admission run, and T10 in the reset run:
+
+* T3. Four held weights of 250 run under a power budget rewritten to 600 and then to 999,
+  and seven of 255 under a budget of 0. The pending weights (100, 255 and 0) fit only if the
+  room wrapped. The share budget is lowered in the same way from a share sum of 16 to 4 and
+  to 10, and from 31 to 0, with pending shares of 0 to 7 at and around the new budget. The
+  held tests are aborted 20 clocks apart, and each pending entry must wait until the drained
+  weights or released shares bring it within the budget.
+* T4. 0x24 and 0x26 are read in the clock of and the clock after the share release of a
+  last word and of an abort, and again DRAIN_CLOCKS later at the weight release. Towers 6
+  and 7 hold weights of 255 and 37 through these rounds, so the sums carry. Where a start meets a
+  release on another tower (a last word, an abort or the end of a drain), and after a
+  watchdog expiry, the reads fall one and two clocks after the event, because the generator
+  never puts two kinds of hub record in one clock. After an expiry 0x23 is read too, with its
+  sticky bits cleared beforehand.
+* T5. Entry 0 of weight 200 is written pending under a power budget of 100, and the next
+  beat raises the budget to 300. As the Admission section reads, the entry is marked failed
+  (code 6) two clocks after its write issues and still starts in the next clock, because the
+  start is chosen from a state in which it was pending. With the raise one beat later only
+  the code 6 record is made. The sums and the entry are read once the tower is idle.
+* T9. A start is due in the clock after an abort, and again after a watchdog expiry, on
+  another tower, for the tower pairs 7 and 0, 0 and 7, and 3 and 4. The start record and
+  the first shifts of the started tower are compared clock by clock.
+* T10. Before the reset the run leaves the budgets, the watchdog limit and a pending entry
+  written, with three towers running. From the new T0 it reads every entry and 0x20 to 0x26
+  before any write.
+
+The admission run also answers a mutant survivor that hid entry 15 from the pending entries
+of tower 6. For towers 6, 1, 3 and 7 an entry of weight 0 must wait behind a lower pending
+entry of its tower that waits for power, while an entry on tower 5 starts at once.
+
+The bench cannot run two of the rows. T6 needs the last clock in which the elevator outputs
+can move after the reset pin is sampled low, which the Interface note does not give, so the
+bench neither models nor checks those ports in reset. The assertion of T4 that 0x24 equals
+the carry-save pair in every clock would reach inside the design, which the bench must not
+do. The reads above check the pair's effect at the ports instead.
 
 Equivalent mutants
 ------------------

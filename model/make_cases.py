@@ -7,7 +7,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from tam_model import (  # noqa: E402
-    ADDR_CYCLES, ADDR_ERRORS, ADDR_LIMIT, ADDR_POWER, ADDR_SHARE, ADDR_SUMS, ADDR_TIMING, ADDR_UP,
+    ADDR_CYCLES, ADDR_ERRORS, ADDR_LIMIT, ADDR_POWER, ADDR_SHARE, ADDR_SUMS, ADDR_TIMING, ADDR_TOWERS, ADDR_UP,
     ADDR_STATIC_MASK, ADDR_MAPPING, ADDR_DIE, ADDR_DOWN, DIES, ENTRIES, KIND_CONFIG, KIND_DATA, KIND_HEADER, LANES,
     MASK64, MAPPINGS, OP_ABORT, OP_READ, OP_WRITE, PENDING, REPO, SLOTS, TARGET_SPINE, TARGET_TILE, TIMESTAMP, TOWERS,
     Beat, Hub, Stack, broadcast_word, config_word, decode_slot, descriptor, direct_word, entry_word,
@@ -568,11 +568,25 @@ def reset():
     program.test(3, 5, 1, program.test_words(5, 1, 8, 32, 8, stop_after=30))
     while any(not s.finished() for s in program.streams) or program.items or program.held is not None:
         program.step()
+
+    # budgets, limit and a pending entry left for the reset to clear
+    program.spine_write(ADDR_POWER, 0x9A5, at=program.clock + 2)
+    program.spine_write(ADDR_SHARE, 27, at=program.clock + 2)
+    program.spine_write(ADDR_LIMIT, 0xC000, at=program.clock + 2)
+    program.schedule(5, 0, 0xB, 1, 0xFF, 7, 0xFFFF, at=program.clock + 3)
+    program.spine_read(ADDR_SUMS, at=program.clock + 4)
+    program.run_for(12)
     reset_clock = program.clock + 36
     for clock in range(reset_clock - 34, reset_clock - 2):
         program.spine_write(ADDR_ERRORS, 0, at=clock)
     program.run_until(reset_clock)
     program.reset(5)
+
+    # Every entry, the budgets and the sums are read from T0, before any write, and must read
+    # as reset, although three towers were running when the reset came.
+    for index, address in enumerate(list(range(ENTRIES)) + list(range(ADDR_POWER, ADDR_TOWERS + 1))):
+        program.spine_read(address, at=4 * index)
+    program.run_until(4 * (ENTRIES + 7) + 2)
 
     # Mapping 0 stays as reset on towers 0 and 5, whose tests shift before their first header.
     for tower in (0, 4, 5, 6):
@@ -1177,6 +1191,22 @@ def slots():
             program.beat([(0, 0)] * slot + [spine_slot(OP_ABORT, entry)], at + 8 * index)
         program.settle()
 
+    # REFUSED ABORTS FROM EVERY SLOT
+    # Each entry is given an odd tower, and an abort of it while not running is sent from each
+    # slot, so that every slot's refusal record carries the low bit of every entry's tower. They
+    # are five clocks apart to keep within the error queue's rate.
+    at = program.clock + 2
+    for group in range(ENTRIES // SLOTS):
+        program.beat([spine_slot(OP_WRITE, SLOTS * group + slot,
+                                 entry_word(2 * ((SLOTS * group + slot) % 4) + 1, 0xF, 0, 10, 1, 1, pending=False))
+                      for slot in range(SLOTS)], at + group)
+    at += ENTRIES // SLOTS + 2
+    for slot in range(SLOTS):
+        for entry in range(ENTRIES):
+            program.beat([(0, 0)] * slot + [spine_slot(OP_ABORT, entry)], at + 5 * (ENTRIES * slot + entry))
+    program.run_until(at + 5 * ENTRIES * SLOTS + 4)
+    program.settle()
+
     # STREAM WORDS HELD BY PACING IN THE LAST SLOT
     # Each tower in turn runs an eager broadcast test whose words take slot 3, while direct tests
     # of three other towers fill slots 0 to 2 for part of it. Only slot 3 holds each beat, and
@@ -1203,7 +1233,243 @@ def slots():
     return program
 
 
-BUILDERS = (workload, broadcast, reset, errors, egress, budgets, latency, deskew, drain, limits, slots)
+def admission():
+    program = Program("admission", 1212)
+    depth = program.depth
+    drain = program.hub.drain_clocks
+    for tower in range(TOWERS):
+        random_tile(program, tower, (0, depth - 1), (0, depth - 1), strobe=depth - 1)
+    program.settle()
+
+    def held_test(entry, tower, weight, share):
+        program.schedule(entry, tower, 0xF, 0, weight, share, 1)
+        program.test(entry, tower, 0, program.test_words(tower, 0, 1, 8, 4, stop_after=1))
+
+    def short_test(entry, tower, weight, share):
+        program.schedule(entry, tower, 0xF, 0, weight, share, 1)
+        program.test(entry, tower, 0, program.test_words(tower, 0, 1, 8, 4))
+
+    def quiet():
+        while program.items or program.held is not None or program.hub.buffer:
+            program.step()
+
+    def settle_towers(towers):
+        while program.items or program.held is not None or program.hub.buffer \
+                or any(not s.finished() and s.start is not None for s in program.streams) \
+                or any(not program.hub.state.idle(tower, program.clock) for tower in towers):
+            program.step()
+
+    def read_clock(address, since):
+        found = [clock for clock, tower, read in program.hub.reads
+                 if tower is None and read == address and clock >= since]
+        return found[0] if found else None
+
+    def read_slot(address):
+        return (descriptor(KIND_CONFIG), config_word(OP_READ, TARGET_SPINE, address))
+
+    def expect(condition, text):
+        if not condition:
+            raise RuntimeError(f"{program.name}: {text}")
+
+    # BUDGETS WRITTEN BELOW THE RUNNING SUMS
+    # Each group starts held tests, lowers a budget below their sum and leaves entries pending
+    # that fit only if the room wrapped. The held tests are then aborted one at a time, and each
+    # pending entry may start only once the released weights or shares bring it within budget.
+    groups = (
+        # power 1,000 against 600, then 100 starts exactly at the budget
+        (ADDR_POWER, 600, ((250, 4),) * 4, ((100, 4), (255, 4))),
+        # power 1,000 against 999, so even a weight of 0 waits
+        (ADDR_POWER, 999, ((250, 4),) * 4, ((0, 0),)),
+        # power 1,785 against 0
+        (ADDR_POWER, 0, ((255, 4),) * 7, ((0, 0),)),
+        # shares 16 against 4, and 16 against 10 with shares around the budget
+        (ADDR_SHARE, 4, ((10, 4),) * 4, ((10, 4), (10, 0))),
+        (ADDR_SHARE, 10, ((10, 4),) * 4, ((10, 3), (10, 2), (10, 7))),
+        # shares 31 against 0
+        (ADDR_SHARE, 0, ((10, 7),) * 4 + ((10, 3),), ((10, 0),)),
+    )
+    for address, budget, running, pending in groups:
+        program.spine_write(ADDR_POWER, 0xFFF)
+        program.spine_write(ADDR_SHARE, 31)
+        since = program.clock
+        for tower, (weight, share) in enumerate(running):
+            held_test(tower, tower, weight, share)
+        for tower in range(len(running)):
+            program.wait_start(tower, since=since)
+        program.spine_write(address, budget)
+        program.run_for(4)
+        first = len(running)
+        for index, (weight, share) in enumerate(pending):
+            short_test(first + index, first + index, weight, share)
+        program.run_for(12)
+        program.spine_read(ADDR_SUMS, at=program.clock)
+        program.spine_read(first, at=program.clock + 4)
+        program.run_for(12)
+        at = program.clock
+        for tower in range(len(running)):
+            program.abort(tower, at=at + 20 * tower)
+        program.settle()
+        program.spine_write(ADDR_POWER, 0xFFF)
+        program.spine_write(ADDR_SHARE, 31)
+        program.settle()
+        first_end = program.end_of(0)
+        for index, (weight, share) in enumerate(pending):
+            start = program.start_of(first + index)
+            expect(start is not None and start > first_end, f"pending entry {first + index} started at {start}")
+    program.spine_write(ADDR_SHARE, 16)
+
+    # RUNNING SUMS AROUND RELEASES
+    # Each round ends the test of tower 1 by its last word, an abort or a watchdog expiry, or
+    # starts tower 2 in the clock of such a release. The sums, the tower state and, for expiries,
+    # the error register are read in the clock of the event and in the clock after, at the share
+    # release and again at the weight release after the drain. A read in the clock of a start or
+    # an expiry would share its clock with another hub record, so those rounds read one and two
+    # clocks later. Towers 6 and 7 hold weights across the rounds without a watchdog.
+    program.spine_write(ADDR_LIMIT, 0)
+    since = program.clock
+    held_test(20, 6, 255, 3)
+    held_test(21, 7, 37, 1)
+    program.wait_start(20, since=since)
+    program.wait_start(21, since=since)
+    kinds = (("last", (0, 1)), ("abort", (0, 1)), ("start_last", (1, 2)), ("start_abort", (1, 2)),
+             ("start_drain", (1, 2)))
+    for kind, offsets in kinds:
+        for offset in offsets:
+            for address in (ADDR_SUMS, ADDR_TOWERS):
+                since = program.clock
+                words = program.test_words(1, 0, 1, 8, 4)
+                program.schedule(0, 1, 0xF, 0, 200, 4, 1)
+                program.test(0, 1, 0, words[:-1])
+                program.wait_start(0, since=since)
+                quiet()
+                at = program.clock + 4
+                last = [(words[-1][0], words[-1][1])]
+                if kind in ("last", "start_last"):
+                    program.beat(last + ([read_slot(address)] if offset == 0 else []), at)
+                else:
+                    program.abort(0, at)
+                    if offset == 0:
+                        program.spine_read(address, at)
+                lead = drain if kind == "start_drain" else 0
+                if offset:
+                    program.spine_read(address, at + lead + offset)
+                if kind.startswith("start"):
+                    program.schedule(1, 2, 0xF, 0, 99, 2, 1, at=at + lead - 2)
+                    program.test(1, 2, 0, program.test_words(2, 0, 1, 8, 4))
+                if kind != "start_drain":
+                    program.spine_read(address, at + drain + offset)
+                settle_towers((1, 2))
+                end = program.end_of(0)
+                expect(end == at + 1, f"{kind} round ended at {end}, expected {at + 1}")
+                event = end
+                if kind.startswith("start"):
+                    event = program.start_of(1)
+                    expect(event == end + (drain if kind == "start_drain" else 0),
+                           f"{kind} round started at {event}, ended at {end}")
+                expect(read_clock(address, since) == event + offset, f"{kind} round read at "
+                       f"{read_clock(address, since)}, event at {event}")
+    for entry in (20, 21):
+        program.abort(entry, at=program.clock + 4 * (entry - 19))
+    program.settle()
+
+    # watchdog expiries with no word after the start
+    limit = 12
+    program.spine_write(ADDR_LIMIT, limit)
+    program.settle()
+    for address in (ADDR_SUMS, ADDR_TOWERS, ADDR_ERRORS):
+        for offset in (1, 2):
+            program.spine_write(ADDR_ERRORS, 0xFFFF)
+            program.settle()
+            since = program.clock
+            at = program.clock + 4
+            program.schedule(0, 1, 0xF, 0, 200, 4, 1, at=at)
+            expiry = at + 3 + limit
+            program.spine_read(address, at=expiry - 1 + offset)
+            program.spine_read(address, at=expiry - 1 + drain + offset - 1)
+            program.settle()
+            expect(program.end_of(0) == expiry, f"expiry at {program.end_of(0)}, expected {expiry}")
+            expect(read_clock(address, since) == expiry + offset, "expiry read misplaced")
+    program.spine_write(ADDR_LIMIT, 0)
+    program.settle()
+
+    # STARTS RIGHT AFTER AN ABORT AND AN EXPIRY
+    # The abort or expiry word of one tower goes north on the trunk in the clock before another
+    # tower's start is due, which must not slip.
+    for ended, started in ((7, 0), (0, 7), (3, 4)):
+        since = program.clock
+        held_test(0, ended, 20, 4)
+        program.wait_start(0, since=since)
+        quiet()
+        at = program.clock + 4
+        program.abort(0, at)
+        program.schedule(1, started, 0xF, 0, 20, 4, 1, at=at - 1)
+        program.test(1, started, 0, program.test_words(started, 0, 1, 8, 4))
+        program.settle()
+        expect(program.start_of(1) == program.end_of(0) + 1, f"start {program.start_of(1)} after abort "
+               f"{program.end_of(0)}")
+    program.spine_write(ADDR_LIMIT, limit)
+    program.settle()
+    for ended, started in ((7, 0), (0, 7), (3, 4)):
+        since = program.clock
+        at = program.clock + 4
+        program.schedule(0, ended, 0xF, 0, 20, 4, 1, at=at)
+        expiry = at + 3 + limit
+        program.schedule(1, started, 0xF, 0, 20, 4, 1, at=expiry - 2)
+        program.test(1, started, 0, program.test_words(started, 0, 1, 8, 4))
+        program.settle()
+        expect(program.end_of(0) == expiry and program.start_of(1) == expiry + 1,
+               f"start {program.start_of(1)} after expiry {program.end_of(0)}")
+    program.spine_write(ADDR_LIMIT, 0)
+    program.settle()
+
+    # LOWER PENDING ENTRY OF THE SAME TOWER
+    # The lower entry waits for power, so the higher entry of weight 0 on its tower must wait
+    # behind it, while a weight of 0 on tower 5 starts at once.
+    program.spine_write(ADDR_POWER, 100)
+    program.settle()
+    for tower, lower, higher in ((6, 15, 16), (1, 3, 4), (3, 20, 23), (7, 8, 11)):
+        since = program.clock
+        held_test(0, 2, 50, 4)
+        program.wait_start(0, since=since)
+        short_test(lower, tower, 60, 4)
+        short_test(higher, tower, 0, 4)
+        short_test(12, 5, 0, 4)
+        program.run_for(20)
+        program.spine_read(higher, at=program.clock)
+        program.abort(0, at=program.clock + 4)
+        program.settle()
+        expect(program.start_of(12) < program.start_of(lower) < program.start_of(higher),
+               f"entries {lower} and {higher} of tower {tower} started out of order")
+
+    # NEVER-FIT MARK IN THE CLOCK BEFORE A BUDGET RAISE
+    # Entry 0 is written pending under a budget of 100 and the next beat raises the budget to
+    # 300. It is marked failed (code 6) from the state before the raise, and the choice of the
+    # clock after uses the raised budget while the entry is still pending there, so it also
+    # starts. With the raise one beat later the mark alone is made. The sums and the entry are
+    # read once the tower is idle.
+    for lag in (1, 2):
+        program.spine_write(ADDR_POWER, 100)
+        program.settle()
+        at = program.clock + 4
+        program.beat([(descriptor(KIND_CONFIG),
+                       config_word(OP_WRITE, TARGET_SPINE, 0, entry_word(0, 0xF, 0, 200, 4, 1)))], at)
+        program.beat([(descriptor(KIND_CONFIG), config_word(OP_WRITE, TARGET_SPINE, ADDR_POWER, 300))], at + lag)
+        program.test(0, 0, 0, program.test_words(0, 0, 1, 8, 4))
+        program.run_for(16)
+        expect_errors(program, at + 3, [(6, 0)])
+        program.settle()
+        program.spine_read(ADDR_SUMS, at=program.clock + 2)
+        program.spine_read(0, at=program.clock + 6)
+        program.settle()
+        started = [clock for clock, entry, _ in program.hub.starts if entry == 0 and clock > at]
+        expect(started == ([at + 4] if lag == 1 else []), f"never-fit entry started at {started}")
+    program.spine_write(ADDR_POWER, 0xFFF)
+    close(program)
+    return program
+
+
+BUILDERS = (workload, broadcast, reset, errors, egress, budgets, latency, deskew, drain, limits, slots,
+            admission)
 
 
 def main(names):

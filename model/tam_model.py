@@ -389,8 +389,6 @@ class Hub:
             header_mask &= ~(FIELD_TOWER | FIELD_ENTRY)
         if code == ERR_CONFIG_BUSY:
             header_mask &= ~FIELD_ENTRY
-        if code == ERR_ENTRY_BUSY:
-            header_mask &= ~FIELD_TOWER
         self.add_record(clock, [error_header(code, tower, entry, slot, clock)], [header_mask], ("error", code))
 
     def deliver(self, tower, clock, kind, payload):
@@ -484,7 +482,7 @@ class Hub:
         if op == OP_ABORT:
             entry = state.entries[address]
             if entry.state != RUNNING or entry.tower in last_words:
-                self.error(following, clock, ERR_ENTRY_BUSY, 0, address, slot)
+                self.error(following, clock, ERR_ENTRY_BUSY, entry.tower, address, slot)
                 return
             if entry.tower in expiring:
                 expiring[entry.tower] |= 2
@@ -499,7 +497,7 @@ class Hub:
         if address < ENTRIES:
             entry = state.entries[address]
             if entry.state in (PENDING, RUNNING):
-                self.error(following, clock, ERR_ENTRY_BUSY, 0, address, slot)
+                self.error(following, clock, ERR_ENTRY_BUSY, entry.tower, address, slot)
                 return
             target = following.entries[address]
             target.state = PENDING if (value >> 60) & 1 else EMPTY

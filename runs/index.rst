@@ -163,6 +163,17 @@ area. A dash means the stage did not produce the figure.
      - 0
      - 3,749
      - tile_signoff_4.rst
+   * - hub-timing-2
+     - tam_top
+     - see hub_timing_2.rst
+     - placement (four RTL versions)
+     - +1.8
+     - 0
+     - \-
+     - \-
+     - \-
+     - \-
+     - hub_timing_2.rst
    * - top-cts-exp-2
      - tam_top
      - 16e611e with trial changes
@@ -201,3 +212,11 @@ Function runs
   was left undecided by its proof this time (stopped after about 6 s on a loaded machine)
   and counts as a survivor. The slots run's generator assumes that the ingress buffer's
   two places fill alternately, which the specification does not state.
+* mutbench-4: ``signoff run --only lock,design,bench,coverage,mutants`` on the hub's
+  second timing round with the admission run, the extended reset and slots runs and the
+  model comparing the tower of code 5 records (run hub-timing-2). Top 30 of 30 and 18 of
+  20 control mutants, 99.7% of lines and 99.5% of branches. Survivors on the way: pacing
+  and the refused tower (config_decoder.sv:133) before the new stimulus, and a
+  tower-group pending bit (admission_scheduler.sv:341) before the admission run's
+  same-tower waits.
+

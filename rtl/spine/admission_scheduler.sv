@@ -8,6 +8,7 @@ module admission_scheduler
   input  logic [SCHED_ENTRIES-1:0]          entry_pending,
   input  logic [SCHED_ENTRIES-1:0]          entry_blocking,
   input  logic [SCHED_ENTRIES-1:0][2:0]     entry_tower,
+  input  logic [SCHED_ENTRIES-1:0][TOWERS-1:0] entry_tower_hot,
   input  logic [SCHED_ENTRIES-1:0][3:0]     entry_die_set,
   input  logic [SCHED_ENTRIES-1:0]          entry_mode,
   input  logic [SCHED_ENTRIES-1:0][7:0]     entry_weight,
@@ -23,7 +24,7 @@ module admission_scheduler
   input  logic [SLOTS-1:0]                  power_write_slot,  // the slot whose value it takes
   input  logic [SLOTS-1:0][11:0]            slot_power,
   input  logic [4:0]                        share_budget,
-  output logic [11:0]                       power_sum,
+  output logic [11:0]                       power_sum,         // held weights and the start weight
   output logic [4:0]                        share_sum,
   // test ends
   input  logic [2:0]                        issue_terms,   // head pointer and each entry's issue flag
@@ -91,6 +92,16 @@ module admission_scheduler
     return result;
   endfunction
 
+  // Bit e is the OR of bits e+1 to the top, built as a log-depth network.
+  function automatic logic [SCHED_ENTRIES-1:0] upper_or(input logic [SCHED_ENTRIES-1:0] bits);
+    logic [SCHED_ENTRIES-1:0] result;
+    result = bits >> 1;
+    for (int span = 1; span < SCHED_ENTRIES; span = span * 2) begin
+      result = result | (result >> span);
+    end
+    return result;
+  endfunction
+
   function automatic int lowest_one(input int value);
     for (int i = 0; i < 4; i++) begin
       if (value[i]) begin
@@ -120,17 +131,27 @@ module admission_scheduler
   logic [11:0]                       power_held;
   logic [11:0]                       power_held_next;
   logic [7:0]                        start_weight;
+  logic [7:0]                        start_weight_next;
   logic [13:0]                       power_free;      // budget less the weights held
   logic [13:0]                       power_free_kept;
-  logic [SLOTS-1:0][13:0]            power_free_slot; // power free if the slot writes the budget
   logic [13:0]                       power_free_written;
+  logic [11:0]                       budget_written;  // the slot's value, for a budget write
   logic [13:0]                       power_room;      // power free less the start weight
   (* keep *) logic [13:0]            kept_sum;        // carry-save terms of the running sums
-  (* keep *) logic [12:0]            kept_carry;
-  (* keep *) logic [13:0]            base_sum;
-  (* keep *) logic [12:0]            base_carry;
-  (* keep *) logic [SLOTS-1:0][13:0] slot_sum;
-  (* keep *) logic [SLOTS-1:0][12:0] slot_carry;
+  (* keep *) logic [13:0]            kept_carry;
+  (* keep *) logic [13:0]            held_sum;
+  (* keep *) logic [13:0]            held_carry;
+  (* keep *) logic [13:0]            written_sum;
+  (* keep *) logic [13:0]            written_carry;
+  (* keep *) logic [4:0]             room_low;        // power room in three parts, carry-select
+  (* keep *) logic [4:0]             room_middle;
+  (* keep *) logic [4:0]             room_middle_carry;
+  (* keep *) logic [5:0]             free_high_less;  // power_free[13:8] - 1
+  logic                              room_carry_middle;
+  logic                              room_carry_high;
+  (* keep *) logic [7:0][7:0]        fit_sum;         // budget less k less the share total
+  (* keep *) logic [7:0][7:0]        fit_carry;
+  logic [7:0][7:0]                   fit_total;
   (* keep *) logic [5:0]             total_sum;
   (* keep *) logic [4:0]             total_carry;
   logic [1:0][15:0][4:0]             share_subset;    // share sums of the subsets of four towers
@@ -159,6 +180,9 @@ module admission_scheduler
   logic [7:0]                        share_fits;      // bit k: a share of k fits
   (* keep *) logic [SCHED_ENTRIES-1:0] base_fits;
   (* keep *) logic [SCHED_ENTRIES-1:0] share_fits_entry;
+  (* keep *) logic [SCHED_ENTRIES-1:0][7:0] share_hot;   // each entry's share, one-hot
+  (* keep *) logic [SCHED_ENTRIES-1:0] tower_free;          // idle tower, no lower pending entry for it
+  logic [SCHED_ENTRIES-1:0][TOWERS-1:0] lower_by_entry;
   (* keep *) logic [SCHED_ENTRIES-1:0] power_fits;
   (* keep *) logic [SCHED_ENTRIES-1:0] weight_high_above;  // room[7:4] above the weight's upper nibble
   (* keep *) logic [SCHED_ENTRIES-1:0] weight_high_equal;
@@ -199,7 +223,8 @@ module admission_scheduler
   // adder. A start joins them through start_weight and start_share_held for one clock, and
   // the registers after that. Each share register covers four towers and is chosen by their
   // test ends from the sixteen subset sums, which are ready early. A weight is released one
-  // clock after drain_count reaches 2, so its pair is formed at 3.
+  // clock after drain_count reaches 2, so its pair is formed at 3. The power sum that 0x24
+  // reads is registered from the next state, so the read starts from flops.
   always_comb begin
     for (int k = 0; k < TOWERS / 2; k++) begin
       release_pair_next[k] = (drain_count[2*k] == DRAIN_BITS'(3) ? 9'(tower_weight[2*k]) : 9'd0)
@@ -213,15 +238,16 @@ module admission_scheduler
     end
     power_release_next = (11'(release_pair[0]) + 11'(release_pair[1])) + (11'(release_pair[2]) + 11'(release_pair[3]));
     power_held_next = power_held + 12'(start_weight) - 12'(power_release);
+    start_weight_next = start_valid ? start_weight_select : 8'd0;
 
-    // power free kept
+    // power free kept: free less the start weight plus the release
     kept_sum = power_free ^ 14'(power_release) ^ ~14'(start_weight);
-    kept_carry = 13'((power_free & 14'(power_release)) | (power_free & ~14'(start_weight))
-                     | (14'(power_release) & ~14'(start_weight)));
+    kept_carry = {((power_free[12:0] & 13'(power_release)) | (power_free[12:0] & ~13'(start_weight))
+                   | (13'(power_release) & ~13'(start_weight))), 1'b1};
     // release less held and start weight, for a budget write
-    base_sum = 14'(power_release) ^ ~14'(power_held) ^ ~14'(start_weight);
-    base_carry = 13'((14'(power_release) & ~14'(power_held)) | (14'(power_release) & ~14'(start_weight))
-                     | (~14'(power_held) & ~14'(start_weight)));
+    held_sum = 14'(power_release) ^ ~14'(power_held) ^ ~14'(start_weight);
+    held_carry = {((13'(power_release) & ~13'(power_held)) | (13'(power_release) & ~13'(start_weight))
+                   | (~13'(power_held) & ~13'(start_weight))), 1'b1};
 
     // The test ends arrive late, so the share that stays is chosen in two steps of four.
     for (int q = 0; q < 2; q++) begin
@@ -237,39 +263,71 @@ module admission_scheduler
                       | (6'(share_quad[1]) & 6'(start_share_held)));
   end
 
-  // Each sum of three is reduced to two in carry-save form above, so that only one carry
-  // runs through its width. A budget write is summed for every slot, and the slot and issue
-  // choose last. The share fits compare the total with the budget less each share, which
-  // follows from the budget register alone.
+  // Each sum of three is reduced to two in carry-save form above, with the +1 of each
+  // complement in a carry's free low bit, so that only one carry runs through the width. A
+  // budget write takes the slot's value before the adder, and issue chooses last. The adders
+  // look ahead over blocks of three bits.
   always_comb begin
-    power_free_kept = kept_sum + {kept_carry, 1'b1};
-    power_free_written = 14'd0;
+    budget_written = 12'd0;
     for (int s = 0; s < SLOTS; s++) begin
-      slot_sum[s] = 14'(slot_power[s]) ^ base_sum ^ {base_carry, 1'b1};
-      slot_carry[s] = 13'((14'(slot_power[s]) & base_sum) | (14'(slot_power[s]) & {base_carry, 1'b1})
-                          | (base_sum & {base_carry, 1'b1}));
-      power_free_slot[s] = slot_sum[s] + {slot_carry[s], 1'b1};
-      power_free_written = power_free_written | ({14{power_write_slot[s]}} & power_free_slot[s]);
+      budget_written = budget_written | ({12{power_write_slot[s]}} & slot_power[s]);
     end
-    power_room = power_free + ~14'(start_weight) + 14'd1;
+    written_sum = 14'(budget_written) ^ held_sum ^ held_carry;
+    written_carry = {held_sum[12] & held_carry[12],
+                     (budget_written & held_sum[11:0]) | (budget_written & held_carry[11:0])
+                     | (held_sum[11:0] & held_carry[11:0]),
+                     1'b0};
+  end
 
+  split_adder #(
+    .WIDTH (14),
+    .BLOCK (3)
+  ) u_free_kept (
+    .a        (kept_sum),
+    .b        (kept_carry),
+    .carry_in (1'b0),
+    .sum      (power_free_kept)
+  );
+
+  split_adder #(
+    .WIDTH (14),
+    .BLOCK (3)
+  ) u_free_written (
+    .a        (written_sum),
+    .b        (written_carry),
+    .carry_in (1'b1),
+    .sum      (power_free_written)
+  );
+
+  // The power room feeds every entry's fit. It is formed in three parts from flops, the
+  // upper two summed for both carries, because a plain adder here ripples through all
+  // fourteen bits. The start weight has no bits above 7.
+  always_comb begin
+    room_low = 5'(power_free[3:0]) + {1'b0, ~start_weight[3:0]} + 5'd1;
+    room_middle = 5'(power_free[7:4]) + {1'b0, ~start_weight[7:4]};
+    room_middle_carry = 5'(power_free[7:4]) + {1'b0, ~start_weight[7:4]} + 5'd1;
+    free_high_less = power_free[13:8] - 6'd1;
+    room_carry_middle = room_low[4];
+    room_carry_high = room_carry_middle ? room_middle_carry[4] : room_middle[4];
+    power_room = {room_carry_high ? power_free[13:8] : free_high_less,
+                  room_carry_middle ? room_middle_carry[3:0] : room_middle[3:0],
+                  room_low[3:0]};
+  end
+
+  // A share of k fits when the budget less k less the total is not negative. The budget
+  // terms come from the register alone, and the total enters in carry-save form, so that
+  // only one short carry follows the share registers.
+  always_comb begin
     share_total = total_sum + {total_carry, 1'b0};
     share_sum = share_total[4:0];
     for (int k = 0; k < 8; k++) begin
-      share_fits[k] = 6'(share_budget) >= 6'(k) && share_total <= 6'(share_budget) - 6'(k);
+      fit_sum[k] = (8'(share_budget) - 8'(k)) ^ ~8'(total_sum) ^ ~8'({total_carry, 1'b0});
+      fit_carry[k] = {((7'(share_budget) - 7'(k)) & ~7'(total_sum)) | ((7'(share_budget) - 7'(k)) & ~7'({total_carry, 1'b0}))
+                      | (~7'(total_sum) & ~7'({total_carry, 1'b0})), 1'b1};
+      fit_total[k] = fit_sum[k] + fit_carry[k] + 8'd1;
+      share_fits[k] = !fit_total[k][7];
     end
   end
-
-  // The power sum feeds every read of 0x24.
-  split_adder #(
-    .WIDTH (12),
-    .LOW   (6)
-  ) u_power_sum (
-    .a        (power_held),
-    .b        (12'(start_weight)),
-    .carry_in (1'b0),
-    .sum      (power_sum)
-  );
 
   // ELIGIBILITY FROM THE CURRENT STATE
   // The group ORs are kept as nets of their own. Without them synthesis builds the prefix
@@ -277,7 +335,7 @@ module admission_scheduler
   always_comb begin
     for (int t = 0; t < TOWERS; t++) begin
       for (int e = 0; e < SCHED_ENTRIES; e++) begin
-        pending_of_tower[t][e] = entry_pending[e] && entry_tower[e] == 3'(t);
+        pending_of_tower[t][e] = entry_pending[e] && entry_tower_hot[e][t];
       end
       for (int g = 0; g < GROUPS; g++) begin
         tower_group_pending[t][g] = pending_of_tower[t][4*g +: 4] != '0;
@@ -305,11 +363,13 @@ module admission_scheduler
       weight_low_fits[e] = power_room[3:0] >= entry_weight[e][3:0];
       power_fits[e] = !power_room[13]
                       && (room_large || weight_high_above[e] || (weight_high_equal[e] && weight_low_fits[e]));
-      base_fits[e] = entry_pending[e]
-                     && tower_idle[entry_tower[e]]
-                     && !lower_of_tower[entry_tower[e]][e]
-                     && !lower_blocking[e];
-      share_fits_entry[e] = share_fits[entry_share[e]];
+      for (int t = 0; t < TOWERS; t++) begin
+        lower_by_entry[e][t] = lower_of_tower[t][e];
+      end
+      tower_free[e] = (entry_tower_hot[e] & tower_idle & ~lower_by_entry[e]) != '0;
+      base_fits[e] = entry_pending[e] && tower_free[e] && !lower_blocking[e];
+      share_hot[e] = 8'd1 << entry_share[e];
+      share_fits_entry[e] = (share_hot[e] & share_fits) != '0;
       eligible_next[e] = base_fits[e] && share_fits_entry[e] && power_fits[e];
       never_fits_next[e] = entry_pending[e]
                            && (12'(entry_weight[e]) > power_budget || 5'(entry_share[e]) > share_budget)
@@ -351,10 +411,7 @@ module admission_scheduler
     start_valid = chosen_any && !trunk_start_valid;
     start_tower = start_tower_hot & {TOWERS{start_valid}};
     start_entry = chosen & {SCHED_ENTRIES{!trunk_start_valid}};
-    higher_chosen[SCHED_ENTRIES-1] = 1'b0;
-    for (int e = SCHED_ENTRIES - 2; e >= 0; e--) begin
-      higher_chosen[e] = higher_chosen[e+1] | chosen[e+1];
-    end
+    higher_chosen = upper_or(chosen);
     passed_over = {1'b0, pending_seen & higher_chosen[SCHED_ENTRIES-2:0]} & {SCHED_ENTRIES{start_valid}};
     failed_valid = never_fits != '0;
     mark_failed = never_fits & ~lower_never_fits;
@@ -367,7 +424,7 @@ module admission_scheduler
     for (int g = 0; g < GROUPS; g++) begin
       group_tower[g] = '0;
       for (int i = 0; i < 4; i++) begin
-        group_tower[g] = group_tower[g] | ({TOWERS{chosen[4*g+i]}} & (TOWERS'(1) << entry_tower[4*g+i]));
+        group_tower[g] = group_tower[g] | ({TOWERS{chosen[4*g+i]}} & entry_tower_hot[4*g+i]);
       end
     end
     start_tower_hot = '0;
@@ -449,6 +506,7 @@ module admission_scheduler
     if (!rst_n) begin
       power_held <= 12'd0;
       power_free <= 14'h0FFF;
+      power_sum <= 12'd0;
       start_weight <= 8'd0;
       start_share_held <= 3'd0;
       power_release <= 11'd0;
@@ -457,7 +515,8 @@ module admission_scheduler
     end else begin
       power_held <= power_held_next;
       power_free <= power_write ? power_free_written : power_free_kept;
-      start_weight <= start_valid ? start_weight_select : 8'd0;
+      power_sum <= power_held_next + 12'(start_weight_next);
+      start_weight <= start_weight_next;
       start_share_held <= start_valid ? start_share : 3'd0;
       power_release <= power_release_next;
       release_pair <= release_pair_next;

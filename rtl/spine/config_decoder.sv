@@ -12,6 +12,7 @@ module config_decoder
   input  logic [SLOTS-1:0][2:0]             slot_entry_group,  // entry address, bits 4:3 one-hot
   input  logic [SLOTS-1:0][7:0]             slot_entry_low,    // and bits 2:0
   input  logic [SLOTS-1:0][7:0]             slot_register_hot, // register 0x20 + n, n one-hot
+  input  logic [SLOTS-1:0][SCHED_ENTRIES-1:0] slot_entry_hot,  // schedule entry, one-hot
   input  logic [SLOTS-1:0][63:0]            slot_data,
   // read answers of the slots
   output logic [SLOTS-1:0][63:0]            read_data,
@@ -75,13 +76,13 @@ module config_decoder
   logic [15:0]                         limit_data;
   logic [SCHED_ENTRIES-1:0][63:0]      entry_word;
   logic [6:0][63:0]                    register_word;
-  logic [SLOTS-1:0][SCHED_ENTRIES-1:0] slot_entry_hot;
-  logic [SLOTS-1:0][SCHED_ENTRIES-1:0] slot_entry_read;   // addressed and written since reset
+  logic [SCHED_ENTRIES-1:0][2:0]       written_tower;     // zero until the entry is written
 
   // ENTRY STATES
   always_comb begin
     for (int e = 0; e < SCHED_ENTRIES; e++) begin
       entry_busy[e] = entry_pending[e] | entry_running[e];
+      written_tower[e] = entry_written[e] ? entry_tower[e] : 3'd0;
     end
   end
 
@@ -96,8 +97,6 @@ module config_decoder
     for (int s = 0; s < SLOTS; s++) begin
       entry_index[s] = slot_address[s][4:0];
       for (int e = 0; e < SCHED_ENTRIES; e++) begin
-        slot_entry_hot[s][e] = slot_entry_group[s][e/8] && slot_entry_low[s][e%8];
-        slot_entry_read[s][e] = slot_entry_hot[s][e] && entry_written[e];
         write_hit[s][e] = spine_write[s] && slot_entry_hot[s][e];
         if (write_hit[s][e]) begin
           write_wanted[e] = 1'b1;
@@ -131,7 +130,7 @@ module config_decoder
       refused_busy[s] = (slot_entry_hot[s] & entry_busy) != '0;
       refused_tower[s] = 3'd0;
       for (int e = 0; e < SCHED_ENTRIES; e++) begin
-        refused_tower[s] = refused_tower[s] | ({3{slot_entry_read[s][e]}} & entry_tower[e]);
+        refused_tower[s] = refused_tower[s] | ({3{slot_entry_hot[s][e]}} & written_tower[e]);
       end
       entry_refused[s] = (spine_abort[s] && !abort_taken[s]) || (spine_write[s] && refused_busy[s]);
       refused_entry[s] = entry_index[s];
@@ -181,11 +180,13 @@ module config_decoder
 
   // READ ANSWERS
   // Each slot's address is decoded to a one-hot choice of word, which is an AND-OR of the
-  // entries and registers.
+  // entries and registers. The written flags are applied to the words, which settle early,
+  // and not to the late choice.
   always_comb begin
     for (int e = 0; e < SCHED_ENTRIES; e++) begin
       entry_word[e] = {entry_state[e], 2'd0, entry_tower[e], entry_die_set[e], entry_mode[e], 3'd0,
-                       entry_weight[e], 1'b0, entry_share[e], 20'd0, entry_pattern_count[e]};
+                       entry_weight[e], 1'b0, entry_share[e], 20'd0, entry_pattern_count[e]}
+                      & {64{entry_written[e]}};
     end
     register_word[0] = {52'd0, power_budget};
     register_word[1] = {59'd0, share_budget};
@@ -198,7 +199,7 @@ module config_decoder
     for (int s = 0; s < SLOTS; s++) begin
       read_data[s] = 64'd0;
       for (int e = 0; e < SCHED_ENTRIES; e++) begin
-        read_data[s] = read_data[s] | ({64{slot_entry_read[s][e]}} & entry_word[e]);
+        read_data[s] = read_data[s] | ({64{slot_entry_hot[s][e]}} & entry_word[e]);
       end
       for (int k = 0; k < 7; k++) begin
         read_data[s] = read_data[s] | ({64{slot_register_hot[s][k]}} & register_word[k]);

@@ -39,6 +39,7 @@ module hub
   logic [SLOTS-1:0][2:0] head_entry_group;
   logic [SLOTS-1:0][7:0] head_entry_low;
   logic [SLOTS-1:0][7:0] head_register_hot;
+  logic [SLOTS-1:0][SCHED_ENTRIES-1:0] head_entry_hot;
   logic [SLOTS-1:0] head_stream;
   logic [SLOTS-1:0] head_tile_config;
   logic [SLOTS-1:0] head_spine_write;
@@ -75,6 +76,7 @@ module hub
     .head_entry_group  (head_entry_group),
     .head_entry_low    (head_entry_low),
     .head_register_hot (head_register_hot),
+    .head_entry_hot    (head_entry_hot),
     .head_stream       (head_stream),
     .head_tile_config  (head_tile_config),
     .head_spine_write  (head_spine_write),
@@ -205,6 +207,7 @@ module hub
   logic [SCHED_ENTRIES-1:0]       entry_blocking;
   logic [SCHED_ENTRIES-1:0]       entry_written;
   logic [SCHED_ENTRIES-1:0][2:0]  entry_tower;
+  logic [SCHED_ENTRIES-1:0][TOWERS-1:0] entry_tower_hot;
   logic [SCHED_ENTRIES-1:0][3:0]  entry_die_set;
   logic [SCHED_ENTRIES-1:0]       entry_mode;
   logic [SCHED_ENTRIES-1:0][7:0]  entry_weight;
@@ -229,6 +232,7 @@ module hub
     .blocking      (entry_blocking),
     .written       (entry_written),
     .tower         (entry_tower),
+    .tower_hot     (entry_tower_hot),
     .die_set       (entry_die_set),
     .mode          (entry_mode),
     .weight        (entry_weight),
@@ -260,6 +264,7 @@ module hub
     .entry_pending       (entry_pending),
     .entry_blocking      (entry_blocking),
     .entry_tower         (entry_tower),
+    .entry_tower_hot     (entry_tower_hot),
     .entry_die_set       (entry_die_set),
     .entry_mode          (entry_mode),
     .entry_weight        (entry_weight),
@@ -324,6 +329,7 @@ module hub
     .slot_entry_group    (head_entry_group),
     .slot_entry_low      (head_entry_low),
     .slot_register_hot   (head_register_hot),
+    .slot_entry_hot      (head_entry_hot),
     .slot_data           (slot_data),
     .read_data           (read_data),
     .entry_state         (entry_state),

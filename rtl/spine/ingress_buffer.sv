@@ -23,6 +23,7 @@ module ingress_buffer
   output logic [SLOTS-1:0][2:0] head_entry_group,      // schedule entry address: bits 4:3, one-hot
   output logic [SLOTS-1:0][7:0] head_entry_low,        // and bits 2:0
   output logic [SLOTS-1:0][7:0] head_register_hot,     // spine register 0x20 + n, n one-hot
+  output logic [SLOTS-1:0][SCHED_ENTRIES-1:0] head_entry_hot,  // schedule entry, one-hot
   output logic [SLOTS-1:0]   head_stream,
   output logic [SLOTS-1:0]   head_tile_config,
   output logic [SLOTS-1:0]   head_spine_write,
@@ -92,9 +93,54 @@ module ingress_buffer
     end
   end
 
+  // PIN DECODE
+  // Each slot's class and tower, the towers that the beat's stream words wait for, and
+  // each slot's tile read by tower are decoded from the pins and written with the beat, so
+  // that the issue decision of the next clock starts from flops. The descriptor pins sit
+  // next to their slot's command field. Only the stream towers, which need the descriptor
+  // alone, are merged over the slots ahead of the flops.
+  logic [SLOTS-1:0][CLASSES-1:0] pin_class;
+  logic [SLOTS-1:0][TOWERS-1:0]  pin_tower_hot;
+  logic [TOWERS-1:0]             pin_stream_towers;
+  logic [SLOTS-1:0][TOWERS-1:0]  pin_read_hot;
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_pin_slot
+    slot_decoder u_slot_decoder (
+      .descriptor  (ing_tuser[8*s +: 8]),
+      .command     (ing_tdata[128*s+96 +: 32]),
+      .stream      (pin_class[s][0]),
+      .data_word   (pin_class[s][1]),
+      .last_word   (pin_class[s][2]),
+      .tile_config (pin_class[s][3]),
+      .tile_read   (pin_class[s][4]),
+      .spine_write (pin_class[s][5]),
+      .spine_read  (pin_class[s][6]),
+      .spine_abort (pin_class[s][7])
+    );
+
+    assign pin_tower_hot[s] = TOWERS'(1) << ing_tuser[8*s+2 +: 3];
+    assign pin_read_hot[s] = pin_tower_hot[s] & {TOWERS{pin_class[s][4]}};
+  end
+
+  always_comb begin
+    pin_stream_towers = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      pin_stream_towers = pin_stream_towers | (pin_tower_hot[s] & {TOWERS{pin_class[s][0]}});
+    end
+  end
+
+  logic [1:0][SLOTS-1:0][CLASSES-1:0] entry_class;
+  logic [1:0][SLOTS-1:0][TOWERS-1:0]  entry_tower_hot;
+  logic [1:0][TOWERS-1:0]             entry_stream_towers;
+  logic [1:0][SLOTS-1:0][TOWERS-1:0]  entry_read_hot;
+
   for (genvar k = 0; k < 2; k++) begin : g_entry
     logic [511:0] data_q;
     logic [31:0]  user_q;
+    logic [SLOTS-1:0][CLASSES-1:0] class_q;
+    logic [SLOTS-1:0][TOWERS-1:0]  tower_hot_q;
+    logic [TOWERS-1:0]             stream_towers_q;
+    logic [SLOTS-1:0][TOWERS-1:0]  read_hot_q;
 
     clock_gate u_entry_gate (
       .clk         (clk),
@@ -106,19 +152,26 @@ module ingress_buffer
     always_ff @(posedge entry_clk[k]) begin
       data_q <= ing_tdata;
       user_q <= ing_tuser;
+      class_q <= pin_class;
+      tower_hot_q <= pin_tower_hot;
+      stream_towers_q <= pin_stream_towers;
+      read_hot_q <= pin_read_hot;
     end
 
     assign entry_data[k] = data_q;
     assign entry_user[k] = user_q;
+    assign entry_class[k] = class_q;
+    assign entry_tower_hot[k] = tower_hot_q;
+    assign entry_stream_towers[k] = stream_towers_q;
+    assign entry_read_hot[k] = read_hot_q;
   end
 
   // ENTRY VIEWS
-  // Each entry is decoded from its own flops, and its waits and tower claims are formed
-  // before the head pointer chooses between the entries, so that a beat taken in the last
-  // clock can issue without the decode and the pointer's fanout adding up. The tower and
-  // the addresses are also given as one-hot codes, because many users decode them.
-  logic [1:0][SLOTS-1:0][CLASSES-1:0] entry_class;
-  logic [1:0][SLOTS-1:0][TOWERS-1:0]  entry_tower_hot;
+  // Each entry's waits, tower claims and addresses are formed from its own flops before the
+  // head pointer chooses between the entries, so that a beat taken in the last clock can
+  // issue without the decode and the pointer's fanout adding up. The tower and the
+  // addresses are also given as one-hot codes, because many users decode them.
+  (* keep *) logic [1:0][SLOTS-1:0][SCHED_ENTRIES-1:0] entry_hot;
   logic [1:0][SLOTS-1:0][2:0]         entry_group;
   logic [1:0][SLOTS-1:0][7:0]         entry_low;
   logic [1:0][SLOTS-1:0][7:0]         entry_register_hot;
@@ -129,35 +182,23 @@ module ingress_buffer
   for (genvar k = 0; k < 2; k++) begin : g_view
     logic [SLOTS-1:0]             addresses_tower;
     logic [TOWERS-1:0]            claimed;
-    logic [SLOTS:1]               spine_reads;       // bit k: at least k spine reads
+    logic [TOWERS-1:0]            read_towers;
     logic [SLOTS-1:0]             spine_read;
+    logic [SLOTS:1]               spine_reads;       // bit k: at least k spine reads
 
     (* keep *) logic [SLOTS-1:0][TOWERS-1:0] claimed_before;  // towers addressed by earlier slots
-    (* keep *) logic [TOWERS-1:0] stream_towers;
-    (* keep *) logic [TOWERS-1:0] read_towers;
     (* keep *) logic              waits;
     (* keep *) logic              reads_fit;
 
     for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-      slot_decoder u_slot_decoder (
-        .descriptor  (entry_user[k][8*s +: 8]),
-        .command     (entry_data[k][128*s+96 +: 32]),
-        .stream      (entry_class[k][s][0]),
-        .data_word   (entry_class[k][s][1]),
-        .last_word   (entry_class[k][s][2]),
-        .tile_config (entry_class[k][s][3]),
-        .tile_read   (entry_class[k][s][4]),
-        .spine_write (entry_class[k][s][5]),
-        .spine_read  (entry_class[k][s][6]),
-        .spine_abort (entry_class[k][s][7])
-      );
-
-      assign entry_tower_hot[k][s] = TOWERS'(1) << entry_user[k][8*s+2 +: 3];
       assign entry_group[k][s] = entry_data[k][128*s+101] ? 3'd0 : 3'(4'd1 << entry_data[k][128*s+99 +: 2]);
       assign entry_low[k][s] = 8'd1 << entry_data[k][128*s+96 +: 3];
       assign entry_register_hot[k][s] = entry_data[k][128*s+101] ? 8'd1 << entry_data[k][128*s+96 +: 3] : 8'd0;
       assign addresses_tower[s] = entry_class[k][s][0] | entry_class[k][s][3];
       assign spine_read[s] = entry_class[k][s][6];
+      for (genvar e = 0; e < SCHED_ENTRIES; e++) begin : g_hot
+        assign entry_hot[k][s][e] = entry_group[k][s][e/8] & entry_low[k][s][e%8];
+      end
     end
 
     // second slots and tower claims
@@ -183,13 +224,11 @@ module ingress_buffer
     // A stream word waits for its tower's pacing and a tile read for its tower's answer,
     // and the spine reads wait for room in the read-back queue.
     always_comb begin
-      stream_towers = '0;
       read_towers = '0;
       for (int s = 0; s < SLOTS; s++) begin
-        stream_towers = stream_towers | (entry_tower_hot[k][s] & {TOWERS{entry_class[k][s][0]}});
-        read_towers = read_towers | (entry_tower_hot[k][s] & {TOWERS{entry_class[k][s][4]}});
+        read_towers = read_towers | entry_read_hot[k][s];
       end
-      waits = ((stream_towers & pace_hold) | (read_towers & read_outstanding)) != '0;
+      waits = ((entry_stream_towers[k] & pace_hold) | (read_towers & read_outstanding)) != '0;
 
       spine_reads[1] = spine_read != '0;
       spine_reads[2] = (spine_read[0] & spine_read[1]) | (spine_read[0] & spine_read[2])
@@ -221,6 +260,7 @@ module ingress_buffer
   assign head_entry_group = head_first ? entry_group[0] : entry_group[1];
   assign head_entry_low = head_first ? entry_low[0] : entry_low[1];
   assign head_register_hot = head_first ? entry_register_hot[0] : entry_register_hot[1];
+  assign head_entry_hot = head_first ? entry_hot[0] : entry_hot[1];
   assign head_second = head_first ? entry_second[0] : entry_second[1];
   assign head_claims = head_first ? entry_claims[0] : entry_claims[1];
   assign {head_read_claim, head_last_claim, head_data_claim, head_word_claim} = head_claims;

@@ -19,6 +19,7 @@ module schedule
   output logic [SCHED_ENTRIES-1:0]          blocking,
   output logic [SCHED_ENTRIES-1:0]          written,        // written since the last reset
   output logic [SCHED_ENTRIES-1:0][2:0]     tower,
+  output logic [SCHED_ENTRIES-1:0][TOWERS-1:0] tower_hot,
   output logic [SCHED_ENTRIES-1:0][3:0]     die_set,
   output logic [SCHED_ENTRIES-1:0]          mode,
   output logic [SCHED_ENTRIES-1:0][7:0]     weight,
@@ -41,16 +42,8 @@ module schedule
   // STATE
   // A test end reaches the entry state one clock late, through the ending flag. The entry
   // reads as done or failed in that clock already, so every user sees the state of S(i+1).
-  // The test ends arrive late, so each entry's tower is decoded beforehand and the ends
-  // enter an AND-OR last.
-  logic [SCHED_ENTRIES-1:0][TOWERS-1:0] tower_hot;
+  // The test ends arrive late, so they meet each entry's one-hot tower in an AND-OR last.
   (* keep *) logic [SCHED_ENTRIES-1:0][2:0] state_kept;  // next state without a write
-
-  always_comb begin
-    for (int e = 0; e < SCHED_ENTRIES; e++) begin
-      tower_hot[e] = TOWERS'(1) << tower[e];
-    end
-  end
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < SCHED_ENTRIES; e++) begin
@@ -69,7 +62,7 @@ module schedule
         entry_data[e] = entry_data[e] | ({64{write_slot[e][s]}} & write_data[s]);
       end
       if (ending[e]) begin
-        state[e] = tower_failed[tower[e]] ? STATE_FAILED : STATE_DONE;
+        state[e] = (tower_failed & tower_hot[e]) != '0 ? STATE_FAILED : STATE_DONE;
       end else begin
         state[e] = state_q[e];
       end
@@ -113,6 +106,8 @@ module schedule
   // The fields are not reset. Each entry has a written flag instead, which qualifies every
   // read of its fields, so an entry reads as zeros from a reset until its first write.
   // Every other user reads the fields only while the entry is pending or running.
+  // The tower is held one-hot, because the admission scheduler and the test ends select by
+  // it, and the number is encoded from it for the reads and the records.
   always_ff @(posedge clk) begin
     for (int e = 0; e < SCHED_ENTRIES; e++) begin
       if (!rst_n) begin
@@ -125,7 +120,7 @@ module schedule
 
   for (genvar e = 0; e < SCHED_ENTRIES; e++) begin : g_entry
     logic       field_clk;
-    logic [2:0] tower_q;
+    logic [TOWERS-1:0] tower_hot_q;
     logic [3:0] die_set_q;
     logic       mode_q;
     logic [7:0] weight_q;
@@ -140,7 +135,7 @@ module schedule
     );
 
     always_ff @(posedge field_clk) begin
-      tower_q <= entry_data[e][58:56];
+      tower_hot_q <= TOWERS'(1) << entry_data[e][58:56];
       die_set_q <= entry_data[e][55:52];
       mode_q <= entry_data[e][51];
       weight_q <= entry_data[e][47:40];
@@ -148,7 +143,18 @@ module schedule
       pattern_count_q <= entry_data[e][15:0];
     end
 
-    assign tower[e] = tower_q;
+    always_comb begin
+      for (int b = 0; b < 3; b++) begin
+        tower[e][b] = 1'b0;
+        for (int t = 0; t < TOWERS; t++) begin
+          if (t[b]) begin
+            tower[e][b] = tower[e][b] | tower_hot_q[t];
+          end
+        end
+      end
+    end
+
+    assign tower_hot[e] = tower_hot_q;
     assign die_set[e] = die_set_q;
     assign mode[e] = mode_q;
     assign weight[e] = weight_q;

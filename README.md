@@ -42,8 +42,8 @@ in [runs/index.rst](runs/index.rst).
 | SLVT share | at most 35% of cells | tile 0.4% (0.2% of area), top 0% | tile-signoff-2, top-back-end-3 |
 | scan chains | about 1,000 flops or fewer | tile 8 x 656, spine 12 x 852 at most; the shift check passes on the final netlists of both levels (76 chains at the top) | tile-place-1, top-place-2, top-back-end-3 |
 | static IR drop | tile 0.6%, top 1.8% at peak (3% at 1.25 x peak, flat) | tile 0.18% at peak (sign-off); top's ir check passes; flat at 1.25 x peak with all eight tiles and the top's own power 2.02% (VSS) for the block, 0.92% at most in a tile | tile-signoff-2, top-back-end-3 |
-| mutants caught (bench) | 85% of 30, 70% of 20 in control | top 30 of 30 and 17 of 20, tile 30 of 30 and 20 of 20 | mutbench-3 |
-| line and branch coverage | 90% | top 99.7% and 99.5%, tile 99.0% and 99.0% | mutbench-3 |
+| mutants caught (bench) | 85% of 30, 70% of 20 in control | top 30 of 30 and 18 of 20, tile 30 of 30 and 20 of 20 | mutbench-4 |
+| line and branch coverage | 90% | top 99.7% and 99.5%, tile 99.0% and 99.0% | mutbench-4 |
 | tile power, direct workload | (for the grid) | 11.4 mW | tile-signoff-2 |
 
 ## What is closed and what is open
@@ -55,7 +55,7 @@ Closed:
   ([doc/design_review.rst](doc/design_review.rst)) and verification plan
   ([doc/verification.rst](doc/verification.rst)).
 - Full RTL of both levels, the reference model (`model/`) and the cases it writes
-  (`tests/cases/`), and the top-level testbench (`tb/`). All eleven bench runs pass.
+  (`tests/cases/`), and the top-level testbench (`tb/`). All twelve bench runs pass.
 - RTL freeze at commit 2989d7d (doc/plan.rst, RTL freeze). An RTL change from here
   needs a reason from a report, a review finding or a failing test.
 - The tile from RTL to GDS and views: scan, clock tree, routing, ECO, fill, GDS, LEF
@@ -91,9 +91,13 @@ Open (each with its figure in [signoff/pending](signoff/pending)):
   hold -50.5 ps at FF on `elv_dn` into tile 2, whose routed clock branch is 55 ps late;
   3,140 pins over the slew limit, and clock slew of 103 ps at TT on 19 pins. The tree
   is balanced on estimated clock wires, and the tiles' offsets doubled once routed.
-- The rtl check fails through 22 registers that synthesis merged or renamed; they are
-  to be kept by name or listed as retimed. The crossings check failed on the reset's
-  listed scheme, which is now corrected (4 of 4 in `--only crossings`).
+- The rtl check failed on the trial route through 22 registers that synthesis merged or
+  renamed. The hub restructure removed the duplicate register, and the check passes on
+  the placed netlist of run hub-timing-2, not yet on a routed top. The crossings check
+  failed on the reset's listed scheme, which is now corrected (4 of 4 in
+  `--only crossings`).
+- Hub timing at placement: +1.8 ps at SS after the restructure (run hub-timing-2, from
+  -22.0 ps), with 688 endpoints under the +50 ps that we aim for before the tree.
 - The flat IR maps are to be repeated on a clean route of the top.
 
 ## Building and testing
