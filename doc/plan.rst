@@ -88,18 +88,147 @@ Block
 The block is a tall strip. The eight tiles stand in one column on the west at a
 100 um pitch, tower 0 at the south, all in R0. The pitch is twice the 50 um bump
 pitch, so every tile sees the same bump pattern. The spine is a column east of the
-tiles, with the hub as a foot under the column. Ingress, egress, clock, reset, scan
-enable and the spine's scan pins sit on the south edge and feed the hub directly. Each
-tower's 130 elevator pins sit on the east edge between the south and north edges of
-its tile, bit 0 at the south, so an elevator net crosses only the spine. The tower's
-16 scan pins sit among them, next to the tile's own scan pins. On the south edge, the
-far tiles' scan nets would run 800 um of spine, which the first placement could not
-buffer within a registered port's budget.
+tiles, with the hub as a foot under the column. Each tower's 130 elevator pins sit on
+the east edge between the south and north edges of its tile, bit 0 at the south, so an
+elevator net crosses only the spine. The tower's 16 scan pins sit among them, next to
+the tile's own scan pins. On the south edge, the far tiles' scan nets would run 800 um
+of spine, which the first placement could not buffer within a registered port's
+budget.
+
+Ingress, egress, clock, reset, scan enable and the spine's scan pins are spread over
+the whole south edge and feed the hub directly. The four ingress slots come first from
+the west, each slot's 128 data bits followed by its 8 descriptor bits, so slot 0 bit 0
+is the westmost pin and each descriptor sits next to the command field that is decoded
+with it. Egress, clock, reset and scan follow at the east end, under the spine, where
+the return chain arrives and the clock trunk rises.
 
 The spine's width is set by the trunk. Four slots of 136 bits plus a 38-bit control
 lane make 582 wires north, and the return chain about 70 south. On M4 to M7 at
 their pitches this needs about 20 um of tracks, so a spine of about 35 um leaves room
 for the stations' cells and the power straps.
+
+Outline
+~~~~~~~
+
+The outline goal is a die of at most 105,000 um2. The die is the tile, the 5 um
+channel to the spine's rows, the 35 um spine and a margin of 1.08 um at each edge wide,
+and eight tile pitches, the hub's foot and the two margins tall::
+
+    105,000 um2 = (tile + 5 + 35 + 2 x 1.08 um) x (800 um + foot + 2 x 1.08 um)
+
+The tile will grow until it keeps 58% once routed, which we expect at 71.5 to 72.8 um.
+With 72.8 um the die is 114.97 um wide, which leaves 913.3 um of height and 111.1 um
+for the foot. The foot is 408 rows (110.16 um), so the rounding of the core to rows and
+sites keeps within the goal. The floorplan reads the tile's width from its LEF and the
+goal from the block's limits, and stops if the die is larger.
+
+=============  =================  =============
+tile width     die                die area
+=============  =================  =============
+67.66 um       109.84 x 912.33    100,207 um2
+72.80 um       114.97 x 912.33    104,890 um2
+=============  =================  =============
+
+Hub foot
+~~~~~~~~
+
+The first foot was 79.92 um tall and was placed at a density of 0.60. With the clock
+tree, repair and about 2,600 hold buffers it was 69% full. Its global route used 83% of
+M2 and 74% of M3 over the foot, and 95 to 98% around the configuration decoder, while
+the spine column stayed at 42 to 48%. The trial route left 139,208 violations after
+its first pass, and 40,700 of the 49,049 listed markers after the second lay in the
+foot (run top-back-end-3).
+
+The hub's 4,560 um2 of cells, scan flops counted, fill 38% of the new foot at
+placement and about 49% at global route. The placement density is 0.45. The foot is
+fenced for global placement in three parts:
+
+* A band of 58 rows (15.66 um) along the south edge holds the ingress buffer's two beat
+  entries and the slot decoders, each bit above its pin. The band was 74 rows while it had
+  to take a hold buffer for each of the 544 ingress inputs. The beat registers are now
+  clocked 20 ps before the mean (Clock tree in the top flow's notes), those buffers are
+  gone, and the band is 39% full at placement.
+* Above the band and under the tile column sit the schedule, the admission scheduler,
+  the configuration decoder and the error register (the control part).
+* Beside them and under the spine sit the trunk's stage 0, pacing, record queues and
+  egress, where the trunk leaves and the return chain arrives (the datapath part).
+
+The datapath part keeps the fill of 40% that it had when both upper parts were filled
+alike, and the control part takes the rest of the width, so it is placed at 37%. The beat's
+bits run east in the band and north through the datapath part, and no longer through the
+control units. On global route without the split (the hub fenced in one piece above the
+band) the foot's M2 use was 74% instead of 70%, and setup after repair -114.0 ps instead
+of -89.9 ps.
+
+The remaining hot spot is the control units themselves. On a global route of the placed
+top (current RTL, no clock tree), the gcells of the foot at 90% or more of M2 and M3 lie
+between 10 and 60 um from the west edge and 30 and 110 um up. Their cells belong to the
+admission scheduler (348 um2), the schedule (326 um2), the configuration decoder (322 um2)
+and the placer's repair buffers (203 um2). Of the M2 and M3 wire over them, each unit's own
+nets carry 26%, and the schedule's entries to their two readers (directly and through the
+repair buffers of their fanout) another 33%. The ingress beat and the trunk's stage 0
+carry under 5%, so this is not a bus crossing. The control part carries 61% of M2 to M7
+at 47% of cells after repair, the datapath part 45% at 43%.
+
+No placement of these units removed the hot spot (global route of the placed top, bins of
+2.28 um over the foot, M2 and M3 together):
+
+========================================  ==========  ==========  ==========
+placement                                 bins >=80%  bins >=90%  bins >=95%
+========================================  ==========  ==========  ==========
+both upper parts filled alike             792         388         134
+control units stacked in three fences     755         316         81
+datapath at 40%, band of 58 rows          854         397         107
+the same, routability-driven placement    793         382         91
+========================================  ==========  ==========  ==========
+
+Stacked fences (configuration decoder at the band, schedule above it, admission scheduler
+on top) moved the hot spot onto the two boundaries, where the entries meet their readers.
+Moving the units into the spine column beside tile 0 does not help either: the units and
+station 0 would fill 67% of it, the trunk already uses about half of its vertical tracks,
+and the 900 or so entry wires would cross into the foot there. Padding the configuration
+decoder's cells had no effect, since global placement takes no padding of single
+instances. The rest needs less wire in the schedule's read and write ports, or more area
+for them than the outline leaves.
+
+Global route and one pass of the detailed router, from the same netlist and the same
+clock tree and route scripts (``build/fp_b`` and ``build/fp_c``):
+
+===========================  ======================  ===============
+item                         first foot              new foot
+===========================  ======================  ===============
+M2, M3 use in the foot       83%, 74%                71%, 68%
+M4, M5 use in the foot       60%, 44%                40%, 43%
+M6, M7 use in the foot       41%, 41%                28%, 39%
+foot gcells at 80% on M2     70%                     44%
+violations after one pass    139,208                 78,459
+markers listed, one pass     \-                      47,259
+markers in the foot          40,700 (two passes)     33,179
+markers in the spine         6,060 (two passes)      13,547
+===========================  ======================  ===============
+
+Most of the new foot's markers lie in the control part, between 20 and 50 um from the
+west edge and 40 and 100 um up, where global routing used 93 to 96% of M2 and M3. The
+band and the datapath part have a few hundred markers in each 10 um square. The spine is
+placed as before, and its figure is after one pass against two.
+
+Scan enable
+~~~~~~~~~~~
+
+The scan enable reaches every scan flop, clock gate and tile, about 10,300 pins. It is
+held by case analysis in both modes, so repair leaves it alone, and the place stage
+builds its tree on the legal placement:
+
+* Leaf buffers (BUFx12f) drive at most 32 pins within 40 um of width plus height.
+* Above the leaves, a buffer drives at most four buffers within 40 um, or two where
+  they lie further apart.
+* The foot has one tree and the spine one for each tile pitch. Their roots hang on a
+  chain of BUFx12f every 50 um from the pin up the spine.
+
+The tree has about 620 buffers. Its worst slew at SS is 61 ps at placement, 110 ps at
+global route and 115 ps once routed and extracted (one pass of the router), against
+the limit of 150 ps. The worst leaf drives a tile's scan_en pin (8.4 fF) beside its 31
+flops. The first tree, a fixed grid of leaves, reached 332 ps on the routed top.
 
 Tile
 ~~~~

@@ -165,7 +165,7 @@ area. A dash means the stage did not produce the figure.
      - tile_signoff_4.rst
    * - hub-timing-2
      - tam_top
-     - see hub_timing_2.rst
+     - 933b3bf
      - placement (four RTL versions)
      - +1.8
      - 0
@@ -174,6 +174,17 @@ area. A dash means the stage did not produce the figure.
      - \-
      - \-
      - hub_timing_2.rst
+   * - top-back-end-4
+     - tam_top
+     - a95b398 with the flow of this record
+     - global route, one detailed-router pass
+     - -15.9
+     - -128
+     - -1.6
+     - 0
+     - 114,830
+     - \-
+     - top_back_end_4.rst
    * - top-cts-exp-2
      - tam_top
      - 16e611e with trial changes

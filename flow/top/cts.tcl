@@ -1,5 +1,7 @@
 source [file join [file dirname [file dirname [file normalize [info script]]]] common openroad.tcl]
+source $flow_dir/common/scan.tcl
 source $flow_dir/top/settings.tcl
+source $flow_dir/top/clock.tcl
 
 set out_dir $::env(OUT_DIR)
 set modes [dict create func $::env(SDC) shift $::env(SHIFT_SDC)]
@@ -20,24 +22,18 @@ dict for {mode sdc} $modes {
   }
 }
 source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
+
+# CLOCK WIRES
+set signal_layers $bottom_signal_layer-$top_signal_layer
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+set_clock_wires
+
 read_modes $modes
 set_dont_use $dont_use_cells
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 
-# TILE LATENCY
-# Mean clock arrival at the tile's own registers, behind its clock pin, from the views
-set tile_latency {}
-foreach corner $corners {
-  set report [file rootname [dict get $tile_libs $corner]]_clock.txt
-  set handle [open $report]
-  set text [read $handle]
-  close $handle
-  if {![regexp {latency_midpoint_ps\s+([0-9.]+)} $text -> latency]} {
-    error "no latency_midpoint_ps in $report"
-  }
-  dict set tile_latency $corner $latency
-}
+set tile_latency [tile_clock_latency $tile_libs]
 puts "Tile latency: $tile_latency ps"
 
 set block [ord::get_db_block]
@@ -139,11 +135,37 @@ for {set index 0} {$index < [llength $trunk_points] - 1} {incr index} {
 }
 lappend trunk_names clock_root
 insert_chain $clock_net [$clock_net getITerms] $clock_root_buffer $trunk_names $trunk_points
+$clock_net setSigType CLOCK
 set root_net [$block findNet clock_root_output]
 puts "Trunk: [llength $trunk_points] buffers, root at [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}] um"
 
-# REGISTER TREE
-# Built from the root's net. Every gated net is listed, because a net left out gets no tree.
+# HUB ROOT
+# The hub's registers and clock gates get a root of their own at their centre, on a branch from
+# the root down the spine. Under the spine's root they shared one tree with the stations, and
+# its branches into the hub parted by up to 70 ps (run top-back-end-3). The tree builder takes
+# a buffer on a net that it builds for a sink, so the hub's root hangs on the clock port's net
+# until both trees are built.
+set hub_sinks {}
+set sum_x 0.0
+set sum_y 0.0
+foreach iterm [$root_net getITerms] {
+  if {[$iterm getIoType] ne "INPUT"} continue
+  if {![string match $clock_hub_instance.* [[$iterm getInst] getName]]} continue
+  lappend hub_sinks $iterm
+  lassign [iterm_center $iterm] x y
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+}
+set hub_x [expr {round($sum_x / [llength $hub_sinks])}]
+set hub_y [expr {round($sum_y / [llength $hub_sinks])}]
+set hub_root [lindex [insert_chain $clock_net $hub_sinks $clock_root_buffer clock_hub_root \
+  [list [list $hub_x $hub_y]]] 0]
+set hub_net [$block findNet clock_hub_root_output]
+puts "Hub: [llength $hub_sinks] sinks, root at [expr {double($hub_x) / $dbu}] [expr {double($hub_y) / $dbu}] um"
+
+# REGISTER TREES
+# Built from the two roots' nets. Every gated net is listed, because a net left out gets no
+# tree. The tree builder's own rule is left off, since the flow gives the upper nets its own.
 set gated_nets {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $clock_gate_cell} {
@@ -151,18 +173,106 @@ foreach inst [$block getInsts] {
   }
 }
 repair_clock_inverters
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -repair_clock_nets -clk_nets [join [concat clock_root_output $gated_nets]]
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -apply_ndr none \
+  -sink_clustering_enable -repair_clock_nets \
+  -clk_nets [join [concat clock_root_output clock_hub_root_output $gated_nets]]
 
-# The tree builder moves the root to the middle of the registers, which lies in the tile column.
-set root [$block findInst clock_root]
-$root setLocation [expr {$root_x - [[$root getMaster] getWidth] / 2}] $root_y
+# The tree builder moves each root to the middle of its registers, which for the spine's root
+# lies in the tile column.
+foreach {name x y} [list clock_root $root_x $root_y clock_hub_root $hub_x $hub_y] {
+  set inst [$block findInst $name]
+  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+}
+
+# LEAVES
+# A leaf longer than the span is cut along its longer side into pieces no longer than the
+# span. The piece nearest the leaf's buffer stays on it, and each other piece gets a copy of
+# the buffer on the same input net. Every leaf buffer then stands at the centre of its
+# registers, since the tree builder left some of them over 100 um away.
+set span [expr {$clock_leaf_span * $dbu}]
+set pieces_added 0
+set leaves_moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver {}
+  set sinks {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set driver $iterm
+    } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+      # The tree builder's dummy loads drive nothing and stay where they are.
+      if {[[$inst findITerm Y] getNet] ne "NULL"} {
+        set leaf 0
+      }
+    } else {
+      lappend sinks [concat [iterm_center $iterm] [list $iterm]]
+    }
+  }
+  if {!$leaf || $driver eq {} || [llength $sinks] == 0} continue
+  set buffer [$driver getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} continue
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex $sink 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$height > $width ? 1 : 0}]
+  set pieces {}
+  set piece {}
+  foreach sink [lsort -integer -index $axis $sinks] {
+    if {[llength $piece] > 0 && [lindex $sink $axis] - [lindex $piece 0 $axis] > $span} {
+      lappend pieces $piece
+      set piece {}
+    }
+    lappend piece $sink
+  }
+  lappend pieces $piece
+  set centres [lmap piece $pieces {
+    list [expr {round([tcl::mathop::+ {*}[lmap sink $piece {lindex $sink 0}]] / double([llength $piece]))}] \
+      [expr {round([tcl::mathop::+ {*}[lmap sink $piece {lindex $sink 1}]] / double([llength $piece]))}]
+  }]
+  lassign [iterm_center $driver] buffer_x buffer_y
+  set distances [lmap centre $centres {
+    expr {abs([lindex $centre 0] - $buffer_x) + abs([lindex $centre 1] - $buffer_y)}
+  }]
+  set kept [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
+  set input [[$buffer findITerm A] getNet]
+  for {set index 0} {$index < [llength $pieces]} {incr index} {
+    if {$index == $kept} continue
+    insert_chain $input [lmap sink [lindex $pieces $index] {lindex $sink 2}] \
+      [[$buffer getMaster] getName] [list [$buffer getName]_piece_$index] [list [lindex $centres $index]]
+    incr pieces_added
+  }
+  if {[lindex $distances $kept] > $span / 2} {
+    lassign [lindex $centres $kept] x y
+    $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] $y
+    incr leaves_moved
+  }
+}
+puts "Leaves: $pieces_added pieces added, $leaves_moved buffers moved to their registers"
+
+# HUB BRANCH
+set hub_input [$hub_root findITerm A]
+$hub_input disconnect
+set hub_points [path_points [list [list $root_x $root_y] [list $root_x $hub_y] [list $hub_x $hub_y]] $step]
+set hub_names {}
+for {set index 0} {$index < [llength $hub_points] - 1} {incr index} {
+  lappend hub_names clock_hub_$index
+}
+if {[llength $hub_names] > 0} {
+  set hub_input [[lindex [insert_chain $root_net [list $hub_input] $clock_root_buffer $hub_names \
+    [lrange $hub_points 0 end-1]] 0] findITerm A]
+} else {
+  $hub_input connect $root_net
+}
 
 # TILE BRANCHES
 # Each tile's clock pin gets its own chain of buffers from the root, down a corridor at the
 # west edge of the spine rows and across to the pin.
 set corridor_x [expr {$spine_x + round(1.0 * $dbu)}]
 set tile_branches {}
+set tile_pads {}
 set tile_stages {}
 dict for {name iterm} $tile_pins {
   lassign [iterm_center $iterm] pin_x pin_y
@@ -174,12 +284,42 @@ dict for {name iterm} $tile_pins {
   }
   set buffers [insert_chain $root_net [list $iterm] $clock_root_buffer $names $points]
   dict set tile_branches $name [[lindex $buffers 0] findITerm A]
+  dict set tile_pads $name [[lindex $buffers end] findITerm A]
   dict set tile_stages $name [llength $buffers]
+}
+
+# CLOCK ROUTES
+# The balance is judged on the clock nets' global routes, which take seconds without the
+# signal nets. The router cannot route twice in a session (GRT-0226), and legalising the delay
+# buffers during an incremental route crashed it (signal 11 in addDirtyNet), so the clock is
+# routed once, before the balance.
+proc clock_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# The rule goes on every clock net. The global router takes nets with a rule first, and on the
+# upper nets it keeps them to the clock layers. Leaves without it were routed last through
+# the hub's foot, up to three times their length (23 fF for 8 registers in 35 by 20 um, with
+# 97 ps of clock slew at SS in run build/ck_e).
+proc apply_clock_rule {} {
+  set rule [[ord::get_db_block] findNonDefaultRule $::clock_rule]
+  set count 0
+  foreach net [clock_nets] {
+    $net setNonDefaultRule $rule
+    incr count
+  }
+  return $count
 }
 
 # BALANCE
 # Every group of sinks must see the same mean arrival at each corner: each tile (its pin plus
-# the tile's own latency), the registers below each clock gate, and the registers on the tree's
+# the tile's own latency), the registers below each clock gate, and the registers on the trees'
 # own branches.
 
 # Register clock pins and clock gates below a net, through buffers. Tiles are left out.
@@ -214,26 +354,6 @@ proc sta_pin {iterm} {
   return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
-# Clock arrival at a pin in one scene, in ps, midway between early and late
-proc clock_arrival {pin scene} {
-  set vertex [lindex [$pin vertices] 0]
-  set times {}
-  foreach side {min max} {
-    set paths [$vertex path_iterator rise $side]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {[lindex [$path tag] 1] eq $scene && [string match "*(clock prop)*" [$path tag]]} {
-        lappend times [$path arrival]
-      }
-    }
-    $paths finish
-  }
-  if {[llength $times] == 0} {
-    error "no clock arrival at [get_full_name $pin] in $scene"
-  }
-  return [expr {1e12 * ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
-}
-
 proc mean_arrival {pins scene} {
   set sum 0.0
   foreach pin $pins {
@@ -242,36 +362,61 @@ proc mean_arrival {pins scene} {
   return [expr {$sum / [llength $pins]}]
 }
 
+# INGRESS REGISTERS
+# The registers that the ingress inputs reach, found on the timing graph
+set ingress_registers [dict create]
+foreach pin [get_fanout -from [get_ports {ing_tdata* ing_tuser* ing_tvalid}] -endpoints_only -flat] {
+  if {![$pin is_top_level_port]} {
+    dict set ingress_registers [[[sta::sta_to_db_pin $pin] getInst] getName] 1
+  }
+}
+
 # GROUPS
 # Each group: kind, name, the pin on the root's net that a loop goes in front of, the pin that
 # delay buffers go in front of, its sink pins, and its offset at each corner. A feed is the
-# branch to the clock gates, which moves all of them at once, and gets no delay buffers.
+# branch to the clock gates, which moves all of them at once, and gets no delay buffers. The
+# hub's groups get no loops, since its branch from the root is shared by all of them. A gate
+# whose registers all take ingress inputs makes an ingress group.
 set groups {}
 dict for {name iterm} $tile_pins {
-  lappend groups [list tile $name [dict get $tile_branches $name] $iterm [list [sta_pin $iterm]] \
-    $tile_latency]
+  lappend groups [list tile $name [dict get $tile_branches $name] [dict get $tile_pads $name] \
+    [list [sta_pin $iterm]] $tile_latency]
 }
 set zero [dict create {*}[concat {*}[lmap corner $corners {list $corner 0.0}]]]
-set branch_inputs [dict values $tile_branches]
-foreach iterm [$root_net getITerms] {
-  if {[$iterm getIoType] ne "INPUT" || $iterm in $branch_inputs} continue
-  set inst [$iterm getInst]
-  lassign [clock_fanout [[$inst findITerm Y] getNet]] registers gates
-  set name [$inst getName]
-  if {[llength $gates] == 0} {
-    lappend groups [list tree "tree $name" $iterm $iterm [lmap register $registers {sta_pin $register}] $zero]
-    continue
+set branch_inputs [concat [dict values $tile_branches] $hub_input]
+foreach net [list $root_net $hub_net] {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT" || $iterm in $branch_inputs} continue
+    set inst [$iterm getInst]
+    lassign [clock_fanout [[$inst findITerm Y] getNet]] registers gates
+    set name [$inst getName]
+    set loop_pin [expr {$net eq $root_net ? $iterm : {}}]
+    if {[llength $gates] == 0} {
+      lappend groups [list tree "tree $name" $loop_pin $iterm \
+        [lmap register $registers {sta_pin $register}] $zero]
+      continue
+    }
+    set feed_pins {}
+    foreach gate $gates {
+      lassign [clock_fanout [[[$gate getInst] findITerm GCLK] getNet]] gated
+      set gated_pins [lmap register $gated {sta_pin $register}]
+      lappend feed_pins {*}$gated_pins
+      set kind ingress
+      foreach register $gated {
+        # The tree builder's dummy loads (clkload) are no registers.
+        set inst [$register getInst]
+        if {[[$inst getMaster] getName] ne $scan_flop_cell} continue
+        if {![dict exists $ingress_registers [$inst getName]]} {
+          set kind gate
+          break
+        }
+      }
+      lappend groups [list $kind "gate [[$gate getInst] getName]" {} $gate $gated_pins $zero]
+    }
+    lappend groups [list feed "feed $name" $loop_pin {} $feed_pins $zero]
   }
-  set pins {}
-  foreach gate $gates {
-    lassign [clock_fanout [[[$gate getInst] findITerm GCLK] getNet]] gated
-    set gated_pins [lmap register $gated {sta_pin $register}]
-    lappend pins {*}$gated_pins
-    lappend groups [list gate "gate [[$gate getInst] getName]" {} $gate $gated_pins $zero]
-  }
-  lappend groups [list feed "feed $name" $iterm {} $pins $zero]
 }
-puts "Balance: [llength $groups] groups"
+puts "Balance: [llength $groups] groups, [llength [lsearch -all -index 0 $groups ingress]] of them ingress"
 
 # Propagated clocks in func, where every gate passes the clock. The SDCs are read again once the
 # tree is final.
@@ -279,7 +424,6 @@ sta::set_cmd_scene [sta::find_scene func_[lindex $corners 0]]
 set_propagated_clock [all_clocks]
 
 proc group_arrivals {groups corners} {
-  estimate_parasitics -placement
   sta::worst_slack_cmd max
   set result {}
   foreach group $groups {
@@ -302,32 +446,21 @@ proc report_groups {file groups arrivals corners} {
   close $handle
 }
 
-# The register groups are brought to the latest of them at each corner, and the tiles to the
-# registers' mean. Two kinds of delay do it. A loop of wire and BUFx12f in front of a tile
-# branch adds nearly as much at the fast corner as at the slow one, as the far tiles' long
-# branches do, and delay buffers (BUFx2 in LVT) add nearly twice as much at the slow corner.
-# The near tiles take loops, and the rest is made up by delay buffers, trimmed by swapping
-# some of them to RVT.
+# The register groups are brought to the latest of them at each corner, the tiles to the
+# registers' mean, and the ingress groups to ingress_clock_offset before that mean. Two kinds
+# of delay do it. A loop of wire and BUFx12f in front of a branch
+# adds nearly as much at the fast corner as at the slow one, as the long branches do, and delay
+# buffers (BUFx2 in LVT) add nearly twice as much at the slow corner. The branches from the root
+# take loops, and the rest is made up by delay buffers, trimmed by swapping some of them to RVT.
 set delay_step [dict create {*}$clock_delay_step]
 set trim_step [dict create {*}$clock_trim_step]
 set delay_master [[ord::get_db] findMaster $clock_delay_buffer]
 set trim_master [[ord::get_db] findMaster $clock_trim_buffer]
 set pads {}
+set register_kinds {tree gate}
+set mean_kinds {tree gate ingress}
 
-detailed_placement
-set arrivals [group_arrivals $groups $corners]
-report_groups $out_dir/cts_balance_before.txt $groups $arrivals $corners
-set target [lmap corner $corners {expr 0.0}]
-foreach group $groups times $arrivals {
-  if {[lindex $group 0] in {tree gate}} {
-    set target [lmap goal $target time $times {expr {max($goal, $time)}}]
-  }
-}
-
-# LOOPS
-# A stage of a loop, a BUFx12f and its wire, is measured on the longest tile branch. A loop
-# starts with a buffer at the root, so that the root's net carries no more wire, and has an
-# even count of stages, so that it turns at a buffer and comes back to the root.
+# A stage of a loop, a BUFx12f and its wire, is measured on the longest tile branch.
 set longest {}
 set longest_stages 0
 dict for {name iterm} $tile_pins {
@@ -338,15 +471,62 @@ dict for {name iterm} $tile_pins {
 }
 set first [sta_pin [dict get $tile_branches $longest]]
 set last [get_pins clock_${longest}_[expr {$longest_stages - 1}]/A]
-set loop_step [lmap corner $corners {
-  expr {([clock_arrival $last func_$corner] - [clock_arrival $first func_$corner]) / ($longest_stages - 1)}
-}]
-puts "Balance: loop stage [join $loop_step /] ps"
+proc stage_delay {first last stages corners} {
+  lmap corner $corners {
+    expr {([clock_arrival $last func_$corner] - [clock_arrival $first func_$corner]) / ($stages - 1)}
+  }
+}
 
+# Each group's arrival is estimated from placement during the balance, corrected by what its
+# clock route added before the balance. Loops and delay buffers are then the only change, and
+# a loop stage is corrected as the branch stages are.
+detailed_placement
+puts "Clock rule on [apply_clock_rule] nets"
+foreach net [clock_nets] {
+  grt::add_net_to_route $net
+}
+global_route -congestion_report_file $out_dir/cts_congestion.rpt
+estimate_parasitics -global_routing
+set routed [group_arrivals $groups $corners]
+set loop_step [stage_delay $first $last $longest_stages $corners]
+report_groups $out_dir/cts_balance_before.txt $groups $routed $corners
+
+estimate_parasitics -placement
+set estimated [group_arrivals $groups $corners]
+set loop_error [lmap routed_step $loop_step step [stage_delay $first $last $longest_stages $corners] {
+  expr {$routed_step - $step}
+}]
+set corrections [lmap times $routed estimates $estimated {
+  lmap time $times estimate $estimates {expr {$time - $estimate}}
+}]
+puts "Balance: loop stage [join $loop_step /] ps routed, [join $loop_error /] ps over the estimate"
+
+# An ingress group can only be delayed too, so where it comes out late the target is raised
+# until it stands ingress_clock_offset before it.
+set target [lmap corner $corners {expr 0.0}]
+foreach group $groups times $routed {
+  if {[lindex $group 0] in $register_kinds} {
+    set target [lmap goal $target time $times {expr {max($goal, $time)}}]
+  } elseif {[lindex $group 0] eq "ingress"} {
+    set target [lmap goal $target time $times {expr {max($goal, $time - $ingress_clock_offset)}}]
+  }
+}
+
+proc corrected {arrivals corrections} {
+  lmap times $arrivals adds $corrections {
+    lmap time $times add $adds {expr {$time + $add}}
+  }
+}
+
+# LOOPS
+# A loop starts with a buffer at the root, so that the root's net carries no more wire, and
+# has an even count of stages, so that it turns at a buffer and comes back to the root.
 set loops 0
-foreach group $groups times $arrivals {
+set index -1
+foreach group $groups times $routed {
+  incr index
   lassign $group kind name loop_pin
-  if {$kind ne "tile"} continue
+  if {$kind ni {tile tree} || $loop_pin eq {}} continue
   set shortfalls [lmap goal $target time $times {expr {$goal - $time}}]
   set best_stages 0
   set best_error 1e9
@@ -368,17 +548,21 @@ foreach group $groups times $arrivals {
     [list $root_x $root_y]] $step 1]
   set names [lmap point $points {format "clock_loop_%d" [incr loops]}]
   insert_chain [$loop_pin getNet] [list $loop_pin] $clock_root_buffer $names $points
+  lset corrections $index [lmap add [lindex $corrections $index] error $loop_error {
+    expr {$add + $best_stages * $error}
+  }]
 }
 puts "Balance: $loops loop buffers"
 detailed_placement
-set arrivals [group_arrivals $groups $corners]
+estimate_parasitics -placement
+set arrivals [corrected [group_arrivals $groups $corners] $corrections]
 
 # DELAY BUFFERS
 for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
   set sums [lmap corner $corners {expr 0.0}]
   set weight 0
   foreach group $groups times $arrivals {
-    if {[lindex $group 0] in {tree gate}} {
+    if {[lindex $group 0] in $mean_kinds} {
       set count [llength [lindex $group 4]]
       set sums [lmap sum $sums time $times {expr {$sum + $count * $time}}]
       incr weight $count
@@ -396,9 +580,12 @@ for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
     set goal $target
     if {$kind eq "tile"} {
       set goal $mean
+    } elseif {$kind eq "ingress"} {
+      set goal [lmap time $mean {expr {$time + $ingress_clock_offset}}]
     }
-    set shortfalls [lmap want $goal time $times {expr {$want - $time}}]
     set padding [expr {[dict exists $pads $index] ? [dict get $pads $index] : {}}]
+    set share [expr {[llength $padding] == 0 ? $clock_first_share : 1.0}]
+    set shortfalls [lmap want $goal time $times {expr {($want - $time) * $share}}]
     set trimmed [llength [lmap inst $padding {
       if {[[$inst getMaster] getName] ne $clock_trim_buffer} continue
       set inst
@@ -421,8 +608,7 @@ for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
     }
     lassign $best count trim
     if {$count > 0} {
-      set driver [[$iterm getNet] getFirstOutput]
-      set location [[$driver getInst] getLocation]
+      set location [[$iterm getInst] getLocation]
       set names {}
       set points {}
       for {set position 0} {$position < $count} {incr position} {
@@ -450,29 +636,43 @@ for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
   if {$added > 0} {
     detailed_placement
   }
-  set arrivals [group_arrivals $groups $corners]
+  estimate_parasitics -placement
+  set arrivals [corrected [group_arrivals $groups $corners] $corrections]
 }
 report_groups $out_dir/cts_balance.txt $groups $arrivals $corners
+puts "Clock rule on [apply_clock_rule] nets"
+
+# SCAN CHAINS
+# Neighbours in a chain are brought onto one clock net where they can be, which takes most of
+# the shift paths' hold misses away. Over a whole chain the flops of a gated net lie far
+# apart, and the jumps between them cost 1 ns of setup, so only runs of scan_reorder_window
+# flops in stitched order are regrouped.
+set chains [scan_reorder_by_clock_net $scan_flop_cell $spine_chains scan_in scan_out \
+  $first_spine_chain $scan_reorder_window]
+set handle [open $out_dir/cts_chains.txt w]
+puts $handle [format "%-6s %-6s %s" chain flops clock_changes]
+set port $first_spine_chain
+foreach names $chains {
+  set changes 0
+  set previous {}
+  foreach name $names {
+    set net [[[$block findInst $name] findITerm CLK] getNet]
+    if {$previous ne {} && $net ne $previous} {
+      incr changes
+    }
+    set previous $net
+  }
+  puts $handle [format "%-6d %-6d %d" $port [llength $names] $changes]
+  incr port
+}
+close $handle
 
 # PROPAGATED CLOCKS
 # The port delays are set again, against the register nearest the mean clock arrival.
 set ::clock_tree_built 1
 read_modes $modes
+report_clock_offsets $out_dir/cts_latency.txt $tile_latency $clock_window
 estimate_parasitics -placement
-
-set handle [open $out_dir/cts_latency.txt w]
-puts $handle [format "%-10s %s" item [join [lmap corner $corners {format "%10s" ${corner}_ps}]]]
-set means [lmap corner $corners {mean_clock_arrival clk_core func_$corner}]
-puts $handle [format "%-10s %s" registers [join [lmap mean $means {format "%10.1f" $mean}]]]
-dict for {name iterm} $tile_pins {
-  set pin [sta_pin $iterm]
-  set times [lmap corner $corners {
-    expr {[clock_arrival $pin func_$corner] + [dict get $tile_latency $corner]}
-  }]
-  puts $handle [format "%-10s %s   %s" $name [join [lmap time $times {format "%10.1f" $time}]] \
-    [join [lmap time $times mean $means {format "%+6.1f" [expr {$time - $mean}]}]]]
-}
-close $handle
 report_clock_skew -setup > $out_dir/cts_skew.txt
 report_clock_skew -hold >> $out_dir/cts_skew.txt
 report_scene_slacks $out_dir/cts_before_repair.txt

@@ -1,5 +1,7 @@
 source [file join [file dirname [file dirname [file normalize [info script]]]] common openroad.tcl]
 source $flow_dir/top/settings.tcl
+source $flow_dir/top/clock.tcl
+source $flow_dir/top/repair.tcl
 
 set out_dir $::env(OUT_DIR)
 set modes [dict create func $::env(SDC) shift $::env(SHIFT_SDC)]
@@ -12,7 +14,7 @@ foreach corner $corners {
   read_libraries $corner
   read_liberty [dict get $tile_libs $corner]
 }
-read_db $out_dir/route.odb
+read_db $out_dir/eco.odb
 dict for {mode sdc} $modes {
   set_mode $mode
   foreach corner $corners {
@@ -21,7 +23,6 @@ dict for {mode sdc} $modes {
   }
 }
 source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
 read_modes $modes
 set_dont_use $dont_use_cells
 
@@ -72,7 +73,7 @@ foreach scene {func_ff shift_ff} {
   report_checks -path_delay min -scenes $scene -group_path_count 5 -format full_clock_expanded \
     > $out_dir/final_hold_$scene.txt
 }
-report_clock_skew -setup > $out_dir/final_skew.txt
-report_clock_skew -hold >> $out_dir/final_skew.txt
+report_clock_offsets $out_dir/final_clock.txt [tile_clock_latency $tile_libs] $clock_window
+report_path_classes $out_dir/final_classes.txt 0
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/final_drv.txt
 report_design_area > $out_dir/final_area.txt

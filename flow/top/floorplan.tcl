@@ -39,9 +39,22 @@ if {$tile_channel < 2.0 || $tile_channel > 12.0} {
 set site_width 0.054
 set row_height 0.27
 set core_width [snap [expr {$tile_width + $east_channel + $spine_width}] $site_width]
-set core_height [snap [expr {$hub_height + 8 * $tile_pitch}] $row_height]
+set core_height [snap [expr {$foot_height + 8 * $tile_pitch}] $row_height]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
+set die_area [expr {$die_width * $die_height}]
+
+# The outline goal is the locked die area, so a wider tile must come out of the foot.
+set handle [open [file join [file dirname $flow_dir] signoff tam_top.limits.toml]]
+set limits [read $handle]
+close $handle
+if {![regexp {figure = "die_area_um2"\s+max = ([0-9.]+)} $limits -> die_area_limit]} {
+  error "no die_area_um2 goal in the block's limits"
+}
+if {$die_area > $die_area_limit} {
+  error [format "die %.3f x %.3f um is %.0f um2, above the outline goal of %.0f um2" \
+    $die_width $die_height $die_area $die_area_limit]
+}
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
@@ -53,7 +66,7 @@ source $platform_dir/openRoad/make_tracks.tcl
 # TILES
 # One column at the west core edge, tower 0 at the south, half a channel below each tile.
 set tile_x $core_margin
-set column_base [expr {$core_margin + $hub_height}]
+set column_base [expr {$core_margin + $foot_height}]
 foreach name $tile_instances {
   regexp {_(\d+)$} $name -> tower
   set inst [$block findInst $name]
@@ -90,20 +103,27 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $row_halo -halo_width_y $row_halo
 
 # SOUTH PINS
-# West to east: ingress, egress, clock and reset, scan. Bit 0 is the westmost of each bus.
-proc bus_pins {name width} {
+# West to east: the four ingress slots, egress, clock and reset, scan. Each slot's descriptor
+# follows its word, next to the command field that the slot decoder reads with it, so slot 0
+# bit 0 is the westmost pin. The egress and clock stay at the east end, under the spine, where
+# the return chain arrives and the clock trunk rises.
+proc bus_pins {name first count} {
   set pins {}
-  for {set bit 0} {$bit < $width} {incr bit} {
+  for {set bit $first} {$bit < $first + $count} {incr bit} {
     lappend pins "$name\[$bit\]"
   }
   return $pins
 }
 
-set south_pins [concat \
-  [bus_pins ing_tdata 512] [bus_pins ing_tuser 32] ing_tvalid ing_tready \
-  [bus_pins egr_tdata 64] egr_tvalid egr_tlast egr_tready \
+set south_pins {}
+for {set slot 0} {$slot < 4} {incr slot} {
+  lappend south_pins {*}[bus_pins ing_tdata [expr {128 * $slot}] 128] \
+    {*}[bus_pins ing_tuser [expr {8 * $slot}] 8]
+}
+lappend south_pins ing_tvalid ing_tready \
+  {*}[bus_pins egr_tdata 0 64] egr_tvalid egr_tlast egr_tready \
   clk_core rst_core_n \
-  scan_en [lrange [bus_pins scan_in 76] 64 end] [lrange [bus_pins scan_out 76] 64 end]]
+  scan_en {*}[bus_pins scan_in 64 12] {*}[bus_pins scan_out 64 12]
 
 # EAST PINS
 # Each tower's elevator pins face its own tile, lanes 0 to 31 below the strobe and
@@ -210,7 +230,7 @@ foreach inst [$block getInsts] {
   }
   set hub_area [expr {$hub_area + $width * [um [$master getHeight]]}]
 }
-set foot_area [expr {$core_width * $hub_height}]
+set foot_area [expr {$core_width * $foot_height}]
 set foot_fill [expr {$hub_area / $foot_area}]
 if {$foot_fill > $place_density} {
   error [format "the hub's %.0f um2 fill %.0f%% of its foot, above the placement density of %.0f%%" \
@@ -219,12 +239,13 @@ if {$foot_fill > $place_density} {
 
 set handle [open $out_dir/floorplan.txt w]
 puts $handle [format "die_um %.3f x %.3f" $die_width $die_height]
+puts $handle [format "die_area_um2 %.0f (goal %.0f)" $die_area $die_area_limit]
 puts $handle [format "core_um %.3f x %.3f" $core_width $core_height]
 puts $handle [format "tile_um %.3f x %.3f" $tile_width $tile_height]
 puts $handle [format "tile_channel_um %.2f" $tile_channel]
 puts $handle [format "east_channel_um %.3f" [expr {$spine_x - $tile_x - $tile_width}]]
 puts $handle [format "spine_um %.3f" [expr {$core_margin + $core_width - $spine_x}]]
-puts $handle [format "hub_height_um %.2f" $hub_height]
+puts $handle [format "foot_height_um %.2f" $foot_height]
 puts $handle [format "hub_cell_area_um2 %.1f (%.1f%% of the foot with scan flops)" $hub_area \
   [expr {100 * $foot_fill}]]
 puts $handle [format "cells %d" $cells]

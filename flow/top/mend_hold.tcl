@@ -4,7 +4,8 @@
 # buffers legalised from there left long wires to the pins (setup -243 ps at global route
 # in run top-back-end-2).
 
-proc mend_hold {margin buffer rounds} {
+# The names of the new cells and nets start with prefix, which must differ between stages.
+proc mend_hold {margin buffer rounds {prefix mend_hold}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer]
   set added 0
@@ -32,8 +33,8 @@ proc mend_hold {margin buffer rounds} {
     foreach name $chosen {
       set iterm [sta::sta_to_db_pin [get_pins $name]]
       lassign [$iterm getAvgXY] found pin_x pin_y
-      set cell [odb::dbInst_create $block $master mend_hold_${round}_$inserted]
-      set output [odb::dbNet_create $block mend_hold_${round}_${inserted}_net]
+      set cell [odb::dbInst_create $block $master ${prefix}_${round}_$inserted]
+      set output [odb::dbNet_create $block ${prefix}_${round}_${inserted}_net]
       set driver_net [$iterm getNet]
       $iterm disconnect
       $iterm connect $output

@@ -17,10 +17,10 @@ set core [$block getCoreArea]
 
 # FENCES
 # Without fences the hub spread over half the spine and the trunk's stage registers missed
-# timing behind it. The hub is fenced into the foot, each station into the spine beside its
-# tile, and each trunk register joins the first of the two stations that it feeds. The
-# channels between the tiles stay open for the few cells of the top module. The fences
-# guide global placement only and are removed before repair, whose buffers belong to none.
+# timing behind it. Each station is fenced into the spine beside its tile, and each trunk
+# register joins the first of the two stations that it feeds. The channels between the tiles
+# stay open for the few cells of the top module. The fences guide global placement only and are
+# removed before repair, whose buffers belong to none.
 proc make_fence {name xmin ymin xmax ymax} {
   set region [odb::dbRegion_create [ord::get_db_block] $name]
   $region setRegionType INCLUSIVE
@@ -38,7 +38,49 @@ foreach row [$block getRows] {
     set spine_x [expr {min($spine_x, [$box xMin])}]
   }
 }
-set fences(hub) [make_fence hub [$core xMin] [$core yMin] [$core xMax] $foot_top]
+
+# HUB FOOT
+# The hub is fenced in three parts. The ingress buffer's two beat registers and slot decoders
+# lie in a band along the south edge, each bit next to its pin. Above the band, the schedule,
+# the admission scheduler, the configuration decoder and the error register sit under the tile
+# column, and the trunk's stage 0, pacing, record queues and egress under the spine, where the
+# trunk leaves and the return chain arrives. The beat's bits then run east through the band and
+# north beside the control units, not through them.
+# The control units carry most of the foot's wire among themselves, so the datapath part is
+# given only the area that keeps it at datapath_fill and the control part takes the rest.
+set control_units {u_schedule u_admission_scheduler u_config_decoder u_error_register}
+set band_top [expr {[$core yMin] + round($ingress_band_height * $dbu)}]
+set site_step [[[lindex [$block getRows] 0] getSite] getWidth]
+array set part_area {band 0.0 control 0.0 datapath 0.0}
+array set part {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^u_hub\.u_ingress_buffer\.} $name]} {
+    set part($name) band
+  } elseif {[regexp {^u_hub\.(u_[a-z_]+)\.} $name -> unit] && $unit in $control_units} {
+    set part($name) control
+  } elseif {[regexp {^(u_hub|u_reset_sync)\.} $name]} {
+    set part($name) datapath
+  } else {
+    continue
+  }
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  set part_area($part($name)) [expr {$part_area($part($name)) + $area}]
+}
+set datapath_width [expr {$part_area(datapath) / ($datapath_fill * ($foot_top - $band_top))}]
+set split_x [expr {[$core xMax] - round($datapath_width / $site_step) * $site_step}]
+set fences(band) [make_fence ingress_band [$core xMin] [$core yMin] [$core xMax] $band_top]
+set fences(control) [make_fence hub_control [$core xMin] $band_top $split_x $foot_top]
+set fences(datapath) [make_fence hub_datapath $split_x $band_top [$core xMax] $foot_top]
+set fill_pct {}
+foreach {key box_area} [list band [expr {double([$core dx]) * ($band_top - [$core yMin])}] \
+    control [expr {double($split_x - [$core xMin]) * ($foot_top - $band_top)}] \
+    datapath [expr {double([$core xMax] - $split_x) * ($foot_top - $band_top)}]] {
+  lappend fill_pct $key [format %.1f [expr {100 * $part_area($key) / $box_area}]]
+}
+puts [format "Foot: band up to %.2f um, control and datapath split at %.2f um, fill %s%%" \
+  [expr {double($band_top) / $dbu}] [expr {double($split_x) / $dbu}] $fill_pct]
 
 foreach name $tile_instances {
   regexp {_(\d+)$} $name -> tower
@@ -48,8 +90,8 @@ foreach name $tile_instances {
 
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[regexp {^(u_hub|u_reset_sync)\.} $name]} {
-    $fences(hub) addInst $inst
+  if {[info exists part($name)]} {
+    $fences($part($name)) addInst $inst
   } elseif {[regexp {^u_station_(\d+)\.} $name -> tower]} {
     $fences($tower) addInst $inst
   } elseif {[regexp {^u_trunk_(\d+)\.} $name -> stage]} {
@@ -167,19 +209,128 @@ set max_wire_um 150
 repair_tie_fanout -separation 1.0 [get_lib_pins $tie_low_cell/L]
 repair_tie_fanout -separation 1.0 [get_lib_pins $tie_high_cell/H]
 
-# The scan enable is freed from its case analysis for repair, so that the root of its tree,
-# which spans the whole spine, is buffered too. Each mode's SDC holds it again at sign-off.
-buffer_port_by_location scan_en $scan_enable_buffer {*}$scan_enable_grid
 global_connect
 estimate_parasitics -placement
 buffer_ports
-unset_case_analysis [get_ports scan_en]
 repair_design -max_wire_length $max_wire_um
-set_case_analysis 0 [get_ports scan_en]
 
 # DETAILED PLACEMENT
-# Legalisation moves the port buffers at the crowded south edge by up to 40 um, so repair
-# runs once more on the legal placement.
+detailed_placement
+
+# SCAN ENABLE TREE
+# The scan enable stays under case analysis, so repair never buffers it, and its tree is built
+# here on the legal placement. The loads are cut in two across the longer side of their box
+# until a group has at most scan_enable_loads pins within scan_enable_span, and each level of
+# buffers is grouped the same way, scan_enable_fanout to a driver. The foot has one tree and
+# the spine one for each tile pitch. Their roots hang on a chain of repeaters from the pin up
+# the spine. A grid of leaves fixed before legalisation left a leaf with 101 pins over
+# 26 x 41 um, which read 146 ps at placement and 332 ps once routed.
+proc pin_point {iterm} {
+  set box [[$iterm getInst] getBBox]
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    set box [$iterm getBBox]
+  }
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A group wider than the span is cut too, down to two points, so that a net that has to cross
+# a long way drives only two buffers.
+proc cut_groups {points limit} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set count [llength $points]
+  set span [expr {$::scan_enable_span * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+  if {$count <= $limit && ($count <= 2 || $width + $height <= $span)} {
+    return [list $points]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
+  set half [expr {$count / 2}]
+  return [concat [cut_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [cut_groups [lrange $sorted $half end] $limit]]
+}
+
+proc add_buffer {name x y loads} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::scan_enable_buffer]
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_output]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Returns the root's input pin and its location.
+proc grow_tree {points prefix} {
+  set limit $::scan_enable_loads
+  for {set level 0} {1} {incr level} {
+    set inputs {}
+    set index 0
+    foreach group [cut_groups $points $limit] {
+      set x [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 0}]] / double([llength $group]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / double([llength $group]))}]
+      set buffer [add_buffer ${prefix}_${level}_$index $x $y [lmap point $group {lindex $point 2}]]
+      lappend inputs [list $x $y [$buffer findITerm A]]
+      incr index
+    }
+    if {[llength $inputs] == 1} {
+      return [lindex $inputs 0]
+    }
+    set points $inputs
+    set limit $::scan_enable_fanout
+  }
+}
+
+set scan_enable_net [$block findNet scan_en]
+set pitch [expr {round($tile_pitch * $dbu)}]
+array set region_points {}
+foreach iterm [$scan_enable_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  lassign [pin_point $iterm] x y
+  set region [expr {$y < $foot_top ? "foot" : min(7, ($y - $foot_top) / $pitch)}]
+  lappend region_points($region) [list $x $y $iterm]
+}
+set roots {}
+foreach region [lsort [array names region_points]] {
+  set prefix [expr {$region eq "foot" ? "scan_en_foot" : "scan_en_spine_$region"}]
+  lappend roots [grow_tree $region_points($region) $prefix]
+}
+
+set port_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+set chain_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set chain_top [tcl::mathfunc::max {*}[lmap root $roots {lindex $root 1}]]
+set step [expr {round($scan_enable_tap_spacing * $dbu)}]
+set taps [expr {int(ceil(double($chain_top - [$core yMin]) / $step)) + 1}]
+set previous $scan_enable_net
+set tap_nets {}
+for {set tap 0} {$tap < $taps} {incr tap} {
+  set y [expr {min($chain_top, [$core yMin] + $tap * $step)}]
+  set buffer [add_buffer scan_en_tap_$tap $chain_x $y {}]
+  [$buffer findITerm A] connect $previous
+  set previous [[$buffer findITerm Y] getNet]
+  lappend tap_nets [list $y $previous]
+}
+foreach root $roots {
+  lassign $root x y iterm
+  set nearest [lindex [lsort -integer -index 0 [lmap tap $tap_nets {
+    list [expr {abs([lindex $tap 0] - $y)}] [lindex $tap 1]
+  }]] 0 1]
+  $iterm connect $nearest
+}
+set scan_enable_buffers 0
+foreach inst [$block getInsts] {
+  if {[string match scan_en_* [$inst getName]]} {
+    incr scan_enable_buffers
+  }
+}
+puts "Scan enable: $scan_enable_buffers buffers, [array size region_points] trees, $taps taps"
+
 detailed_placement
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_um
@@ -270,12 +421,19 @@ foreach inst [$block getInsts] {
   }
 }
 
+set scan_enable_slew 0.0
+foreach pin [get_pins -of_objects [get_nets scan_en*] -filter "direction == input"] {
+  set scan_enable_slew [expr {max($scan_enable_slew, [get_property $pin slew_max])}]
+}
+
 set handle [open $out_dir/place.txt w]
 puts $handle [format "setup_wns_ps %.1f" [expr {1e12 * [sta::worst_slack_cmd max]}]]
 puts $handle [format "setup_tns_ps %.1f" [expr {1e12 * [sta::total_negative_slack_cmd max]}]]
 puts $handle [format "setup_wns_ps_without_scan_ports %.1f" $other_wns]
 puts $handle [format "setup_tns_ps_without_scan_ports %.1f" $other_tns]
 puts $handle [format "cells %d" $cells]
+puts $handle [format "scan_enable_buffers %d" $scan_enable_buffers]
+puts $handle [format "scan_enable_slew_ps %.1f" $scan_enable_slew]
 puts $handle [format "cell_area_um2 %.1f" [expr {$foot_area + $column_area}]]
 puts $handle [format "utilisation_pct %.1f (foot %.1f, spine column %.1f)" \
   [expr {100 * ($foot_area + $column_area) / ($foot_rows + $column_rows)}] \

@@ -11,11 +11,11 @@ set east_channel 5.0              ;# between the tile column and the spine rows
 # and M7 come to 64 per um, and the trunk is given a third of them, so 32 um, rounded up
 # for the straps and the stations' own wiring.
 set spine_width 35.0
-# The hub has 4,066 um2 of cells and 4,775 flops at synthesis. The scan swap adds 0.073 um2
-# a flop and repair about a tenth, so 4,860 um2, which at the placement density of 0.60 over
-# the 107.7 um wide core needs 75 um. The foot is given 296 rows, so the hub can grow by a
-# further 6% before the foot must.
-set hub_height 79.92              ;# 296 rows
+# The outline goal of 105,000 um2 over a die 114.97 um wide (a tile of up to 72.8 um, the
+# channel, the spine and both margins) leaves 913.3 um of height, so 111.1 um for the foot.
+# 408 rows keep 110 um2 of the goal for rounding. The hub's 4,560 um2 of cells, scan flops
+# counted, then fill 38% of the foot with today's tile and 37% with the widest.
+set foot_height 110.16            ;# 408 rows
 set core_margin 1.08              ;# keeps straps off the pins at the die edge
 # Tile origins sit on multiples of 0.192 um, the common step of the M4 and M6 tracks, so
 # the tiles' pins stay on the top's tracks.
@@ -73,19 +73,38 @@ set chain_limit 1000
 set chain_band 5.0                ;# height of one serpentine band
 
 # PLACEMENT
-set place_density 0.60
+# At 0.60 the hub filled its foot to 69% once the tree, repair and hold buffers were in, and
+# its first detailed route left 40,700 markers there. The foot is now sized for about 45%.
+set place_density 0.45
+# The beat registers and slot decoders, 650 um2, take 30% of a band of 74 rows. That band
+# was sized for the hold buffers of the 544 ingress inputs, which the early clock of the beat
+# registers takes away, so the band is cut to 39% and the rows go to the control units.
+set ingress_band_height 15.66     ;# 58 rows
+# Over the control part the placed top's global route used 61% of M2 to M7 at 47% of cells,
+# and over the datapath part 45% at 43%. The middle of the control part, where the schedule's
+# entries meet their readers in the configuration decoder and the admission scheduler, ran
+# above 95% on M2 and M3, and the units' own nets made most of that wire. The datapath part is
+# kept at the fill that it had, and the control part is widened.
+set datapath_fill 0.40
 set scan_enable_buffer BUFx12f_ASAP7_75t_L
-set scan_enable_grid {8 64}       ;# columns and rows of the scan enable's leaf buffers
-
-# ROUTING
-set bottom_signal_layer M2
-set top_signal_layer M7           ;# M8 and M9 carry power only
+set scan_enable_loads 32          ;# 34 fF of SE pins on one leaf
+set scan_enable_span 40.0         ;# width plus height of a group, um
+set scan_enable_fanout 4
+set scan_enable_tap_spacing 50.0  ;# repeaters of the chain up the spine
 
 # CLOCK TREE
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # A BUFx12f every 150 um of M5 gives the least delay a micron on the trunk and tile branches.
 set clock_repeater_spacing 150.0
+set clock_hub_instance u_hub      ;# its registers and gates get a root of their own
+# A leaf of the tree builder's can run along a register column of the spine, 20 registers over
+# 208 um with 185 ps of clock slew at SS once. Longer leaves are cut into pieces of this span.
+set clock_leaf_span 40.0
+# The clock nets above the leaves are routed at twice the width and spacing.
+set clock_rule clock_double
+set clock_rule_scale 2
+set clock_layers M4-M7
 # Delay buffers balance the tiles and the gated branches. Each corner's step in ps is the
 # buffer's delay driving another, and an RVT swap trims by the difference.
 set clock_delay_buffer BUFx2_ASAP7_75t_L
@@ -93,18 +112,35 @@ set clock_trim_buffer BUFx2_ASAP7_75t_R
 set clock_delay_step {ss 18.7 ff 10.3}
 set clock_trim_step {ss 5.5 ff 2.0}
 set clock_balance_rounds 6
+# A chain of delay buffers in front of a BUFx12f is slower than its steps add up to, and delay
+# cannot be taken back, so the first round makes up only part of each shortfall.
+set clock_first_share 0.75
+set clock_window 30.0             ;# ps either side of the registers' mean, as the clocks check
+# An ingress input has 0 ps of minimum delay, and its path to the beat register is a port
+# buffer and a short wire (17 ps at FF), against 13 ps of hold time and uncertainty. Clocked
+# 20 ps before the mean, the beat registers need no hold buffer, and they keep 10 ps of the
+# window for the step from the tree's estimate to routed clock wires.
+set ingress_clock_offset -20.0    ;# ps
+set scan_reorder_window 48        ;# flops
 set repair_passes 10
-set hold_margin 10
+# Hold inside the block times the same flat as alone, so the margin only covers the step from
+# estimated to extracted wires. At 10 ps the tree's repair put in 3,388 hold buffers on scan
+# paths, at 3 ps 904.
+set hold_margin 3
 
-# ROUTING
-set clock_layers M4-M7
-set layer_adjustment 0.10            ;# 0.25 overflowed at global route on the placed top (1,691)
+# GLOBAL ROUTE
+set bottom_signal_layer M2
+set top_signal_layer M7           ;# M8 and M9 carry power only
+set layer_adjustment 0.10         ;# 0.25 overflowed at global route on the placed top (1,691)
 set slew_margin 30                ;# percent
-set route_threads 8               ;# detailed routing only; every other stage runs on 4
-# The router of a tile may run beside this one and take up to 22 GB.
-set route_memory_gb 25
 set hold_mend_buffer BUFx2_ASAP7_75t_R
 set hold_mend_rounds 2
+set foot_usage_bin 2.28           ;# um, four gcells, for the foot's usage map
+
+# DETAILED ROUTE
+set route_threads 8               ;# every other stage runs on 4
+# The top's first detailed pass took up to 30 GB, and a tile's router or ECO may run beside it.
+set route_memory_gb 30
 
 # FILL
 # The filler next to a cell must match its threshold implant, so each flavour has its own.

@@ -26,7 +26,7 @@ $(TOP_DIR)/stamps/synth: FORCE
 
 $(TOP_DIR)/stamps/floorplan: $(TOP_DIR)/synth.v $(TOP_TILE_LEF) $(TOP_TILE_LIB) FORCE
 	@$(STAMP) $@ $(TOP_DIR)/synth.v $(TOP_TILE_LEF) $(TOP_TILE_LIB) $(TOP_SDC) flow/top/floorplan.tcl \
-	  $(TOP_SETTINGS) $(COMMON_TCL)
+	  signoff/tam_top.limits.toml $(TOP_SETTINGS) $(COMMON_TCL)
 
 $(TOP_DIR)/stamps/pdn: $(TOP_DIR)/floorplan.odb FORCE
 	@$(STAMP) $@ $< $(TOP_TILE_LIB) flow/top/pdn.tcl flow/top/drop.tcl $(TOP_SETTINGS) $(COMMON_TCL)
@@ -56,6 +56,8 @@ $(TOP_DIR)/place.odb: $(TOP_DIR)/stamps/place
 	$(RUN) place $(TOP_DIR)/logs/place.log env $(TOP_ENV) $(OPENROAD) flow/top/place.tcl
 	$(PYTHON_EXE) flow/top/picture.py $(TOP_DIR)/place.def $(TOP_DIR)/top_place.png \
 	  $(LAYOUT_LEFS) $(TOP_TILE_LEF)
+	$(PYTHON_EXE) flow/top/picture.py $(TOP_DIR)/place.def $(TOP_DIR)/top_place_foot.png \
+	  $(LAYOUT_LEFS) $(TOP_TILE_LEF) --foot --scale 0.25
 
 # BACK END
 # The tree, routing and final stages time both modes at SS and FF, each corner with the tile's
@@ -75,27 +77,42 @@ top_corner_lib_ss = $(TOP_TILE_LIB)
 top_corner_lib_tt = $(TOP_TILE_LIB_TT)
 top_corner_lib_ff = $(TOP_TILE_LIB_FF)
 
-.PHONY: top-cts top-route top-final top-gds top-views top-picture
+.PHONY: top-cts top-grt top-route top-eco top-final top-gds top-views top-picture
 
 top-cts: $(TOP_DIR)/cts.odb
+top-grt: $(TOP_DIR)/grt.odb
 top-route: $(TOP_DIR)/route.odb
+top-eco: $(TOP_DIR)/eco.odb
 top-final: $(TOP_DIR)/final.odb
 top-gds: $(TOP_DIR)/final.gds
 top-views: $(TOP_VIEWS) $(TOP_HANDOFF)
 top-picture: $(TOP_DIR)/top_final.png
 
 # STAMPS
+# The clock procedures serve the tree, the global route and the ECO, the repair procedures the
+# last two and the detailed route.
+TOP_CLOCK_TCL := flow/top/clock.tcl
+TOP_REPAIR_TCL := flow/top/clock.tcl flow/top/repair.tcl flow/top/mend_hold.tcl
+
 $(TOP_DIR)/stamps/cts: $(TOP_DIR)/place.odb $(TOP_TILE_LIB) $(TOP_TILE_LIB_FF) FORCE
-	@$(STAMP) $@ $< $(TOP_TILE_LIBS) $(TOP_SDC) $(TOP_SHIFT_SDC) flow/top/cts.tcl $(TOP_SETTINGS) \
+	@$(STAMP) $@ $< $(TOP_TILE_LIBS) $(TOP_SDC) $(TOP_SHIFT_SDC) flow/top/cts.tcl $(TOP_CLOCK_TCL) \
+	  flow/common/scan.tcl $(TOP_SETTINGS) $(COMMON_TCL)
+
+$(TOP_DIR)/stamps/grt: $(TOP_DIR)/cts.odb FORCE
+	@$(STAMP) $@ $< $(TOP_TILE_LIBS) $(TOP_SDC) $(TOP_SHIFT_SDC) flow/top/grt.tcl $(TOP_REPAIR_TCL) \
+	  flow/top/picture.py $(TOP_SETTINGS) $(COMMON_TCL)
+
+$(TOP_DIR)/stamps/route: $(TOP_DIR)/grt.odb FORCE
+	@$(STAMP) $@ $< $(TOP_DIR)/route.guide flow/top/route.tcl flow/top/repair.tcl $(TOP_SETTINGS) \
 	  $(COMMON_TCL)
 
-$(TOP_DIR)/stamps/route: $(TOP_DIR)/cts.odb FORCE
-	@$(STAMP) $@ $< $(TOP_TILE_LIBS) $(TOP_SDC) $(TOP_SHIFT_SDC) flow/top/route.tcl flow/top/mend_hold.tcl $(TOP_SETTINGS) \
-	  $(COMMON_TCL)
+$(TOP_DIR)/stamps/eco: $(TOP_DIR)/route.odb FORCE
+	@$(STAMP) $@ $< $(TOP_TILE_LIBS) $(TOP_SDC) $(TOP_SHIFT_SDC) flow/top/eco.tcl $(TOP_REPAIR_TCL) \
+	  $(TOP_SETTINGS) $(COMMON_TCL)
 
-$(TOP_DIR)/stamps/final: $(TOP_DIR)/route.odb FORCE
-	@$(STAMP) $@ $< $(TOP_TILE_LIBS) $(TOP_SDC) $(TOP_SHIFT_SDC) flow/top/final.tcl $(TOP_SETTINGS) \
-	  $(COMMON_TCL)
+$(TOP_DIR)/stamps/final: $(TOP_DIR)/eco.odb FORCE
+	@$(STAMP) $@ $< $(TOP_TILE_LIBS) $(TOP_SDC) $(TOP_SHIFT_SDC) flow/top/final.tcl $(TOP_REPAIR_TCL) \
+	  $(TOP_SETTINGS) $(COMMON_TCL)
 
 $(TOP_DIR)/stamps/gds: $(TOP_DIR)/final.odb $(TOP_TILE_GDS) FORCE
 	@$(STAMP) $@ $(TOP_DIR)/final.def $(TOP_TILE_LEF) $(TOP_TILE_GDS) flow/common/stream_gds.py
@@ -109,8 +126,18 @@ $(TOP_DIR)/stamps/views: $(TOP_DIR)/final.odb $(TOP_TILE_LIB_TT) FORCE
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/stamps/cts
 	$(RUN) cts $(TOP_DIR)/logs/cts.log env $(TOP_BACK_ENV) $(OPENROAD) flow/top/cts.tcl
 
+# The global route stage ends with a map of the foot's M2 and M3 use, which is judged before
+# any detailed route.
+$(TOP_DIR)/grt.odb $(TOP_DIR)/route.guide $(TOP_DIR)/grt.def &: $(TOP_DIR)/stamps/grt
+	$(RUN) grt $(TOP_DIR)/logs/grt.log env $(TOP_BACK_ENV) $(OPENROAD) flow/top/grt.tcl
+	$(PYTHON_EXE) flow/top/picture.py $(TOP_DIR)/grt.def $(TOP_DIR)/grt_foot_usage.png \
+	  $(LAYOUT_LEFS) $(TOP_TILE_LEF) --foot --scale 0.25 --usage $(TOP_DIR)/route_grt_foot_usage.csv
+
 $(TOP_DIR)/route.odb: $(TOP_DIR)/stamps/route
 	$(RUN) route $(TOP_DIR)/logs/route.log env $(TOP_BACK_ENV) $(OPENROAD) flow/top/route.tcl
+
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/stamps/eco
+	$(RUN) eco $(TOP_DIR)/logs/eco.log env $(TOP_BACK_ENV) $(OPENROAD) flow/top/eco.tcl
 
 $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: $(TOP_DIR)/stamps/final
 	$(RUN) final $(TOP_DIR)/logs/final.log env $(TOP_BACK_ENV) $(OPENROAD) flow/top/final.tcl

@@ -1,0 +1,159 @@
+source [file join [file dirname [file dirname [file normalize [info script]]]] common openroad.tcl]
+source $flow_dir/top/settings.tcl
+source $flow_dir/top/clock.tcl
+source $flow_dir/top/repair.tcl
+source $flow_dir/top/mend_hold.tcl
+
+set out_dir $::env(OUT_DIR)
+set modes [dict create func $::env(SDC) shift $::env(SHIFT_SDC)]
+set tile_libs [dict create ss $::env(TILE_LIB_SS) ff $::env(TILE_LIB_FF)]
+
+# SCENES
+# load_scenes reads the standard cells only, so each corner's scenes get the tile's view here.
+set ::clock_tree_built 1
+foreach corner $corners {
+  read_libraries $corner
+  read_liberty [dict get $tile_libs $corner]
+}
+read_db $out_dir/route.odb
+dict for {mode sdc} $modes {
+  set_mode $mode
+  foreach corner $corners {
+    define_scene ${mode}_$corner -mode $mode \
+      -liberty [concat [liberty_files $corner] [dict get $tile_libs $corner]]
+  }
+}
+source $platform_dir/setRC.tcl
+set signal_layers $bottom_signal_layer-$top_signal_layer
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+set_clock_wires
+read_modes $modes
+set_dont_use $dont_use_cells
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set tile_latency [tile_clock_latency $tile_libs]
+
+# EXTRACTED PARASITICS
+# Each scene reads the SPEF for itself, since one read leaves the fast scenes' hold off.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/eco_before.spef
+foreach scene [sta::scenes] {
+  read_spef -corner $scene $out_dir/eco_before.spef
+}
+report_scene_slacks $out_dir/eco_before.txt
+report_clock_offsets $out_dir/eco_before_clock.txt $tile_latency $clock_window
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/eco_before_drv.txt
+
+# CHANGES
+# Every change is estimated from placement while the other nets keep their extracted
+# parasitics. Cells are recorded first, so that only new and changed cells move and only their
+# nets are routed again. The global router stays out of the repair: in its incremental mode it
+# stopped on the trial route's broken nets as soon as repair_timing resized a cell (GRT-0703).
+set block [ord::get_db_block]
+set cells [dict create]
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
+    [$inst getPlacementStatus]]
+}
+est::set_parasitics_src placement
+
+# SLEW AND LOAD
+set limit_nets [limit_nets $out_dir/eco_limits.txt]
+foreach net $limit_nets {
+  rsz::repair_net_cmd $net 0 $slew_margin 0
+}
+
+# SETUP AND HOLD
+# Extraction at sign-off is this stage's own, so the hold margin only covers the derates'
+# rounding and the few ps that the reroute of the changed nets moves.
+set eco_hold_margin 5
+set repair_iterations 500
+repair_timing -setup -repair_tns 100 -max_passes $repair_passes -max_iterations $repair_iterations -verbose
+repair_timing -hold -hold_margin $eco_hold_margin -max_passes $repair_passes \
+  -max_iterations $repair_iterations -verbose
+set added [mend_hold $eco_hold_margin $hold_mend_buffer $hold_mend_rounds eco_hold]
+
+# LEGALISATION
+# Cells that kept their master stay where they are.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells $name]} {
+    lappend changed $inst
+  } elseif {[lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {![$inst isFixed]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus [lindex [dict get $cells $name] 2]
+  }
+}
+check_placement -verbose
+global_connect
+
+# ROUTES
+# The wires of every net on a new or changed cell are removed, and those nets alone are
+# routed globally for new guides. The rest keep their wires and guides. Their wires fill the
+# hub's foot, where the new guides overflowed on the trial route (GRT-0116), so congestion is
+# allowed and the detailed router has the last word.
+set nets [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  grt::add_net_to_route $net
+}
+global_route -allow_congestion -congestion_report_file $out_dir/eco_congestion.rpt
+puts "eco: [llength $limit_nets] nets repaired for slew and load, $added hold buffers mended,\
+  [llength $changed] cells new or changed, [dict size $nets] nets rerouted"
+
+wait_for_memory $route_memory_gb
+
+# DETAILED ROUTE
+set_thread_count $route_threads
+detailed_route -output_drc $out_dir/eco_drc.rpt -verbose 1
+set drc_count [router_violations $out_dir/eco_drc.rpt]
+report_markers $out_dir/eco_drc.rpt $out_dir/eco_markers.txt 10.0
+
+# REPORTS
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/eco.spef
+foreach scene [sta::scenes] {
+  read_spef -corner $scene $out_dir/eco.spef
+}
+report_scene_slacks $out_dir/eco_slacks.txt
+report_clock_offsets $out_dir/eco_clock.txt $tile_latency $clock_window
+report_path_classes $out_dir/eco_classes.txt 0
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/eco_drv.txt
+
+set handle [open $out_dir/eco_summary.txt w]
+puts $handle "limit_nets_repaired [llength $limit_nets]"
+puts $handle "hold_buffers_mended $added"
+puts $handle "cells_changed [llength $changed]"
+puts $handle "rerouted_nets [dict size $nets]"
+puts $handle "max_slew_violations [sta::max_slew_violation_count]"
+puts $handle "max_capacitance_violations [sta::max_capacitance_violation_count]"
+puts $handle "router_violations $drc_count"
+puts $handle "routed [expr {[design_is_routed] ? "yes" : "no"}]"
+close $handle
+
+if {$drc_count > 0 || ![design_is_routed]} {
+  write_db $out_dir/eco_failed.odb
+  error "ECO route left $drc_count violations, see $out_dir/eco_drc.rpt"
+}
+write_db $out_dir/eco.odb

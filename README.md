@@ -29,8 +29,8 @@ in [runs/index.rst](runs/index.rst).
 
 | target | required | measured | run |
 |---|---|---|---|
-| clk_core, slow corner (SS), setup | 1.0 GHz | tile +7.3 ps routed (sign-off, tile-signoff-4; +51.1 ps in tile-signoff-2 at 62.2%); top -91.3 ps at global route, -114.1 ps on the trial route (sign-off and flat timing) | tile-signoff-4, top-back-end-3 |
-| hold, fast corner (FF) | >= 0 | tile +1.2 ps (sign-off, tile-signoff-4); top -18.5 ps at global route, -50.5 ps on the trial route (sign-off), -54.4 ps flat, on `elv_dn` into tile 2 | tile-signoff-4, top-back-end-3 |
+| clk_core, slow corner (SS), setup | 1.0 GHz | tile +7.3 ps routed (sign-off, tile-signoff-4; +51.1 ps in tile-signoff-2 at 62.2%); top -15.9 ps at global route (top-back-end-4; -91.3 ps in top-back-end-3), -114.1 ps on the trial route of top-back-end-3 (sign-off and flat timing) | tile-signoff-4, top-back-end-3, top-back-end-4 |
+| hold, fast corner (FF) | >= 0 | tile +1.2 ps (sign-off, tile-signoff-4); top -1.6 ps at global route (top-back-end-4; -18.5 ps in top-back-end-3), -50.5 ps on the trial route (sign-off), -54.4 ps flat, on `elv_dn` into tile 2 | tile-signoff-4, top-back-end-3, top-back-end-4 |
 | direct throughput, four towers | 4.0 shift cycles a clock | 4.000 | bench workload |
 | broadcast throughput, eight towers | 8.0 shift cycles a clock | 8.000 | bench broadcast |
 | tile cells | about 26,000 (estimate) | 22,319 at synthesis, 28,349 routed with buffers and taps | count-1, tile-signoff-2 |
@@ -84,13 +84,16 @@ Closed:
 
 Open (each with its figure in [signoff/pending](signoff/pending)):
 
-- Routing of the top. The full detailed route left 107,540 violations after two
-  passes and was stopped, and the trial route keeps 107,060; most lie in the hub's
-  foot, which is too dense. The sign-off's routing, drc and lvs checks fail on them.
+- Routing of the top. The trial route of top-back-end-3 keeps 107,060 violations, most
+  in the hub's foot. With the 110.16 um foot and the new clock tree (run
+  top-back-end-4), global route has no overflow and setup reads -15.9 ps at SS after
+  repair, but one router pass still leaves 114,830 violations, 41,686 of the listed
+  markers in the foot's control part, where the schedule's read ports take M2 and M3
+  above 90%. The cure is less wire in those ports (design review T2) or more foot.
 - Timing of the top on the trial route: setup -114.1 ps at SS on 1,063 endpoints,
-  hold -50.5 ps at FF on `elv_dn` into tile 2, whose routed clock branch is 55 ps late;
-  3,140 pins over the slew limit, and clock slew of 103 ps at TT on 19 pins. The tree
-  is balanced on estimated clock wires, and the tiles' offsets doubled once routed.
+  hold -50.5 ps at FF on `elv_dn` into tile 2; 3,140 pins over the slew limit. At
+  global route of top-back-end-4 the tiles sit within -9.4 to +10.8 ps of the mean,
+  but the beat registers are up to 48 ps early at SS, outside the 30 ps window.
 - The rtl check failed on the trial route through 22 registers that synthesis merged or
   renamed. The hub restructure removed the duplicate register, and the check passes on
   the placed netlist of run hub-timing-2, not yet on a routed top. The crossings check
