@@ -89,6 +89,14 @@ through the top's bench, pass with 30 of 30 and 20 of 20 mutants, 99.0% of lines
 Not done
 --------
 
+* The placed figures above come from the foot flow as it stood before commit 0d27a4b
+  (an ingress band of 74 rows). With that commit's flow (a band of 58 rows, the datapath
+  part at 0.40 fill) and the tile views of tile-signoff-4, the same RTL places at
+  -47.8 ps, TNS -386 ps (``build/top_s10``), worst from the ingress buffer into the
+  admission scheduler (12 endpoints) and the schedule (16). The band's height is set on an
+  expectation about hold buffers that did not hold (run top-back-end-4), so it is the
+  first thing to revisit.
+
 * 688 endpoints remain under +50 ps at placement, so the +50 ps aim is missed. The
   stations' reset (+15 ps, 800 um of wire) needs a register stage that would move the
   reset timing in the specification, and was left.

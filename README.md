@@ -100,7 +100,9 @@ Open (each with its figure in [signoff/pending](signoff/pending)):
   failed on the reset's listed scheme, which is now corrected (4 of 4 in
   `--only crossings`).
 - Hub timing at placement: +1.8 ps at SS after the restructure (run hub-timing-2, from
-  -22.0 ps), with 688 endpoints under the +50 ps that we aim for before the tree.
+  -22.0 ps), with 688 endpoints under the +50 ps that we aim for before the tree, on the
+  earlier 74-row ingress band. With the committed flow's 58-row band the same RTL places
+  at -47.8 ps (ingress buffer into the admission scheduler and the schedule).
 - The flat IR maps are to be repeated on a clean route of the top.
 
 ## Building and testing
