@@ -1,6 +1,8 @@
 # SIGN-OFF
 # Every level to GDS and views, the sign-off of each with its record, and the project's own
 # checks. Each step runs even when an earlier one fails, and the summary names every failure.
+# The bump sources in the top's sign-off configuration are committed, so the bumps step fails
+# when they differ from what the routed top's grid gives.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_LOG := build/signoff_all
 
@@ -17,6 +19,8 @@ signoff:
 	}; \
 	step tile $(MAKE) tile-handoff tile-picture; \
 	step top $(MAKE) top-views top-gds top-picture; \
+	step bumps bash -c '$(PYTHON_EXE) scripts/bump_sources.py $(TOP_DIR)/bumps.txt --out $(SIGNOFF_LOG)/bumps.toml \
+	  && diff signoff/tam_top.bumps.toml $(SIGNOFF_LOG)/bumps.toml'; \
 	step signoff_tile signoff run signoff/tam_tile.toml -j $(SIGNOFF_JOBS) --record; \
 	step signoff_top signoff run signoff/tam_top.toml -j $(SIGNOFF_JOBS) --record; \
 	step flat_timing $(MAKE) flat-timing; \

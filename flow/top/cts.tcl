@@ -508,7 +508,9 @@ foreach group $groups times $routed {
   if {[lindex $group 0] in $register_kinds} {
     set target [lmap goal $target time $times {expr {max($goal, $time)}}]
   } elseif {[lindex $group 0] eq "ingress"} {
-    set target [lmap goal $target time $times {expr {max($goal, $time - $ingress_clock_offset)}}]
+    set target [lmap goal $target time $times corner $corners {
+      expr {max($goal, $time - [dict get $ingress_clock_offset $corner])}
+    }]
   }
 }
 
@@ -581,7 +583,7 @@ for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
     if {$kind eq "tile"} {
       set goal $mean
     } elseif {$kind eq "ingress"} {
-      set goal [lmap time $mean {expr {$time + $ingress_clock_offset}}]
+      set goal [lmap time $mean corner $corners {expr {$time + [dict get $ingress_clock_offset $corner]}}]
     }
     set padding [expr {[dict exists $pads $index] ? [dict get $pads $index] : {}}]
     set share [expr {[llength $padding] == 0 ? $clock_first_share : 1.0}]

@@ -39,18 +39,24 @@ if {$tile_channel < 2.0 || $tile_channel > 12.0} {
 set site_width 0.054
 set row_height 0.27
 set core_width [snap [expr {$tile_width + $east_channel + $spine_width}] $site_width]
-set core_height [snap [expr {$foot_height + 8 * $tile_pitch}] $row_height]
 set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-set die_area [expr {$die_width * $die_height}]
 
-# The outline goal is the locked die area, so a wider tile must come out of the foot.
+# The outline goal is the locked die area. The foot takes every whole row that it leaves.
 set handle [open [file join [file dirname $flow_dir] signoff tam_top.limits.toml]]
 set limits [read $handle]
 close $handle
 if {![regexp {figure = "die_area_um2"\s+max = ([0-9.]+)} $limits -> die_area_limit]} {
   error "no die_area_um2 goal in the block's limits"
 }
+set core_height_room [expr {($die_area_limit - $foot_reserve) / $die_width - 2 * $core_margin}]
+set foot_rows [expr {int(floor(($core_height_room - 8 * $tile_pitch) / $row_height))}]
+set foot_height [expr {$foot_rows * $row_height}]
+set core_height [expr {ceil((8 * $tile_pitch) / $row_height) * $row_height + $foot_height}]
+if {$foot_height < $foot_min_height} {
+  error [format "the outline goal leaves a foot of %.2f um, under %.2f um" $foot_height $foot_min_height]
+}
+set die_height [expr {$core_height + 2 * $core_margin}]
+set die_area [expr {$die_width * $die_height}]
 if {$die_area > $die_area_limit} {
   error [format "die %.3f x %.3f um is %.0f um2, above the outline goal of %.0f um2" \
     $die_width $die_height $die_area $die_area_limit]

@@ -11,11 +11,14 @@ set east_channel 5.0              ;# between the tile column and the spine rows
 # and M7 come to 64 per um, and the trunk is given a third of them, so 32 um, rounded up
 # for the straps and the stations' own wiring.
 set spine_width 35.0
-# The outline goal of 105,000 um2 over a die 114.97 um wide (a tile of up to 72.8 um, the
-# channel, the spine and both margins) leaves 913.3 um of height, so 111.1 um for the foot.
-# 408 rows keep 110 um2 of the goal for rounding. The hub's 4,560 um2 of cells, scan flops
-# counted, then fill 38% of the foot with today's tile and 37% with the widest.
-set foot_height 110.16            ;# 408 rows
+# The foot takes the height that the outline goal leaves under the tile column. The plan's
+# first foot assumed the widest tile (72.8 um, 111.1 um of foot). The floorplan now reads the
+# tile's width from its LEF and gives the foot every whole row that keeps the die within the
+# goal less foot_reserve, which covers the rounding of the core to rows and sites. With the
+# signed-off tile (68.74 um wide) that is 531 rows, 143.37 um, against 408 rows before, and
+# the control part gets the added height. The floorplan stops below foot_min_height.
+set foot_reserve 110.0            ;# um2 of the goal kept for rounding
+set foot_min_height 110.16
 set core_margin 1.08              ;# keeps straps off the pins at the die edge
 # Tile origins sit on multiples of 0.192 um, the common step of the M4 and M6 tracks, so
 # the tiles' pins stay on the top's tracks.
@@ -76,10 +79,12 @@ set chain_band 5.0                ;# height of one serpentine band
 # At 0.60 the hub filled its foot to 69% once the tree, repair and hold buffers were in, and
 # its first detailed route left 40,700 markers there. The foot is now sized for about 45%.
 set place_density 0.45
-# The beat registers and slot decoders, 650 um2, take 30% of a band of 74 rows. That band
-# was sized for the hold buffers of the 544 ingress inputs, which the early clock of the beat
-# registers takes away, so the band is cut to 39% and the rows go to the control units.
-set ingress_band_height 15.66     ;# 58 rows
+# The beat registers and slot decoders, 650 um2, take 30% of a band of 74 rows. The band was
+# cut to 58 rows on the expectation that the early clock of the beat registers would take away
+# the ingress inputs' hold buffers. It did not, and with 58 rows the hub's second timing round
+# placed at -47.8 ps at SS (ingress buffer into the admission scheduler and the schedule)
+# against +1.8 ps with 74 (run hub-timing-2), so the band is 74 rows again.
+set ingress_band_height 19.98     ;# 74 rows
 # Over the control part the placed top's global route used 61% of M2 to M7 at 47% of cells,
 # and over the datapath part 45% at 43%. The middle of the control part, where the schedule's
 # entries meet their readers in the configuration decoder and the admission scheduler, ran
@@ -118,9 +123,11 @@ set clock_first_share 0.75
 set clock_window 30.0             ;# ps either side of the registers' mean, as the clocks check
 # An ingress input has 0 ps of minimum delay, and its path to the beat register is a port
 # buffer and a short wire (17 ps at FF), against 13 ps of hold time and uncertainty. Clocked
-# 20 ps before the mean, the beat registers need no hold buffer, and they keep 10 ps of the
-# window for the step from the tree's estimate to routed clock wires.
-set ingress_clock_offset -20.0    ;# ps
+# 11 ps before the mean at FF, the beat registers need no hold buffer. The offset is set for
+# each corner in the ratio of a delay buffer's step, since the balance can only add delay
+# buffers, and one offset for both corners left the registers 37 ps early at SS. SS keeps
+# 12 ps of the window for the step from the tree's estimate to routed clock wires.
+set ingress_clock_offset {ss -18.0 ff -11.0}
 set scan_reorder_window 48        ;# flops
 set repair_passes 10
 # Hold inside the block times the same flat as alone, so the margin only covers the step from
