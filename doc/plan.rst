@@ -116,18 +116,21 @@ and eight tile pitches, the hub's foot and the two margins tall::
 
     105,000 um2 = (tile + 5 + 35 + 2 x 1.08 um) x (800 um + foot + 2 x 1.08 um)
 
-The tile will grow until it keeps 58% once routed, which we expect at 71.5 to 72.8 um.
-With 72.8 um the die is 114.97 um wide, which leaves 913.3 um of height and 111.1 um
-for the foot. The foot is 408 rows (110.16 um), so the rounding of the core to rows and
-sites keeps within the goal. The floorplan reads the tile's width from its LEF and the
-goal from the block's limits, and stops if the die is larger.
+The first foot was sized for the widest tile that we expected (72.8 um), which gave a die
+114.97 um wide, 913.3 um of height and 408 rows (110.16 um) of foot. The tile was signed
+off at 68.742 um, so the floorplan now reads the tile's width from its LEF and the goal
+from the block's limits, and gives the foot every whole row that keeps the die 110 um2
+under the goal, for the rounding of the core to rows and sites. It stops if that foot is
+under 110.16 um.
 
-=============  =================  =============
-tile width     die                die area
-=============  =================  =============
-67.66 um       109.84 x 912.33    100,207 um2
-72.80 um       114.97 x 912.33    104,890 um2
-=============  =================  =============
+=============  ===========  ===================  =============
+tile width     foot         die                  die area
+=============  ===========  ===================  =============
+68.742 um      531 rows,    110.916 x 945.540    104,876 um2
+               143.37 um
+72.80 um       408 rows,    114.97 x 912.33      104,890 um2
+               110.16 um
+=============  ===========  ===================  =============
 
 Hub foot
 ~~~~~~~~
@@ -139,22 +142,23 @@ the spine column stayed at 42 to 48%. The trial route left 139,208 violations af
 its first pass, and 40,700 of the 49,049 listed markers after the second lay in the
 foot (run top-back-end-3).
 
-The hub's 4,560 um2 of cells, scan flops counted, fill 38% of the new foot at
-placement and about 49% at global route. The placement density is 0.45. The foot is
-fenced for global placement in three parts:
+The hub's 4,757 um2 of cells, scan flops counted, fill 30.5% of the foot of 143.37 um at
+placement. The placement density is 0.45. The foot is fenced for global placement in
+three parts:
 
-* A band of 58 rows (15.66 um) along the south edge holds the ingress buffer's two beat
-  entries and the slot decoders, each bit above its pin. The band was 74 rows while it had
-  to take a hold buffer for each of the 544 ingress inputs. The beat registers are now
-  clocked 20 ps before the mean (Clock tree in the top flow's notes), those buffers are
-  gone, and the band is 39% full at placement.
+* A band of 74 rows (19.98 um) along the south edge holds the ingress buffer's two beat
+  entries and the slot decoders, each bit above its pin. It is 34% full at placement. A
+  band of 58 rows was tried on the expectation that the early clock of the beat registers
+  would remove the ingress inputs' hold buffers. They stayed, and the hub's second timing
+  round then placed at -47.8 ps against +1.8 ps with 74 rows (run hub-timing-2).
 * Above the band and under the tile column sit the schedule, the admission scheduler,
   the configuration decoder and the error register (the control part).
 * Beside them and under the spine sit the trunk's stage 0, pacing, record queues and
   egress, where the trunk leaves and the return chain arrives (the datapath part).
 
 The datapath part keeps the fill of 40% that it had when both upper parts were filled
-alike, and the control part takes the rest of the width, so it is placed at 37%. The beat's
+alike, and the control part takes the rest of the width, so it is placed at 25% in the
+foot of 143.37 um (37% in the foot of 110.16 um). The beat's
 bits run east in the band and north through the datapath part, and no longer through the
 control units. On global route without the split (the hub fenced in one piece above the
 band) the foot's M2 use was 74% instead of 70%, and setup after repair -114.0 ps instead
@@ -211,6 +215,26 @@ Most of the new foot's markers lie in the control part, between 20 and 50 um fro
 west edge and 40 and 100 um up, where global routing used 93 to 96% of M2 and M3. The
 band and the datapath part have a few hundred markers in each 10 um square. The spine is
 placed as before, and its figure is after one pass against two.
+
+The foot of 143.37 um gave the control part a third more area, but the hot spot kept its
+size, because the placer keeps the control units at the target density and leaves the
+added rows empty (run top-foot-1). Spreading them over the whole control part (density
+0.35) moved little, since their wires grew with the spread, and it cost 66 ps of placed
+setup on the schedule's entries into the admission scheduler. Bins of 2.28 um over the
+foot, M2 and M3 together, at global route after the clock tree and before repair:
+
+==========================================  ==========  ==========  ==========
+foot and placement                          bins >=80%  bins >=90%  bins >=95%
+==========================================  ==========  ==========  ==========
+143.37 um, density 0.45                     957         411         134
+143.37 um, density 0.35                     948         367         83
+==========================================  ==========  ==========  ==========
+
+The first pass of the detailed router on the foot of 143.37 um left 137,055 violations,
+against 114,830 on the foot of 110.16 um (run top-back-end-4). The area that the outline
+leaves does not route these units. Their wire has to come down in the RTL: the schedule's
+24 entries each feed four read-back multiplexers and the admission scheduler, about 4,500
+AND terms fed by the 50 output wires of each entry.
 
 Scan enable
 ~~~~~~~~~~~

@@ -196,6 +196,50 @@ area. A dash means the stage did not produce the figure.
      - \-
      - \-
      - top_cts_exp_2.rst
+   * - tile-signoff-5
+     - tam_tile
+     - b6ae708
+     - routed, ECO, views, sign-off (SIGNOFF PASS, 27 passed)
+     - +7.3
+     - 0
+     - +1.2
+     - 0
+     - 0
+     - 3,749
+     - top_back_end_5.rst
+   * - top-foot-1 A
+     - tam_top
+     - 933b3bf with 7e6fb60's foot, one ingress offset
+     - global route, one detailed-router pass
+     - -21.0
+     - -283
+     - -10.6
+     - 0
+     - 137,055
+     - \-
+     - top_foot_1.rst
+   * - top-foot-1 B
+     - tam_top
+     - the same, density 0.35, M2 and M3 at 0.25
+     - global route (stopped, GRT-0183)
+     - -116.3 before repair
+     - -15,025
+     - -49.4
+     - 0
+     - \-
+     - \-
+     - top_foot_1.rst
+   * - top-back-end-5
+     - tam_top
+     - 7e6fb60
+     - global route (stopped, GRT-0183)
+     - -77.4 before repair
+     - -15,487
+     - -145.7
+     - 0
+     - \-
+     - \-
+     - top_back_end_5.rst
 
 Function runs
 -------------

@@ -50,7 +50,8 @@ set tile_m7_width 0.544
 set tile_m7_spacing 0.5
 set tile_m7_pitch 2.16
 # M8 and M9 carry all eight tiles at their peak at once. A VDD/VSS pair repeats every
-# 8 um, so every 16 um pad footprint covers at least two straps of each net.
+# 8 um, so a 16 um pad footprint covers two straps of its net, except a VSS bump of the
+# east column, whose outer straps stand 0.08 um outside the pad, so it feeds one.
 set m8_width 2.0
 set m8_spacing 2.0
 set m8_pitch 8.0

@@ -1,0 +1,57 @@
+Both levels rebuilt from an empty build folder, the top to its clock tree
+==========================================================================
+
+The build folder was empty at the start of this run, so make rebuilt the tile from its
+RTL (``make tile-views tile-gds tile-picture tile-handoff``, commit b6ae708's tile
+files, unchanged since tile-signoff-4) and the top on the routed tile's views with the
+flow of commit 7e6fb60 (``make top-grt``): the foot of 531 rows, the 74-row ingress
+band, and the beat registers' early clock set per corner (SS -18 ps, FF -11 ps).
+
+Tile (run tile-signoff-5)
+-------------------------
+
+Every figure of the rebuilt tile equals tile-signoff-4's: setup +7.33 ps at SS, hold
++1.21 ps at FF, 45 ECO hold buffers, no router violation. Detailed route took 57
+minutes and the ECO 51 on 8 threads (21 GB at most in the router).
+``signoff run signoff/tam_tile.toml -j 3 --record`` gave::
+
+    SIGNOFF PASS tam_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+and wrote the same figures to runs/signoff.csv, which did not change.
+
+Top
+---
+
+=========================================  ==================  ==================
+item                                       top-back-end-4      top-back-end-5
+=========================================  ==================  ==================
+RTL                                        first round         second round
+foot                                       110.16 um           143.37 um
+placed setup at SS                         -7.4 ps             +1.5 ps (TNS 0)
+hold buffers from the tree's repair        \-                  244
+ingress registers after the tree, SS       \-                  -28.5 to +10.5 ps
+ingress registers after the tree, FF       \-                  -10.6 to +11.8 ps
+port registers outside +/-30 ps (tree)     \-                  1
+setup at SS, global route before repair    \-                  -77.4 ps
+hold, global route before repair           \-                  -145.7 ps (SS)
+=========================================  ==================  ==================
+
+The per-corner offset holds the beat registers inside the clocks check's window at the
+tree's estimate, where one offset of -20 ps had left them at -37 ps at SS (run
+top-foot-1). Global routing has still to show them.
+
+The global-route stage stopped in its hold repair::
+
+    [ERROR GRT-0183] Net clknet_0_u_hub.u_schedule.g_entry\[8\].field_clk: heap underflow during 3D maze routing.
+    Error: grt.tcl, 73 GRT-0183
+
+This is the router's fault with a non-default rule on clock nets during repair, which
+top-foot-1's variant B met on a clock leaf too. Every clock net carries the double rule,
+so that the router takes the leaves first.
+
+The worst hold path before repair is one scan shift hop inside trunk stage 1
+(``u_trunk_1.out_data[143]`` to ``out_data[393]/SI``, -122.6 ps at FF after the tree).
+Its capture flop hangs 112 ps behind two buffers that the tree builder's clock-net repair
+(``-repair_clock_nets``) put on the long wire from its leaf buffer
+(``clkbuf_leaf_339_clock_root_output``, then ``wire37876`` and ``wire37875``), so
+the flop sits far from its leaf. That is a fault of the tree, not of the data path.

@@ -21,15 +21,19 @@ south.
 
 ## Targets and results
 
-The tile is signed off: `SIGNOFF PASS tam_tile` in run tile-signoff-4, at 57.5% routed utilisation with 1,293 hold buffers (4,397 in tile-signoff-2), its figures recorded in runs/signoff.csv. The top has been taken
-through a trial route, fill, GDS, views and a full sign-off run, which fails (run
+The tile is signed off: `SIGNOFF PASS tam_tile` in run tile-signoff-4, at 57.5% routed
+utilisation with 1,293 hold buffers (4,397 in tile-signoff-2), its figures recorded in
+runs/signoff.csv. Rebuilt from an empty build folder, it gave the same figures and
+`SIGNOFF PASS` again (run tile-signoff-5). The block is not signed off. The top has been
+taken through a trial route, fill, GDS, views and a full sign-off run, which fails (run
 top-back-end-3): its detailed route does not converge in the hub's foot, and it misses
-setup, hold and slew. Each figure names the run that gave it; runs are listed
-in [runs/index.rst](runs/index.rst).
+setup, hold and slew. The current flow takes the top to its clock tree (run
+top-back-end-5); global routing stops in hold repair on a router fault. Each figure
+names the run that gave it; runs are listed in [runs/index.rst](runs/index.rst).
 
 | target | required | measured | run |
 |---|---|---|---|
-| clk_core, slow corner (SS), setup | 1.0 GHz | tile +7.3 ps routed (sign-off, tile-signoff-4; +51.1 ps in tile-signoff-2 at 62.2%); top -15.9 ps at global route (top-back-end-4; -91.3 ps in top-back-end-3), -114.1 ps on the trial route of top-back-end-3 (sign-off and flat timing) | tile-signoff-4, top-back-end-3, top-back-end-4 |
+| clk_core, slow corner (SS), setup | 1.0 GHz | tile +7.3 ps routed (sign-off, tile-signoff-4 and -5; +51.1 ps in tile-signoff-2 at 62.2%); top +1.5 ps placed with the second-round RTL on the foot of 143.37 um (top-back-end-5), -15.9 ps at global route (top-back-end-4; -91.3 ps in top-back-end-3), -114.1 ps on the trial route of top-back-end-3 (sign-off and flat timing) | tile-signoff-4, top-back-end-3, top-back-end-4 |
 | hold, fast corner (FF) | >= 0 | tile +1.2 ps (sign-off, tile-signoff-4); top -1.6 ps at global route (top-back-end-4; -18.5 ps in top-back-end-3), -50.5 ps on the trial route (sign-off), -54.4 ps flat, on `elv_dn` into tile 2 | tile-signoff-4, top-back-end-3, top-back-end-4 |
 | direct throughput, four towers | 4.0 shift cycles a clock | 4.000 | bench workload |
 | broadcast throughput, eight towers | 8.0 shift cycles a clock | 8.000 | bench broadcast |
@@ -38,6 +42,7 @@ in [runs/index.rst](runs/index.rst).
 | DESKEW_DEPTH | 8 to 24, nearest the estimate in the outline | 8 | count-1 |
 | tile utilisation | 58% | 57.5% routed (scripts/check_targets.py --final); 62.2% in tile-signoff-2 | tile-signoff-4 |
 | tile aspect, long edge east | about 1.5:1 | 1.40:1 (68.74 x 96.12 um, 6,607 um2 against the outline goal of 7,000) | tile-signoff-4 |
+| top outline | at most 105,000 um2 | 110.916 x 945.540 um, 104,876 um2, foot of 143.37 um | top-back-end-5 |
 | channel between tiles | at most 12 um | 3.88 um | tile-place-1 |
 | SLVT share | at most 35% of cells | tile 0.4% (0.2% of area), top 0% | tile-signoff-2, top-back-end-3 |
 | scan chains | about 1,000 flops or fewer | tile 8 x 656, spine 12 x 852 at most; the shift check passes on the final netlists of both levels (76 chains at the top) | tile-place-1, top-place-2, top-back-end-3 |
@@ -86,24 +91,43 @@ Open (each with its figure in [signoff/pending](signoff/pending)):
 
 - Routing of the top. The trial route of top-back-end-3 keeps 107,060 violations, most
   in the hub's foot. With the 110.16 um foot and the new clock tree (run
-  top-back-end-4), global route has no overflow and setup reads -15.9 ps at SS after
-  repair, but one router pass still leaves 114,830 violations, 41,686 of the listed
+  top-back-end-4), one router pass still leaves 114,830 violations, 41,686 of the listed
   markers in the foot's control part, where the schedule's read ports take M2 and M3
-  above 90%. The cure is less wire in those ports (design review T2) or more foot.
+  above 90%. The foot now takes every row that the outline goal leaves (143.37 um), but
+  the placer keeps the control units at its target density, and spreading them did not
+  lower the hot bins (run top-foot-1): one pass left 137,055 violations. Seven
+  placements on three foot sizes have missed, so the cure is less wire in the
+  schedule's read ports (design review T2), or a placement of the entries as a regular
+  array with their read gates beside them.
+- Global routing of the current flow stops in hold repair with GRT-0183 (heap
+  underflow on a clock net that carries the double rule, run top-back-end-5), and one
+  trunk scan hop misses hold by 145.7 ps behind two buffers that the tree's clock-net
+  repair put on a long leaf wire.
 - Timing of the top on the trial route: setup -114.1 ps at SS on 1,063 endpoints,
   hold -50.5 ps at FF on `elv_dn` into tile 2; 3,140 pins over the slew limit. At
-  global route of top-back-end-4 the tiles sit within -9.4 to +10.8 ps of the mean,
-  but the beat registers are up to 48 ps early at SS, outside the 30 ps window.
+  global route of top-back-end-4 the tiles sit within -9.4 to +10.8 ps of the mean.
+  The beat registers, up to 48 ps early at SS there, now get their offset per corner
+  and sit within -28.5 to +11.8 ps of the mean after the tree (top-back-end-5), not yet
+  shown on routed wires.
 - The rtl check failed on the trial route through 22 registers that synthesis merged or
   renamed. The hub restructure removed the duplicate register, and the check passes on
   the placed netlist of run hub-timing-2, not yet on a routed top. The crossings check
   failed on the reset's listed scheme, which is now corrected (4 of 4 in
   `--only crossings`).
-- Hub timing at placement: +1.8 ps at SS after the restructure (run hub-timing-2, from
-  -22.0 ps), with 688 endpoints under the +50 ps that we aim for before the tree, on the
-  earlier 74-row ingress band. With the committed flow's 58-row band the same RTL places
-  at -47.8 ps (ingress buffer into the admission scheduler and the schedule).
-- The flat IR maps are to be repeated on a clean route of the top.
+- Hub timing at placement: +1.5 ps at SS on the foot of 143.37 um with the 74-row
+  ingress band (run top-back-end-5; +1.8 ps in hub-timing-2), against the +50 ps that
+  we aim for before the tree.
+- The flat IR maps are to be repeated on a clean route of the top and on the current
+  outline. The bump sources in signoff/ were written again for it, and `make signoff`
+  now fails when they differ from the routed grid's.
+- Weaknesses found and not fixed: a VSS bump of the east column feeds one M9 strap
+  where the others feed two; the top's stage scripts repeat a 30-line loading preamble;
+  the slots run's generator assumes that the ingress buffer's two places fill
+  alternately; the model may order watchdog records ahead of start and never-fit records
+  within one clock, against the specification, which no case tests.
+- The grid plan ([doc/grid.rst](doc/grid.rst)) and the integration notes
+  ([doc/integration.rst](doc/integration.rst)) are written from the run records, and
+  their drop, timing and power figures are from earlier outlines, as each says.
 
 ## Building and testing
 
