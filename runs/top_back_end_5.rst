@@ -54,4 +54,10 @@ The worst hold path before repair is one scan shift hop inside trunk stage 1
 Its capture flop hangs 112 ps behind two buffers that the tree builder's clock-net repair
 (``-repair_clock_nets``) put on the long wire from its leaf buffer
 (``clkbuf_leaf_339_clock_root_output``, then ``wire37876`` and ``wire37875``), so
-the flop sits far from its leaf. That is a fault of the tree, not of the data path.
+the flop sits far from its leaf. The leaf buffer stands at y = 153.9 um, just above the
+foot, and its net reaches through those buffers both to station 2's fence (y = 346.7 um)
+and into the foot (y = 22.1 um). The tree builder clustered sinks 320 um apart into one
+leaf, which the cut of long leaves (clock_leaf_span) did not catch, and its clock-net
+repair then buffered the wire. That is a fault of the tree, not of the data path, and the
+next tree must not build such a leaf. Run top-foot-1's variant A, from the same flow and
+the tree views, held hold at -40.3 ps before repair.

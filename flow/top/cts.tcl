@@ -184,6 +184,22 @@ foreach {name x y} [list clock_root $root_x $root_y clock_hub_root $hub_x $hub_y
   $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
 }
 
+# The tree builder's clock-net repair buffers a leaf whose registers lie far apart (a
+# leaf over the foot and station 2, 320 um apart, in run top-back-end-5), and the cut below
+# only sees leaves without buffers. Those buffers are taken out, so that the leaf is cut.
+set wire_buffers {}
+foreach inst [$block getInsts] {
+  if {![string match wire* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} continue
+  set input [[$inst findITerm A] getNet]
+  if {$input ne "NULL" && [$input getSigType] eq "CLOCK"} {
+    lappend wire_buffers [$inst getName]
+  }
+}
+puts "Clock wire buffers removed: [llength $wire_buffers]"
+if {[llength $wire_buffers] > 0} {
+  remove_buffers {*}$wire_buffers
+}
+
 # LEAVES
 # A leaf longer than the span is cut along its longer side into pieces no longer than the
 # span. The piece nearest the leaf's buffer stays on it, and each other piece gets a copy of

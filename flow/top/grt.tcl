@@ -60,6 +60,25 @@ estimate_parasitics -global_routing
 report_clock_offsets $out_dir/route_grt_clock.txt $tile_latency $clock_window
 report_scene_slacks $out_dir/route_grt_before_repair.txt
 
+# CLOCK LEAVES
+# Incremental global routing in the repairs stopped with GRT-0183 (heap underflow) on clock
+# leaves that carry the double rule, so every net that reaches a register's or a clock gate's
+# clock pin loses the rule once it is routed. The nets above the leaves keep it.
+set leaf_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getSigType] eq "CLOCK"
+        && ![[$inst getMaster] isBlock] && ![string match BUF* [[$inst getMaster] getName]]} {
+      $net setNonDefaultRule NULL
+      incr leaf_nets
+      break
+    }
+  }
+}
+puts "Clock rule taken off $leaf_nets leaf nets"
+
 # Slew and load are not repaired on the global routes. Net by net, each repair took about
 # 1.5 minutes on this top (about 100 nets over a limit in the control units, run
 # build/top_s9_cts0), and repair_design on these parasitics did not finish a pass in 20. What
