@@ -96,7 +96,11 @@ repair_timing -hold -hold_margin $hold_margin -max_passes $repair_passes \
 global_route -start_incremental
 mend_hold $hold_margin $hold_mend_buffer $hold_mend_rounds
 detailed_placement
-global_route -end_incremental -congestion_report_file $out_dir/route_congestion_repair.rpt -verbose
+# The repair's buffers can leave a few gcells of the foot's control part one track over
+# (7 on a trial of run top-back-end-5's tree). The stage goes on to its reports, and the
+# overflow is counted in its summary, since the route stage must not start with any.
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $out_dir/route_congestion_repair.rpt -verbose
 check_placement -verbose
 global_connect
 
@@ -178,7 +182,23 @@ for {} {$level <= $top_level} {incr level} {
 close $handle
 close $usage_map
 
+# OVERFLOW
+set overflow_gcells 0
+set rows [llength [$grid getGridY]]
+set level [[[ord::get_db_tech] findLayer $bottom_signal_layer] getRoutingLevel]
+for {} {$level <= $top_level} {incr level} {
+  set layer [[ord::get_db_tech] findRoutingLayer $level]
+  for {set xi 0} {$xi < [llength $grid_x]} {incr xi} {
+    for {set yi 0} {$yi < $rows} {incr yi} {
+      if {[$grid getUsage $layer $xi $yi] > [$grid getCapacity $layer $xi $yi]} {
+        incr overflow_gcells
+      }
+    }
+  }
+}
+
 set handle [open $out_dir/route_grt_summary.txt w]
+puts $handle "overflow_gcells $overflow_gcells"
 puts $handle "max_slew_violations [sta::max_slew_violation_count]"
 puts $handle "max_capacitance_violations [sta::max_capacitance_violation_count]"
 puts $handle [format "scan_enable_slew_ps %.1f" $scan_enable_slew]

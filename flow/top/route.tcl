@@ -4,6 +4,16 @@ source $flow_dir/top/repair.tcl
 
 set out_dir $::env(OUT_DIR)
 
+# The global route must have left no gcell over its capacity.
+set handle [open $out_dir/route_grt_summary.txt]
+if {![regexp {overflow_gcells (\d+)} [read $handle] -> overflow_gcells]} {
+  error "no overflow count in $out_dir/route_grt_summary.txt"
+}
+close $handle
+if {$overflow_gcells > 0} {
+  error "global route left $overflow_gcells gcells over their capacity"
+}
+
 read_db $out_dir/grt.odb
 read_guides $out_dir/route.guide
 set_routing_layers -signal $bottom_signal_layer-$top_signal_layer -clock $clock_layers
