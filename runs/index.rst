@@ -240,6 +240,17 @@ area. A dash means the stage did not produce the figure.
      - \-
      - \-
      - top_back_end_5.rst
+   * - top-back-end-6
+     - tam_top
+     - ab73d46
+     - global route
+     - -6.8
+     - -26
+     - +0.09
+     - 0
+     - \-
+     - 9,305 placed
+     - top_back_end_6.rst
 
 Function runs
 -------------

@@ -61,3 +61,21 @@ leaf, which the cut of long leaves (clock_leaf_span) did not catch, and its cloc
 repair then buffered the wire. That is a fault of the tree, not of the data path, and the
 next tree must not build such a leaf. Run top-foot-1's variant A, from the same flow and
 the tree views, held hold at -40.3 ps before repair.
+
+Trial on the same tree
+----------------------
+
+A copy of the global-route stage that takes the double rule off the 1,129 clock nets
+that reach a register's or a clock gate's clock pin, once they are routed, ran on this
+run's tree (``build/top_c``). Its hold repair went through where this run had stopped
+(23 hold buffers, and ``mend_hold`` buffered the trunk hop at -103.0 ps). The incremental
+route that closes the repair then ended with an overflow of 7 gcells (1 on M2, 6 on M5),
+and the stage stopped::
+
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The regions of the first global route's congestion report lie between 44 and 56 um from
+the west edge and 60 and 90 um up, on the schedule's entry nets (``entry_weight``,
+``entry_tower``, ``entry_state``), the hot spot of run top-foot-1. Both fixes went into
+the flow (commits 9633747 and ab73d46), together with the removal of the tree builder's
+wire buffers on clock nets, and run top-back-end-6 repeats the tree and global route.

@@ -27,14 +27,15 @@ runs/signoff.csv. Rebuilt from an empty build folder, it gave the same figures a
 `SIGNOFF PASS` again (run tile-signoff-5). The block is not signed off. The top has been
 taken through a trial route, fill, GDS, views and a full sign-off run, which fails (run
 top-back-end-3): its detailed route does not converge in the hub's foot, and it misses
-setup, hold and slew. The current flow takes the top to its clock tree (run
-top-back-end-5); global routing stops in hold repair on a router fault. Each figure
+setup, hold and slew. The current flow takes the top through global routing with
+setup at -6.8 ps and hold met (run top-back-end-6), but the foot still does not route.
+Each figure
 names the run that gave it; runs are listed in [runs/index.rst](runs/index.rst).
 
 | target | required | measured | run |
 |---|---|---|---|
-| clk_core, slow corner (SS), setup | 1.0 GHz | tile +7.3 ps routed (sign-off, tile-signoff-4 and -5; +51.1 ps in tile-signoff-2 at 62.2%); top +1.5 ps placed with the second-round RTL on the foot of 143.37 um (top-back-end-5), -15.9 ps at global route (top-back-end-4; -91.3 ps in top-back-end-3), -114.1 ps on the trial route of top-back-end-3 (sign-off and flat timing) | tile-signoff-4, top-back-end-3, top-back-end-4 |
-| hold, fast corner (FF) | >= 0 | tile +1.2 ps (sign-off, tile-signoff-4); top -1.6 ps at global route (top-back-end-4; -18.5 ps in top-back-end-3), -50.5 ps on the trial route (sign-off), -54.4 ps flat, on `elv_dn` into tile 2 | tile-signoff-4, top-back-end-3, top-back-end-4 |
+| clk_core, slow corner (SS), setup | 1.0 GHz | tile +7.3 ps routed (sign-off, tile-signoff-4 and -5; +51.1 ps in tile-signoff-2 at 62.2%); top +1.5 ps placed with the second-round RTL on the foot of 143.37 um and -6.8 ps at global route after repair (top-back-end-6), -15.9 ps at global route (top-back-end-4; -91.3 ps in top-back-end-3), -114.1 ps on the trial route of top-back-end-3 (sign-off and flat timing) | tile-signoff-4, top-back-end-3, top-back-end-6 |
+| hold, fast corner (FF) | >= 0 | tile +1.2 ps (sign-off, tile-signoff-4); top +0.09 ps at global route (top-back-end-6), -1.6 ps at global route (top-back-end-4; -18.5 ps in top-back-end-3), -50.5 ps on the trial route (sign-off), -54.4 ps flat, on `elv_dn` into tile 2 | tile-signoff-4, top-back-end-3, top-back-end-4 |
 | direct throughput, four towers | 4.0 shift cycles a clock | 4.000 | bench workload |
 | broadcast throughput, eight towers | 8.0 shift cycles a clock | 8.000 | bench broadcast |
 | tile cells | about 26,000 (estimate) | 22,319 at synthesis, 28,349 routed with buffers and taps | count-1, tile-signoff-2 |
@@ -99,24 +100,26 @@ Open (each with its figure in [signoff/pending](signoff/pending)):
   placements on three foot sizes have missed, so the cure is less wire in the
   schedule's read ports (design review T2), or a placement of the entries as a regular
   array with their read gates beside them.
-- Global routing of the current flow stops in hold repair with GRT-0183 (heap
-  underflow on a clock net that carries the double rule, run top-back-end-5), and one
-  trunk scan hop misses hold by 145.7 ps behind two buffers that the tree's clock-net
-  repair put on a long leaf wire.
+- Global routing stopped in hold repair with GRT-0183 (heap underflow on a clock net
+  that carries the double rule, run top-back-end-5). The clock leaves now lose the rule
+  once routed, and the tree builder's wire buffers on a 320 um leaf are taken out before
+  long leaves are cut; run top-back-end-6 then reached global route with setup -6.8 ps
+  at SS on 16 endpoints, hold met, no overflow, and 39 slew violations. Neither the
+  detailed route, the ECO nor the final stage has run on it.
 - Timing of the top on the trial route: setup -114.1 ps at SS on 1,063 endpoints,
   hold -50.5 ps at FF on `elv_dn` into tile 2; 3,140 pins over the slew limit. At
   global route of top-back-end-4 the tiles sit within -9.4 to +10.8 ps of the mean.
-  The beat registers, up to 48 ps early at SS there, now get their offset per corner
-  and sit within -28.5 to +11.8 ps of the mean after the tree (top-back-end-5), not yet
-  shown on routed wires.
+  The beat registers, up to 48 ps early at SS there, now get their offset per corner;
+  at global route of top-back-end-6, 17 of them are 30.1 to 30.9 ps early at SS and five
+  of station 0's south skid registers 34 to 36.6 ps late, outside the 30 ps window.
 - The rtl check failed on the trial route through 22 registers that synthesis merged or
   renamed. The hub restructure removed the duplicate register, and the check passes on
   the placed netlist of run hub-timing-2, not yet on a routed top. The crossings check
   failed on the reset's listed scheme, which is now corrected (4 of 4 in
   `--only crossings`).
 - Hub timing at placement: +1.5 ps at SS on the foot of 143.37 um with the 74-row
-  ingress band (run top-back-end-5; +1.8 ps in hub-timing-2), against the +50 ps that
-  we aim for before the tree.
+  ingress band (runs top-back-end-5 and -6; +1.8 ps in hub-timing-2), against the
+  +50 ps that we aim for before the tree.
 - The flat IR maps are to be repeated on a clean route of the top and on the current
   outline. The bump sources in signoff/ were written again for it, and `make signoff`
   now fails when they differ from the routed grid's.
