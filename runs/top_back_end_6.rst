@@ -55,10 +55,35 @@ Use of the foot at global route after repair::
 With 918, 376 and 87 bins of 2.28 um at 80, 90 and 95% or more of M2 and M3, the control
 part's hot spot is as in run top-foot-1 (doc/images/tam_top_foot_grt_531.png).
 
+Two passes of the detailed router on this database (``flow/top/route_trial.tcl`` with
+``ROUTE_END_ITER=1``, 8 threads) left 123,689 violations after the first, against
+137,055 in top-foot-1 and 114,830 in top-back-end-4, and 80,591 after the second.
+
+Scan chains on the global-route netlist
+---------------------------------------
+
+``scripts/scan_shift.py`` on a netlist written from ``grt.odb``, with the chain report
+of the place stage and the routed tile, passed 73 of 76 chains::
+
+    chain  reported measured output    result
+    67          939      938 true      length differs from the report
+    74          846      845 inverted  length differs from the report
+    75          847      844 true      length differs from the report
+
+A trace of the netlist from each scan output back through the SI pins found 10,707 of the
+10,712 spine scan flops in chains. The other five hang behind the old last flop of their
+chain. The reorder by clock net moves a chain's end only where a buffer on the last
+flop's net drives the port itself. Here the port is reached through up to eight repair
+buffers, which can also share the last flop's net with functional loads, so the reorder
+moved the last flop and left the port on the old one. The tree stage now follows the
+port's buffers back to the first net with other loads and moves that buffer to the new
+last flop. A rerun of the tree stage with that change on this run's placement
+(``cts_fix2``) moved 5 chain ends, and a trace of its netlist found all 10,712 spine scan
+flops in their chains. Its slacks after the tree equal this run's within 0.1 ps of TNS.
+
 What this leaves
 ----------------
 
 Timing and clocks at global route are the best the top has had, but the foot still
 does not route. The detailed route, the ECO, the final stage and sign-off were not run
-on this database, because one pass of the router on the same foot left 137,055
-violations (run top-foot-1).
+on this database.

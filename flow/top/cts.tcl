@@ -685,6 +685,43 @@ foreach names $chains {
 }
 close $handle
 
+# CHAIN ENDS
+# A spine scan output is reached through repair buffers over the foot, which can share the
+# last flop's net with its functional loads. The reorder then moved the chain's last flop but
+# left the port on the old one, which cut 5 flops out of chains 67, 74 and 75 (scan shift on
+# run top-back-end-6's netlist). The port's buffers are followed back to the first net with
+# other loads, and the buffer that leaves it moves to the new last flop.
+set port $first_spine_chain
+set ends_moved 0
+foreach names $chains {
+  set last_net [output_net [$block findInst [lindex $names end]] QN]
+  set net [[$block findBTerm "scan_out\[$port\]"] getNet]
+  set branch {}
+  while {1} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq {} || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    set branch [[$driver getInst] findITerm A]
+    set net [$branch getNet]
+    set loads [llength [lmap iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set iterm
+    }]]
+    if {$loads > 1 || [llength [$net getBTerms]] > 0} break
+  }
+  if {$branch ne {} && [$branch getNet] ne $last_net} {
+    $branch disconnect
+    $branch connect $last_net
+    incr ends_moved
+  }
+  incr port
+}
+puts "Scan chain ends moved: $ends_moved"
+
 # PROPAGATED CLOCKS
 # The port delays are set again, against the register nearest the mean clock arrival.
 set ::clock_tree_built 1
