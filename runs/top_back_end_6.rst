@@ -57,7 +57,9 @@ part's hot spot is as in run top-foot-1 (doc/images/tam_top_foot_grt_531.png).
 
 Two passes of the detailed router on this database (``flow/top/route_trial.tcl`` with
 ``ROUTE_END_ITER=1``, 8 threads) left 123,689 violations after the first, against
-137,055 in top-foot-1 and 114,830 in top-back-end-4, and 80,591 after the second.
+137,055 in top-foot-1 and 114,830 in top-back-end-4, and 80,591 after the second. Of the
+46,398 markers listed after the second pass, 38,659 lie in the foot (9,002 shorts, 8,735
+end-of-line keep-outs, 7,501 metal spacing) and 7,367 in the spine.
 
 Scan chains on the global-route netlist
 ---------------------------------------

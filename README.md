@@ -104,8 +104,16 @@ Open (each with its figure in [signoff/pending](signoff/pending)):
   that carries the double rule, run top-back-end-5). The clock leaves now lose the rule
   once routed, and the tree builder's wire buffers on a 320 um leaf are taken out before
   long leaves are cut; run top-back-end-6 then reached global route with setup -6.8 ps
-  at SS on 16 endpoints, hold met, no overflow, and 39 slew violations. Neither the
-  detailed route, the ECO nor the final stage has run on it.
+  at SS on 16 endpoints, hold met, no overflow, and 39 slew violations. Two router
+  passes on it left 123,689 and then 80,591 violations, 38,659 of the 46,398 listed
+  markers in the foot. The full detailed route, the ECO and the final stage have not
+  run on it.
+- The scan shift check on top-back-end-6's global-route netlist (run by hand) found 5
+  spine flops cut out of chains 67, 74 and 75, because the reorder by clock net left
+  the port on a chain's old last flop where repair buffers stood between them. The tree
+  stage now moves those buffers to the new last flop; a rerun of the stage put all
+  10,712 spine scan flops in their chains, but the shift check has not run on a routed
+  netlist with the change.
 - Timing of the top on the trial route: setup -114.1 ps at SS on 1,063 endpoints,
   hold -50.5 ps at FF on `elv_dn` into tile 2; 3,140 pins over the slew limit. At
   global route of top-back-end-4 the tiles sit within -9.4 to +10.8 ps of the mean.
