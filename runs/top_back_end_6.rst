@@ -81,7 +81,9 @@ moved the last flop and left the port on the old one. The tree stage now follows
 port's buffers back to the first net with other loads and moves that buffer to the new
 last flop. A rerun of the tree stage with that change on this run's placement
 (``cts_fix2``) moved 5 chain ends, and a trace of its netlist found all 10,712 spine scan
-flops in their chains. Its slacks after the tree equal this run's within 0.1 ps of TNS.
+flops in their chains. ``scripts/scan_shift.py`` on a netlist written from that tree
+database then passed all 76 chains (``chains: 76 passed, 0 failed``). Its slacks after
+the tree equal this run's within 0.1 ps of TNS.
 
 What this leaves
 ----------------
