@@ -132,7 +132,9 @@ Open (each with its figure in [signoff/pending](signoff/pending)):
   outline. The bump sources in signoff/ were written again for it, and `make signoff`
   now fails when they differ from the routed grid's.
 - Weaknesses found and not fixed: a VSS bump of the east column feeds one M9 strap
-  where the others feed two; the top's stage scripts repeat a 30-line loading preamble;
+  where the others feed two; the chain-end fix is in the top's tree stage, while the
+  common reorder still knows only a buffer that drives the port itself (the tile's
+  chains pass the shift check); the top's stage scripts repeat a 30-line loading preamble;
   the slots run's generator assumes that the ingress buffer's two places fill
   alternately; the model may order watchdog records ahead of start and never-fit records
   within one clock, against the specification, which no case tests.
