@@ -35,6 +35,7 @@
       "rtl/spine/stream_issue.sv",
       "rtl/spine/pacing.sv",
       "rtl/spine/config_decoder.sv",
+      "rtl/spine/schedule_entry.sv",
       "rtl/spine/schedule.sv",
       "rtl/spine/split_adder.sv",
     "rtl/spine/admission_scheduler.sv",

@@ -373,3 +373,134 @@ We found nothing wrong in the following items:
 * Power budget. A start still adds its weight as it starts, and the weight is released
   only after the drain, so the grid's sizing for all eight tiles at peak is not
   affected. The width of the fit test is T3.
+
+Fourth review
+-------------
+
+This review reads the schedule's chained read ports (Plan, Schedule entries) against
+the requirements and the plan, by a reader who had no part in the change. It read the
+Interface and Plan notes only, not the RTL, the flow or the run records, so several
+rows ask a question that the RTL answers. The last column gives that answer or the
+run that measures the row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - U1
+     - The gain rests on each entry's AND-OR gates staying in its fence. If the top
+       were flattened before mapping, the gates would lose their instance names, only
+       the flops would be fenced, and a flat mapping could rebuild the chains as trees.
+     - high
+     - None needed. Synthesis keeps the hierarchy until every module is mapped, so
+       each ``schedule_entry`` is mapped alone and its gates carry its name. The Plan
+       now says so.
+     - the synthesis statistics (one module for each entry, 226 AO21 cells each), the
+       place stage's count of entry cells
+   * - U2
+     - The admission scheduler's eligibility still reads each entry's pending and
+       blocking flags, tower, weight and share. An array that spreads the entries
+       lengthens these wires, and spreading the entries at density 0.35 cost 66 ps
+       of placed setup before.
+     - high
+     - Keep the array square and dense, so that the longest distance between two
+       entries is short, and measure the path from the entry flops to the choice.
+     - global route after repair, worst paths into ``chosen`` (run records
+       top-back-end-7 and -8)
+   * - U3
+     - The array of 4 x 17.6 um fills nearly the whole width of the control part, so
+       the admission scheduler and the configuration decoder can only sit north and
+       south of it.
+     - medium
+     - The same as U2.
+     - the placement picture and the bins of the foot
+   * - U4
+     - Write accept and abort accept might hang on the chain's answer, which would put
+       the chain into the issue clock's control paths.
+     - high
+     - None needed. Each entry gives its own busy flag to the write enable, and an
+       abort is matched against the towers' running entries in the admission
+       scheduler, as before. Only the refused slot's busy flag and tower for its
+       error record come from the answer.
+     - bench errors
+   * - U5
+     - The read answer's path is longer than the Plan said. The slot's select comes
+       from the head multiplexer, whose select drives the whole head beat.
+     - medium
+     - Chains of six were the worst path of the placed top (+1.8 ps at SS), so the
+       chains were cut to three. The Plan gives the figure.
+     - the placed timing report of runs top-back-end-7 and -8
+   * - U6
+     - The start port passes the chain before the power sum's adder.
+     - medium
+     - None needed at the measured slack. The choice is held one-hot in 24 flops, and
+       the tower's state is set from a separate AND-OR of the one-hot towers.
+     - the placed and routed timing reports
+   * - U7
+     - Two slots that write one entry in one beat are both accepted. With an AND-OR
+       over the slots the entry would take the OR of both words.
+     - high
+     - None needed for this change. The configuration decoder gives the write to the
+       last of them, as the Interface's slot order states, and the change leaves the
+       write side as it was. No directed case writes one entry from two slots of a
+       beat, which is listed in the README.
+     - \-
+   * - U8
+     - A single busy flag cannot serve both a write (refused when pending or running)
+       and an abort (refused when not running).
+     - medium
+     - None needed. The flag serves only writes.
+     - bench errors
+   * - U9
+     - A select that decodes only address bits 4:0 would pick entry 0 for 0x20.
+     - medium
+     - None needed. Bit 5 marks a register, and bits 4:3 of 3 select no entry, as
+       before the change.
+     - bench errors
+   * - U10
+     - A column carries the chain, the write bus, the eligibility wires and the
+       selects, about 26 wires a micrometre.
+     - medium
+     - Measured at global route, not changed.
+     - the bins and per-layer use of the foot
+   * - U11
+     - The change only reassociates the same AND terms, and the gain in wire is not
+       measured.
+     - medium
+     - Measured.
+     - the run records of top-back-end-7 and -8 (wire length, bins)
+   * - U12
+     - The fence width is not a whole number of sites, and the Plan does not say
+       whether the fences hold after global placement.
+     - low
+     - The place stage rounds the width to sites, and every fence is removed after
+       global placement, as for the foot's three parts.
+     - \-
+   * - U13
+     - A broken link in one lane (slot 3's busy flag in entry 17) passes any bench
+       that refuses writes only in slot 0.
+     - low
+     - The hub before and after the change is proved equivalent.
+     - scripts/hub_equiv.sh
+   * - U14
+     - The weight and share released after a test might be read from the entry, a
+       sixth port.
+     - low
+     - None needed. They are registered per tower at the start.
+     - \-
+
+We found nothing wrong in the following items:
+
+* Several slots reading one entry in a beat. Each slot has its own lane in the chain.
+* Reads in the clock of a write, start, end or abort of the entry. The chain reads
+  the entry's registers, so the answer is S(i) as before.
+* Start fields between the choice and their use. A chosen entry is pending, so a write
+  to it is refused and the fields stay.
+* Reset. An entry reads as zeros until written, and the four-state run is unchanged.
+* Latency. Both ports stay combinational in the issue and start clocks.
+* Scan. The chains are logic between existing scan flops.

@@ -38,7 +38,10 @@ The spine runs north along the tiles:
 
 * Hub, at the south end. Ingress buffer of two beats, descriptor check, pacing,
   error register, configuration decoder, three record queues and the egress.
-* Schedule. 24 entries in flops.
+* Schedule. 24 entries in flops. Each entry holds its own share of the four slots'
+  read ports and of the admission scheduler's start port. The entries form eight
+  chains of three, each entry ORs its word into the chain when its select is high, and
+  the eight chain ends are ORed, so no port is a multiplexer over all 24 entries.
 * Admission scheduler. It starts the lowest pending entry whose tower is idle and
   whose weight and share keep the running sums within the package and tester
   budgets. It also holds the watchdog and drain timers of every tower.
@@ -233,8 +236,36 @@ foot and placement                          bins >=80%  bins >=90%  bins >=95%
 The first pass of the detailed router on the foot of 143.37 um left 137,055 violations,
 against 114,830 on the foot of 110.16 um (run top-back-end-4). The area that the outline
 leaves does not route these units. Their wire has to come down in the RTL: the schedule's
-24 entries each feed four read-back multiplexers and the admission scheduler, about 4,500
+24 entries each fed four read-back multiplexers and the admission scheduler, about 4,500
 AND terms fed by the 50 output wires of each entry.
+
+Schedule entries
+~~~~~~~~~~~~~~~~
+
+The schedule now answers its five read ports (the four slots' reads and the start
+fields of the admission scheduler's choice) through the entries themselves. Each
+``schedule_entry`` ANDs its 38-bit read word and busy flag with each slot's select and
+ORs the result into the word that it passes to the next entry. Three entries make a
+chain, and the eight chain ends meet in one OR. The start port does the same with the
+35 start fields and the admission scheduler's registered choice, which is one-hot. The
+function is unchanged, since each port's select is one-hot or zero. The configuration
+decoder keeps only the register words, and takes the busy flag and tower of a refused
+write from the same answer. Each entry still gives its own busy flag to the write
+enable, and its pending and blocking flags, tower, weight and share to the admission
+scheduler's eligibility.
+
+A slot's select comes from the head multiplexer, whose select (the head pointer) drives
+the whole head beat, so it arrives late. With chains of six the read answer was the
+worst path of the placed top (+1.8 ps at SS, run top-back-end-7), so the chains were
+cut to three.
+
+The entries are placed as an array of four columns and six rows in the middle of the
+control part. Each column holds two chains, which run from its ends towards its
+middle, so a chain link joins neighbours and the eight chain ends meet in the middle
+rows. Each entry has its own fence for global placement, a place of 17.6 x 6.75 um that
+its cells fill to about half. The synthesis keeps the hierarchy until every module is
+mapped, so each entry's gates carry its instance name, and the fences find them by it.
+The admission scheduler and the configuration decoder are placed around the array.
 
 Scan enable
 ~~~~~~~~~~~

@@ -82,6 +82,43 @@ foreach {key box_area} [list band [expr {double([$core dx]) * ($band_top - [$cor
 puts [format "Foot: band up to %.2f um, control and datapath split at %.2f um, fill %s%%" \
   [expr {double($band_top) / $dbu}] [expr {double($split_x) / $dbu}] $fill_pct]
 
+# SCHEDULE ENTRIES
+# Each column of the array holds two read chains, one from each end towards the middle, so
+# that a link joins neighbours and the chains' ends meet in the middle rows.
+# Names in the database keep the escaped brackets of the generate blocks.
+set entry_area 0.0
+set entry_count 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_hub\.u_schedule\.g_entry\\?\[(\d+)\\?\]\.u_entry\.} [$inst getName] -> entry]} {
+    set master [$inst getMaster]
+    set entry_area [expr {$entry_area + double([$master getWidth]) * [$master getHeight]}]
+    set entry_count [expr {max($entry_count, $entry + 1)}]
+  }
+}
+set entry_rows [expr {$entry_count / $entry_columns}]
+set row_height [[[lindex [$block getRows] 0] getBBox] dy]
+set place_area [expr {$entry_area / $entry_count / $entry_fill}]
+set place_width [expr {round(sqrt($place_area * $entry_aspect) / $site_step) * $site_step}]
+set place_height [expr {round($place_area / $place_width / $row_height) * $row_height}]
+set array_x [expr {[$core xMin] + ($split_x - [$core xMin] - $entry_columns * $place_width) / 2}]
+set array_x [expr {$array_x - $array_x % $site_step}]
+set array_y [expr {$band_top + round(($foot_top - $band_top - $entry_rows * $place_height) * $entry_rise)}]
+set array_y [expr {$array_y - ($array_y - [$core yMin]) % $row_height}]
+for {set entry 0} {$entry < $entry_count} {incr entry} {
+  set column [expr {$entry / $entry_rows}]
+  set row [expr {$entry % $entry_rows}]
+  if {$row >= $entry_chain_length} {
+    set row [expr {$entry_rows - 1 - ($row - $entry_chain_length)}]
+  }
+  set x [expr {$array_x + $column * $place_width}]
+  set y [expr {$array_y + $row * $place_height}]
+  set fences(entry_$entry) [make_fence schedule_entry_$entry $x $y \
+    [expr {$x + $place_width}] [expr {$y + $place_height}]]
+}
+puts [format "Schedule entries: %d places of %.2f x %.2f um from (%.2f, %.2f), %.1f um2 of cells" \
+  $entry_count [expr {double($place_width) / $dbu}] [expr {double($place_height) / $dbu}] \
+  [expr {double($array_x) / $dbu}] [expr {double($array_y) / $dbu}] [expr {$entry_area / $dbu / $dbu}]]
+
 foreach name $tile_instances {
   regexp {_(\d+)$} $name -> tower
   set box [[$block findInst $name] getBBox]
@@ -90,7 +127,9 @@ foreach name $tile_instances {
 
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[info exists part($name)]} {
+  if {[regexp {^u_hub\.u_schedule\.g_entry\\?\[(\d+)\\?\]\.u_entry\.} $name -> entry]} {
+    $fences(entry_$entry) addInst $inst
+  } elseif {[info exists part($name)]} {
     $fences($part($name)) addInst $inst
   } elseif {[regexp {^u_station_(\d+)\.} $name -> tower]} {
     $fences($tower) addInst $inst

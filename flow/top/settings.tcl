@@ -92,6 +92,17 @@ set ingress_band_height 19.98     ;# 74 rows
 # above 95% on M2 and M3, and the units' own nets made most of that wire. The datapath part is
 # kept at the fill that it had, and the control part is widened.
 set datapath_fill 0.40
+# The schedule's entries form eight read chains of three (CHAIN_LENGTH in the RTL). A column
+# of the array holds two chains, which run from its ends towards its middle, where the
+# chains' ends meet the OR. The admission scheduler's choice reads every entry, so the
+# array is kept square and dense: its places are 1.5 times as wide as tall.
+set entry_columns 4
+set entry_chain_length 3
+set entry_fill 0.65
+set entry_aspect 1.5
+# The selects and the write data come from the head beat in the band, so the array stands
+# on the band, centred across the control part, and the admission scheduler lies above it.
+set entry_rise 0.0                ;# share of the free height left below the array
 set scan_enable_buffer BUFx12f_ASAP7_75t_L
 set scan_enable_loads 32          ;# 34 fF of SE pins on one leaf
 set scan_enable_span 40.0         ;# width plus height of a group, um

@@ -60,7 +60,6 @@ abc -D $clock_period_ps -constr $constraint_file \
 setundef -zero
 splitnets
 opt_clean -purge
-hilomap -hicell $tie_high_cell H -locell $tie_low_cell L
 
 # CHECKS AND REPORTS
 # The statistics are taken by module, so the hub's own area sizes its foot.
@@ -72,6 +71,12 @@ check -assert -mapped
 yosys rename -enumerate -pattern _%_ t:*
 flatten
 opt_clean -purge
+
+# TIE CELLS
+# Constants are tied once the hierarchy is flat, so that a constant on a port that the
+# module leaves unread gets no tie cell.
+hilomap -hicell $tie_high_cell H -locell $tie_low_cell L
+yosys rename -enumerate -pattern tie_%_ t:*
 
 # Every tile instance must keep the name that the floorplan places.
 foreach name $tile_instances {

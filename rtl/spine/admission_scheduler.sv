@@ -9,11 +9,10 @@ module admission_scheduler
   input  logic [SCHED_ENTRIES-1:0]          entry_blocking,
   input  logic [SCHED_ENTRIES-1:0][2:0]     entry_tower,
   input  logic [SCHED_ENTRIES-1:0][TOWERS-1:0] entry_tower_hot,
-  input  logic [SCHED_ENTRIES-1:0][3:0]     entry_die_set,
-  input  logic [SCHED_ENTRIES-1:0]          entry_mode,
   input  logic [SCHED_ENTRIES-1:0][7:0]     entry_weight,
   input  logic [SCHED_ENTRIES-1:0][2:0]     entry_share,
-  input  logic [SCHED_ENTRIES-1:0][15:0]    entry_pattern_count,
+  output logic [SCHED_ENTRIES-1:0]          chosen,            // the lowest eligible entry
+  input  logic [34:0]                       chosen_word,       // its tower, die set, mode, weight, share and pattern count
   output logic [SCHED_ENTRIES-1:0]          start_entry,
   output logic [SCHED_ENTRIES-1:0]          mark_failed,
   output logic [TOWERS-1:0]                 tower_failed,      // the test that ended in the last clock failed
@@ -162,7 +161,6 @@ module admission_scheduler
   logic [2:0]                        start_share_held;
 
   (* keep *) logic [SCHED_ENTRIES-1:0] eligible_next;
-  logic [SCHED_ENTRIES-1:0]          chosen;          // the lowest eligible entry
   logic                              chosen_any;
   logic [SCHED_ENTRIES-1:0]          chosen_next;
   logic [SCHED_ENTRIES-1:0]          never_fits;
@@ -192,7 +190,6 @@ module admission_scheduler
   (* keep *) logic [GROUPS-1:0]        group_eligible;
   (* keep *) logic [GROUPS-1:0]        group_below;         // a lower group holds an eligible entry
 
-  logic [39:0]                       start_field;
   logic [TOWERS-1:0]                 start_tower_hot;
   (* keep *) logic [GROUPS-1:0][TOWERS-1:0] group_tower;  // tower of the group's chosen entry
   logic [SCHED_ENTRIES-1:0][7:0]     entry_field;
@@ -419,7 +416,7 @@ module admission_scheduler
 
   // SELECTED ENTRY FIELDS
   // The fields are taken from the choice alone, and the start flags qualify them where
-  // they are used.
+  // they are used. The schedule reads them for the choice.
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
       group_tower[g] = '0;
@@ -431,13 +428,12 @@ module admission_scheduler
     for (int g = 0; g < GROUPS; g++) begin
       start_tower_hot = start_tower_hot | group_tower[g];
     end
-    start_field = '0;
+    start_index = 5'd0;
     for (int e = 0; e < SCHED_ENTRIES; e++) begin
-      start_field = start_field | ({40{chosen[e]}} & {5'(e), entry_tower[e], entry_die_set[e], entry_mode[e],
-                                                        entry_weight[e], entry_share[e], entry_pattern_count[e]});
+      start_index = start_index | ({5{chosen[e]}} & 5'(e));
     end
-    {start_index, start_tower_number, start_die_set, start_mode, start_weight_select, start_share,
-     start_pattern_count} = start_field;
+    {start_tower_number, start_die_set, start_mode, start_weight_select, start_share,
+     start_pattern_count} = chosen_word;
   end
 
   // NEVER-FIT ENTRY FIELDS

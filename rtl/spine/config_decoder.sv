@@ -17,16 +17,8 @@ module config_decoder
   // read answers of the slots
   output logic [SLOTS-1:0][63:0]            read_data,
   // schedule
-  input  logic [SCHED_ENTRIES-1:0][2:0]     entry_state,
-  input  logic [SCHED_ENTRIES-1:0]          entry_pending,
-  input  logic [SCHED_ENTRIES-1:0]          entry_running,
-  input  logic [SCHED_ENTRIES-1:0]          entry_written,     // the fields hold a written value
-  input  logic [SCHED_ENTRIES-1:0][2:0]     entry_tower,
-  input  logic [SCHED_ENTRIES-1:0][3:0]     entry_die_set,
-  input  logic [SCHED_ENTRIES-1:0]          entry_mode,
-  input  logic [SCHED_ENTRIES-1:0][7:0]     entry_weight,
-  input  logic [SCHED_ENTRIES-1:0][2:0]     entry_share,
-  input  logic [SCHED_ENTRIES-1:0][15:0]    entry_pattern_count,
+  input  logic [SCHED_ENTRIES-1:0]          entry_busy,        // pending or running
+  input  logic [SLOTS-1:0][38:0]            entry_read,        // busy flag and word of the slot's entry
   output logic [SCHED_ENTRIES-1:0]          entry_write,
   output logic [SCHED_ENTRIES-1:0][SLOTS-1:0] entry_write_slot,  // one-hot, the last slot wins
   // towers
@@ -60,7 +52,6 @@ module config_decoder
 
   assign issue = issue_terms[2] ? issue_terms[1] : issue_terms[0];
 
-  logic [SCHED_ENTRIES-1:0]            entry_busy;
   logic [SLOTS-1:0][4:0]               entry_index;
   logic [SLOTS-1:0][SCHED_ENTRIES-1:0] write_hit;
   logic [SLOTS-1:0]                    abort_taken;
@@ -74,17 +65,8 @@ module config_decoder
   logic [11:0]                         power_data;
   logic [4:0]                          share_data;
   logic [15:0]                         limit_data;
-  logic [SCHED_ENTRIES-1:0][63:0]      entry_word;
+  logic [SLOTS-1:0][63:0]              entry_word;
   logic [6:0][63:0]                    register_word;
-  logic [SCHED_ENTRIES-1:0][2:0]       written_tower;     // zero until the entry is written
-
-  // ENTRY STATES
-  always_comb begin
-    for (int e = 0; e < SCHED_ENTRIES; e++) begin
-      entry_busy[e] = entry_pending[e] | entry_running[e];
-      written_tower[e] = entry_written[e] ? entry_tower[e] : 3'd0;
-    end
-  end
 
   // WRITES AND ABORTS
   // Every check sees the state at the start of the clock. Where two slots write one
@@ -127,11 +109,9 @@ module config_decoder
         end
       end
 
-      refused_busy[s] = (slot_entry_hot[s] & entry_busy) != '0;
-      refused_tower[s] = 3'd0;
-      for (int e = 0; e < SCHED_ENTRIES; e++) begin
-        refused_tower[s] = refused_tower[s] | ({3{slot_entry_hot[s][e]}} & written_tower[e]);
-      end
+      // The schedule answers every slot's entry, and a written entry's tower is in its word.
+      refused_busy[s] = entry_read[s][38];
+      refused_tower[s] = entry_read[s][34:32];
       entry_refused[s] = (spine_abort[s] && !abort_taken[s]) || (spine_write[s] && refused_busy[s]);
       refused_entry[s] = entry_index[s];
     end
@@ -179,14 +159,12 @@ module config_decoder
   end
 
   // READ ANSWERS
-  // Each slot's address is decoded to a one-hot choice of word, which is an AND-OR of the
-  // entries and registers. The written flags are applied to the words, which settle early,
-  // and not to the late choice.
+  // The schedule reads the slot's entry, and the registers are chosen here by a one-hot
+  // decode of the address.
   always_comb begin
-    for (int e = 0; e < SCHED_ENTRIES; e++) begin
-      entry_word[e] = {entry_state[e], 2'd0, entry_tower[e], entry_die_set[e], entry_mode[e], 3'd0,
-                       entry_weight[e], 1'b0, entry_share[e], 20'd0, entry_pattern_count[e]}
-                      & {64{entry_written[e]}};
+    for (int s = 0; s < SLOTS; s++) begin
+      entry_word[s] = {entry_read[s][37:35], 2'd0, entry_read[s][34:27], 3'd0, entry_read[s][26:19], 1'b0,
+                       entry_read[s][18:16], 20'd0, entry_read[s][15:0]};
     end
     register_word[0] = {52'd0, power_budget};
     register_word[1] = {59'd0, share_budget};
@@ -197,10 +175,7 @@ module config_decoder
     register_word[6] = {48'd0, draining, running};
 
     for (int s = 0; s < SLOTS; s++) begin
-      read_data[s] = 64'd0;
-      for (int e = 0; e < SCHED_ENTRIES; e++) begin
-        read_data[s] = read_data[s] | ({64{slot_entry_hot[s][e]}} & entry_word[e]);
-      end
+      read_data[s] = entry_word[s];
       for (int k = 0; k < 7; k++) begin
         read_data[s] = read_data[s] | ({64{slot_register_hot[s][k]}} & register_word[k]);
       end

@@ -201,18 +201,16 @@ module hub
   logic [SCHED_ENTRIES-1:0]       mark_failed;
   logic [TOWERS-1:0]              tower_failed;
   logic [SCHED_ENTRIES-1:0]       passed_over;
-  logic [SCHED_ENTRIES-1:0][2:0]  entry_state;
+  logic [SLOTS-1:0][38:0]         entry_read;
+  logic [SCHED_ENTRIES-1:0]       chosen_entry;
+  logic [34:0]                    chosen_word;
+  logic [SCHED_ENTRIES-1:0]       entry_busy;
   logic [SCHED_ENTRIES-1:0]       entry_pending;
-  logic [SCHED_ENTRIES-1:0]       entry_running;
   logic [SCHED_ENTRIES-1:0]       entry_blocking;
-  logic [SCHED_ENTRIES-1:0]       entry_written;
   logic [SCHED_ENTRIES-1:0][2:0]  entry_tower;
   logic [SCHED_ENTRIES-1:0][TOWERS-1:0] entry_tower_hot;
-  logic [SCHED_ENTRIES-1:0][3:0]  entry_die_set;
-  logic [SCHED_ENTRIES-1:0]       entry_mode;
   logic [SCHED_ENTRIES-1:0][7:0]  entry_weight;
   logic [SCHED_ENTRIES-1:0][2:0]  entry_share;
-  logic [SCHED_ENTRIES-1:0][15:0] entry_pattern_count;
 
   schedule u_schedule (
     .clk           (clk),
@@ -226,18 +224,17 @@ module hub
     .test_end      (test_end),
     .tower_failed  (tower_failed),
     .passed_over   (passed_over),
-    .state         (entry_state),
+    .read_select   (head_entry_hot),
+    .read_word     (entry_read),
+    .start_select  (chosen_entry),
+    .start_word    (chosen_word),
+    .busy          (entry_busy),
     .pending       (entry_pending),
-    .running       (entry_running),
     .blocking      (entry_blocking),
-    .written       (entry_written),
     .tower         (entry_tower),
     .tower_hot     (entry_tower_hot),
-    .die_set       (entry_die_set),
-    .mode          (entry_mode),
     .weight        (entry_weight),
-    .share         (entry_share),
-    .pattern_count (entry_pattern_count)
+    .share         (entry_share)
   );
 
   // ADMISSION
@@ -265,11 +262,10 @@ module hub
     .entry_blocking      (entry_blocking),
     .entry_tower         (entry_tower),
     .entry_tower_hot     (entry_tower_hot),
-    .entry_die_set       (entry_die_set),
-    .entry_mode          (entry_mode),
     .entry_weight        (entry_weight),
     .entry_share         (entry_share),
-    .entry_pattern_count (entry_pattern_count),
+    .chosen              (chosen_entry),
+    .chosen_word         (chosen_word),
     .start_entry         (start_entry),
     .mark_failed         (mark_failed),
     .tower_failed        (tower_failed),
@@ -332,16 +328,8 @@ module hub
     .slot_entry_hot      (head_entry_hot),
     .slot_data           (slot_data),
     .read_data           (read_data),
-    .entry_state         (entry_state),
-    .entry_pending       (entry_pending),
-    .entry_running       (entry_running),
-    .entry_written       (entry_written),
-    .entry_tower         (entry_tower),
-    .entry_die_set       (entry_die_set),
-    .entry_mode          (entry_mode),
-    .entry_weight        (entry_weight),
-    .entry_share         (entry_share),
-    .entry_pattern_count (entry_pattern_count),
+    .entry_busy          (entry_busy),
+    .entry_read          (entry_read),
     .entry_write         (entry_write),
     .entry_write_slot    (entry_write_slot),
     .running             (running),
