@@ -259,13 +259,30 @@ the whole head beat, so it arrives late. With chains of six the read answer was 
 worst path of the placed top (+1.8 ps at SS, run top-back-end-7), so the chains were
 cut to three.
 
-The entries are placed as an array of four columns and six rows in the middle of the
-control part. Each column holds two chains, which run from its ends towards its
+The entries are placed as an array of four columns and six rows, a third of the way
+up the control part. Each column holds two chains, which run from its ends towards its
 middle, so a chain link joins neighbours and the eight chain ends meet in the middle
-rows. Each entry has its own fence for global placement, a place of 17.6 x 6.75 um that
-its cells fill to about half. The synthesis keeps the hierarchy until every module is
-mapped, so each entry's gates carry its instance name, and the fences find them by it.
-The admission scheduler and the configuration decoder are placed around the array.
+rows. Each entry has its own fence for global placement. The synthesis keeps the
+hierarchy until every module is mapped, so each entry's gates carry its instance name,
+and the fences find them by it. The fences admit other cells, so the admission
+scheduler and the configuration decoder are placed among and around the entries.
+
+The chains took 14% of the top's wire away and halved the foot's hot bins, but at
+half fill (places of 17.6 x 6.75 um) the array held about 8,400 cells in 2,850 um2, and
+the router's first pass left 128,141 violations, most of them in the array (run
+top-back-end-8). The array's cells now fill a quarter of it. Its places are 18.8 x
+12.4 um, as wide as a quarter of the control part allows, and the array covers
+75 x 75 um. The array does not stand on the ingress band, because the band's wires
+north then cross it (run top-back-end-11). Global route after repair, bins of 2.28 um
+over the foot, M2 and M3 together:
+
+==========================================  ==========  ==========  ==========
+schedule and placement                      bins >=80%  bins >=90%  bins >=95%
+==========================================  ==========  ==========  ==========
+read multiplexers (top-back-end-6)          918         376         87
+chains, array at half fill (-8)             477         226         46
+chains, array at a quarter (-13)            434         102         5
+==========================================  ==========  ==========  ==========
 
 Scan enable
 ~~~~~~~~~~~

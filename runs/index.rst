@@ -251,6 +251,83 @@ area. A dash means the stage did not produce the figure.
      - \-
      - 9,305 placed
      - top_back_end_6.rst
+   * - top-back-end-7
+     - tam_top
+     - f2fe016 (chains of six, before commit)
+     - global route
+     - -65.4
+     - -953
+     - -19.7
+     - 0
+     - \-
+     - 9,437 placed
+     - top_back_end_7.rst
+   * - top-back-end-8
+     - tam_top
+     - f2fe016 (state recoded, before commit)
+     - one router pass
+     - -39.5
+     - -550
+     - -2.8
+     - 0
+     - 128,141
+     - 9,475 placed
+     - top_back_end_7.rst
+   * - top-back-end-9
+     - tam_top
+     - f2fe016, array a third up
+     - global route, stopped on overflow
+     - -20.9 (tree)
+     - -212
+     - -37.1 (tree)
+     - \-
+     - \-
+     - 9,398 placed
+     - top_back_end_7.rst
+   * - top-back-end-10
+     - tam_top
+     - f2fe016
+     - tree, stopped
+     - -22.8
+     - -223
+     - -30.4
+     - \-
+     - \-
+     - \-
+     - top_back_end_7.rst
+   * - top-back-end-11
+     - tam_top
+     - f2fe016, fill 0.5
+     - global route, stopped in repair
+     - -141.2 (before repair)
+     - -21,363
+     - -62.4
+     - \-
+     - \-
+     - 9,409 placed
+     - top_back_end_7.rst
+   * - top-back-end-12
+     - tam_top
+     - LANDCOMMIT, fill 0.35
+     - one router pass
+     - -4.3
+     - -28
+     - +1.9
+     - 0
+     - 84,339
+     - 9,449 placed
+     - top_back_end_7.rst
+   * - top-back-end-13
+     - tam_top
+     - LANDCOMMIT
+     - detailed route running
+     - -2.1
+     - -4
+     - +1.0
+     - 0
+     - 81,938 (pass 1)
+     - 9,479 placed
+     - top_back_end_7.rst
 
 Function runs
 -------------
@@ -278,6 +355,11 @@ Function runs
   was left undecided by its proof this time (stopped after about 6 s on a loaded machine)
   and counts as a survivor. The slots run's generator assumes that the ingress buffer's
   two places fill alternately, which the specification does not state.
+* mutbench-5: ``signoff run --only lock,design,bench,coverage,mutants`` on the
+  schedule's chained read ports (run top-back-end-7). Top 15 of 15 bench items, 30 of 30
+  and 18 of 20 control mutants, 99.7% of lines and 99.5% of branches, the survivors
+  being the tile's two equivalent mutants; tile 12 of 12 bench items, mutants passed.
+  ``scripts/hub_equiv.sh`` proves the hub equal to commit cb6155d.
 * mutbench-4: ``signoff run --only lock,design,bench,coverage,mutants`` on the hub's
   second timing round with the admission run, the extended reset and slots runs and the
   model comparing the tower of code 5 records (run hub-timing-2). Top 30 of 30 and 18 of

@@ -98,7 +98,8 @@ foreach inst [$block getInsts] {
 set entry_rows [expr {$entry_count / $entry_columns}]
 set row_height [[[lindex [$block getRows] 0] getBBox] dy]
 set place_area [expr {$entry_area / $entry_count / $entry_fill}]
-set place_width [expr {round(sqrt($place_area * $entry_aspect) / $site_step) * $site_step}]
+set place_width [expr {min(round(sqrt($place_area * $entry_aspect) / $site_step),
+  ($split_x - [$core xMin]) / $entry_columns / $site_step) * $site_step}]
 set place_height [expr {round($place_area / $place_width / $row_height) * $row_height}]
 set array_x [expr {[$core xMin] + ($split_x - [$core xMin] - $entry_columns * $place_width) / 2}]
 set array_x [expr {$array_x - $array_x % $site_step}]

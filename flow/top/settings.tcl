@@ -94,15 +94,15 @@ set ingress_band_height 19.98     ;# 74 rows
 set datapath_fill 0.40
 # The schedule's entries form eight read chains of three (CHAIN_LENGTH in the RTL). A column
 # of the array holds two chains, which run from its ends towards its middle, where the
-# chains' ends meet the OR. The admission scheduler's choice reads every entry, so the
-# array is kept square and dense: its places are 1.5 times as wide as tall.
+# chains' ends meet the OR. At half fill the array's pins left as many router violations
+# as the old hot spot, and on the band it blocked the band's wires north (runs
+# top-back-end-8 and -11). At a quarter the admission scheduler's cells sit among the
+# entries. A place is as wide as the aspect asks or as a quarter of the control part allows.
 set entry_columns 4
 set entry_chain_length 3
-set entry_fill 0.65
-set entry_aspect 1.5
-# The selects and the write data come from the head beat in the band, so the array stands
-# on the band, centred across the control part, and the admission scheduler lies above it.
-set entry_rise 0.0                ;# share of the free height left below the array
+set entry_fill 0.25
+set entry_aspect 2.56
+set entry_rise 0.333              ;# share of the free height left below the array
 set scan_enable_buffer BUFx12f_ASAP7_75t_L
 set scan_enable_loads 32          ;# 34 fF of SE pins on one leaf
 set scan_enable_span 40.0         ;# width plus height of a group, um

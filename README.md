@@ -27,15 +27,17 @@ runs/signoff.csv. Rebuilt from an empty build folder, it gave the same figures a
 `SIGNOFF PASS` again (run tile-signoff-5). The block is not signed off. The top has been
 taken through a trial route, fill, GDS, views and a full sign-off run, which fails (run
 top-back-end-3): its detailed route does not converge in the hub's foot, and it misses
-setup, hold and slew. The current flow takes the top through global routing with
-setup at -6.8 ps and hold met (run top-back-end-6), but the foot still does not route.
+setup, hold and slew. The schedule's read ports now run as chains through its entries, and the
+current flow takes the top through global routing with setup at -2.1 ps and hold met
+(run top-back-end-13). The foot's hot spot is much smaller, but the detailed route has
+not yet been seen to converge.
 Each figure
 names the run that gave it; runs are listed in [runs/index.rst](runs/index.rst).
 
 | target | required | measured | run |
 |---|---|---|---|
-| clk_core, slow corner (SS), setup | 1.0 GHz | tile +7.3 ps routed (sign-off, tile-signoff-4 and -5; +51.1 ps in tile-signoff-2 at 62.2%); top +1.5 ps placed with the second-round RTL on the foot of 143.37 um and -6.8 ps at global route after repair (top-back-end-6), -15.9 ps at global route (top-back-end-4; -91.3 ps in top-back-end-3), -114.1 ps on the trial route of top-back-end-3 (sign-off and flat timing) | tile-signoff-4, top-back-end-3, top-back-end-6 |
-| hold, fast corner (FF) | >= 0 | tile +1.2 ps (sign-off, tile-signoff-4); top +0.09 ps at global route (top-back-end-6), -1.6 ps at global route (top-back-end-4; -18.5 ps in top-back-end-3), -50.5 ps on the trial route (sign-off), -54.4 ps flat, on `elv_dn` into tile 2 | tile-signoff-4, top-back-end-3, top-back-end-4 |
+| clk_core, slow corner (SS), setup | 1.0 GHz | tile +7.3 ps routed (sign-off, tile-signoff-4 and -5; +51.1 ps in tile-signoff-2 at 62.2%); top +1.8 ps placed and -2.1 ps at global route after repair with the chained read ports (top-back-end-13; -6.8 ps in top-back-end-6), -15.9 ps at global route (top-back-end-4; -91.3 ps in top-back-end-3), -114.1 ps on the trial route of top-back-end-3 (sign-off and flat timing) | tile-signoff-4, top-back-end-3, top-back-end-13 |
+| hold, fast corner (FF) | >= 0 | tile +1.2 ps (sign-off, tile-signoff-4); top +1.0 ps at global route (top-back-end-13; +0.09 ps in top-back-end-6), -1.6 ps at global route (top-back-end-4; -18.5 ps in top-back-end-3), -50.5 ps on the trial route (sign-off), -54.4 ps flat, on `elv_dn` into tile 2 | tile-signoff-4, top-back-end-3, top-back-end-4 |
 | direct throughput, four towers | 4.0 shift cycles a clock | 4.000 | bench workload |
 | broadcast throughput, eight towers | 8.0 shift cycles a clock | 8.000 | bench broadcast |
 | tile cells | about 26,000 (estimate) | 22,319 at synthesis, 28,349 routed with buffers and taps | count-1, tile-signoff-2 |
@@ -96,10 +98,17 @@ Open (each with its figure in [signoff/pending](signoff/pending)):
   markers in the foot's control part, where the schedule's read ports take M2 and M3
   above 90%. The foot now takes every row that the outline goal leaves (143.37 um), but
   the placer keeps the control units at its target density, and spreading them did not
-  lower the hot bins (run top-foot-1): one pass left 137,055 violations. Seven
-  placements on three foot sizes have missed, so the cure is less wire in the
-  schedule's read ports (design review T2), or a placement of the entries as a regular
-  array with their read gates beside them.
+  lower the hot bins (run top-foot-1): one pass left 137,055 violations. The schedule's
+  read ports are now chains through its entries (doc/plan.rst, Schedule entries;
+  design review T2 and the fourth review), proved equal to the former hub by
+  `scripts/hub_equiv.sh`. The top's wire fell by 14%. With the entries fenced as an
+  array at a quarter fill the foot's hot bins fell from 918, 376 and 87 to 434, 102
+  and 5, and one router pass left 81,938 violations against 123,689, still gathered
+  over the array (runs top-back-end-7 to -13,
+  [runs/top_back_end_7.rst](runs/top_back_end_7.rst),
+  [doc/images/tam_top_foot_grt_array.png](doc/images/tam_top_foot_grt_array.png)).
+  The full detailed route of top-back-end-13 was started; the record says how far it
+  came.
 - Global routing stopped in hold repair with GRT-0183 (heap underflow on a clock net
   that carries the double rule, run top-back-end-5). The clock leaves now lose the rule
   once routed, and the tree builder's wire buffers on a 320 um leaf are taken out before
@@ -131,7 +140,13 @@ Open (each with its figure in [signoff/pending](signoff/pending)):
 - The flat IR maps are to be repeated on a clean route of the top and on the current
   outline. The bump sources in signoff/ were written again for it, and `make signoff`
   now fails when they differ from the routed grid's.
-- Weaknesses found and not fixed: a VSS bump of the east column feeds one M9 strap
+- Port registers at global route of top-back-end-13: 1,344 outside the 30 ps window,
+  the ingress registers down to -42.1 ps at SS, since the registers' mean moved about
+  15 ps later with the new hub while the beat registers keep their fixed offset.
+- Weaknesses found and not fixed: no directed case writes one schedule entry from two
+  slots of one beat (fourth review, U7); the entry array's chain length is set in both
+  the RTL and the flow's settings; without the entries' fences global placement
+  diverged (run top-foot-2); a VSS bump of the east column feeds one M9 strap
   where the others feed two; the chain-end fix is in the top's tree stage, while the
   common reorder still knows only a buffer that drives the port itself (the tile's
   chains pass the shift check); the top's stage scripts repeat a 30-line loading preamble;
