@@ -308,7 +308,7 @@ area. A dash means the stage did not produce the figure.
      - top_back_end_7.rst
    * - top-back-end-12
      - tam_top
-     - LANDCOMMIT, fill 0.35
+     - 4299a6a, fill 0.35
      - one router pass
      - -4.3
      - -28
@@ -319,7 +319,7 @@ area. A dash means the stage did not produce the figure.
      - top_back_end_7.rst
    * - top-back-end-13
      - tam_top
-     - LANDCOMMIT
+     - 4299a6a
      - detailed route running
      - -2.1
      - -4

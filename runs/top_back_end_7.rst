@@ -130,6 +130,10 @@ against 22 in top-back-end-6, because the registers' mean moved about 15 ps late
 while the beat registers keep their fixed offset.
 
 The full detailed route (``flow/top/route.tcl``, 8 threads) was started on -13's
-global route. Its first pass left 81,938 violations. The route was still running when this record was written.
+global route. Its first pass left 81,938 violations and its second 35,242, where the
+second pass of top-back-end-6's trial route had left 80,591. The route was still
+running when this record was written. The scan shift check passes all 76 chains on
+-13's global-route netlist (``scripts/scan_shift.py`` by hand, with the chain report of
+the scan stage), the first check of the chain-end fix beyond the tree stage.
 
 Not done: the ECO, the final stage and flat timing on the new RTL.
