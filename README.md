@@ -121,8 +121,8 @@ Open (each with its figure in [signoff/pending](signoff/pending)):
   spine flops cut out of chains 67, 74 and 75, because the reorder by clock net left
   the port on a chain's old last flop where repair buffers stood between them. The tree
   stage now moves those buffers to the new last flop. On a rerun of the stage the check
-  passes all 76 chains (netlist of the tree stage); it has not run on a routed netlist
-  with the change.
+  passes all 76 chains on the tree stage's netlist and on the global-route netlist of
+  run top-back-end-13; it has not run on a detailed-routed netlist.
 - Timing of the top on the trial route: setup -114.1 ps at SS on 1,063 endpoints,
   hold -50.5 ps at FF on `elv_dn` into tile 2; 3,140 pins over the slew limit. At
   global route of top-back-end-4 the tiles sit within -9.4 to +10.8 ps of the mean.
