@@ -320,12 +320,12 @@ area. A dash means the stage did not produce the figure.
    * - top-back-end-13
      - tam_top
      - 4299a6a
-     - detailed route running
+     - detailed route, running at pass 8
      - -2.1
      - -4
      - +1.0
      - 0
-     - 81,938 (pass 1)
+     - 13,371 (pass 7)
      - 9,479 placed
      - top_back_end_7.rst
 

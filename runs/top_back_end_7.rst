@@ -131,8 +131,10 @@ while the beat registers keep their fixed offset.
 
 The full detailed route (``flow/top/route.tcl``, 8 threads) was started on -13's
 global route. Its first pass left 81,938 violations and its second 35,242, where the
-second pass of top-back-end-6's trial route had left 80,591. The route was still
-running when this record was written. The scan shift check passes all 76 chains on
+second pass of top-back-end-6's trial route had left 80,591. Passes 1 to 7 left
+81,938, 35,242, 33,911, 19,026, 16,394, 14,566 and 13,371 violations, about 25 minutes
+a pass on 8 threads. The route was still running when this record was written, and its
+database is not part of any result here. The scan shift check passes all 76 chains on
 -13's global-route netlist (``scripts/scan_shift.py`` by hand, with the chain report of
 the scan stage), the first check of the chain-end fix beyond the tree stage.
 

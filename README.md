@@ -107,8 +107,8 @@ Open (each with its figure in [signoff/pending](signoff/pending)):
   over the array (runs top-back-end-7 to -13,
   [runs/top_back_end_7.rst](runs/top_back_end_7.rst),
   [doc/images/tam_top_foot_grt_array.png](doc/images/tam_top_foot_grt_array.png)).
-  The full detailed route of top-back-end-13 was started; the record says how far it
-  came.
+  The full detailed route of top-back-end-13 left 13,371 violations after seven passes
+  and was still running when this was written.
 - Global routing stopped in hold repair with GRT-0183 (heap underflow on a clock net
   that carries the double rule, run top-back-end-5). The clock leaves now lose the rule
   once routed, and the tree builder's wire buffers on a 320 um leaf are taken out before
