@@ -119,7 +119,8 @@ plusargs               what the run does
                        each slot, aborts of idle entries of odd towers from
                        every slot (code 5 with the entry's tower), and
                        broadcast words of every tower held by pacing in slot 3
-                       behind direct words in slots 0 to 2
+                       behind direct words in slots 0 to 2, and entries written
+                       from two or four slots of one beat
 +test=admission        budgets written below the running power and share sums,
                        with entries that fit only a wrapped room, reads of the
                        running sums and tower state around every kind of
@@ -135,6 +136,18 @@ start, so the first clock whose sum includes the new weight is read. In the slot
 slots ahead of slot 3 carry only direct words or idle slots while a broadcast tower is paced,
 so each held beat waits for slot 3 alone. The model compares the tower field of code 5
 records, which carry the entry's stored tower; it had left that field uncompared before.
+
+The slots run ends with five beats that each write one schedule entry from more than one
+slot (slots 0 and 3, 1 and 2, 2 and 3, 0 and 1, and all four). The Interface note (Ingress)
+has the slots of a beat take effect in slot order, so the entry must hold the last slot's
+word. The earlier slots carry the complement of that word in every field and the opposite
+pending bit, and slot 1 of the four-slot beat carries a random word. The entry is read in
+the next beat, and four of the five start in the clock after the read and run a short test
+with the kept fields. The last word of the beat on slots 2 and 3 leaves its entry empty, so
+that entry must not start. A decoder that ORs the words, or keeps the first one, returns
+another word at the first read-back. With either fault in the configuration decoder the
+other runs still pass. The beats are placed in the slots run rather than in a run of their
+own, because the sign-off bench check takes at most twelve runs.
 
 The shift rate is measured inside the shift phases: for each measured tower, the
 shift cycles on ``elv_strobe`` divided by the clocks from the first to the last

@@ -1229,6 +1229,37 @@ def slots():
     places = {index % 2 for index, beat in enumerate(program.beats) if beat in held}
     if len(held) < 16 or places != {0, 1}:
         raise RuntimeError(f"{program.name}: {len(held)} beats held by slot 3, buffer places {sorted(places)}")
+
+    # ONE ENTRY FROM SEVERAL SLOTS OF A BEAT
+    # The earlier slots carry the last word's complement in every field and the other pending
+    # bit, so an OR or an earlier slot's word shows at the read-back. The read goes in the next
+    # beat, so that it issues a clock ahead of the start and the two records never share a clock.
+    collisions = ((21, (0, 3), 3, 0, 0x6, True), (6, (1, 2), 6, 1, 0x9, True), (13, (2, 3), 2, 0, 0xC, False),
+                  (10, (0, 1), 4, 0, 0x3, True), (23, (0, 1, 2, 3), 1, 1, 0x5, True))
+    for entry, positions, tower, mode, dies, pending in collisions:
+        patterns = 2
+        share = 1 if mode else 4
+        last = entry_word(tower, dies, mode, 40 + entry, share, patterns, pending=pending)
+        earlier = entry_word(tower ^ 7, dies ^ 0xF, mode ^ 1, (40 + entry) ^ 0xFF, share ^ 7, patterns ^ 0xFFFF,
+                             pending=not pending)
+        words = [earlier] * (len(positions) - 1) + [last]
+        if len(positions) > 2:
+            words[1] = random_entry()
+        beat = [(0, 0)] * SLOTS
+        for position, word in zip(positions, words):
+            beat[position] = spine_slot(OP_WRITE, entry, word)
+        at = program.clock + 2
+        program.beat(beat, at)
+        program.beat([spine_slot(OP_READ, entry)], at)
+        if pending:
+            program.test(entry, tower, mode, program.test_words(tower, mode, patterns, 8, 4))
+            program.wait_start(entry)
+        program.settle()
+        write, read = [sent.issued for sent in program.beats if sent.taken is not None and sent.taken >= at][:2]
+        started = [clock for clock, number, _ in program.hub.starts if number == entry and clock >= at]
+        if read != write + 1 or started != ([write + 2] if pending else []):
+            raise RuntimeError(f"{program.name}: entry {entry} written at {write}, read at {read}, "
+                               f"started at {started}")
     close(program)
     return program
 
