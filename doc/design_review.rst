@@ -447,8 +447,9 @@ run that measures the row.
      - high
      - None needed for this change. The configuration decoder gives the write to the
        last of them, as the Interface's slot order states, and the change leaves the
-       write side as it was. No directed case writes one entry from two slots of a
-       beat, which is listed in the README.
+       write side as it was. The slots run now writes entries from two and from four
+       slots of a beat and reads them back. A decoder that ORs the words or keeps the
+       first fails it (Verification, Runs).
      - \-
    * - U8
      - A single busy flag cannot serve both a write (refused when pending or running)

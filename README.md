@@ -143,8 +143,7 @@ Open (each with its figure in [signoff/pending](signoff/pending)):
 - Port registers at global route of top-back-end-13: 1,344 outside the 30 ps window,
   the ingress registers down to -42.1 ps at SS, since the registers' mean moved about
   15 ps later with the new hub while the beat registers keep their fixed offset.
-- Weaknesses found and not fixed: no directed case writes one schedule entry from two
-  slots of one beat (fourth review, U7); the entry array's chain length is set in both
+- Weaknesses found and not fixed: the entry array's chain length is set in both
   the RTL and the flow's settings; without the entries' fences global placement
   diverged (run top-foot-2); a VSS bump of the east column feeds one M9 strap
   where the others feed two; the chain-end fix is in the top's tree stage, while the
