@@ -26,7 +26,9 @@ source $platform_dir/setRC.tcl
 # CLOCK WIRES
 set signal_layers $bottom_signal_layer-$top_signal_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+foreach {layers adjustment} $layer_adjustment {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 set_clock_wires
 
 read_modes $modes
@@ -586,7 +588,22 @@ for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
       incr weight $count
     }
   }
-  set mean [lmap sum $sums {expr {$sum / $weight}}]
+  # The clocks check measures against the mean over every register and tile, which the
+  # ingress registers pull early, so the goals count from that mean as the check's own
+  # procedure gives it on the placement estimate, moved by the hub groups' mean correction
+  # from the clock route.
+  set correction_sums [lmap corner $corners {expr 0.0}]
+  foreach group $groups adds $corrections {
+    if {[lindex $group 0] in $mean_kinds} {
+      set count [llength [lindex $group 4]]
+      set correction_sums [lmap sum $correction_sums add $adds {expr {$sum + $count * $add}}]
+    }
+  }
+  set group_mean [lmap sum $sums {expr {$sum / $weight}}]
+  set mean [lmap corner $corners sum $correction_sums {
+    expr {[mean_clock_arrival clk_core func_$corner] + $sum / $weight}
+  }]
+  puts "Balance: round $round, mean [join $mean /] ps, hub groups' mean [join $group_mean /] ps"
 
   set added 0
   set swapped 0

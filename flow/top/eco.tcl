@@ -26,7 +26,9 @@ dict for {mode sdc} $modes {
 source $platform_dir/setRC.tcl
 set signal_layers $bottom_signal_layer-$top_signal_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+foreach {layers adjustment} $layer_adjustment {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 set_clock_wires
 read_modes $modes
 set_dont_use $dont_use_cells

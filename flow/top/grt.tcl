@@ -28,7 +28,9 @@ source $platform_dir/setRC.tcl
 # M8 and M9 carry power only, and over the tiles only M7 is the top's.
 set signal_layers $bottom_signal_layer-$top_signal_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+foreach {layers adjustment} $layer_adjustment {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 set_clock_wires
 read_modes $modes
 set_dont_use $dont_use_cells

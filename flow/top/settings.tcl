@@ -150,7 +150,11 @@ set hold_margin 3
 # GLOBAL ROUTE
 set bottom_signal_layer M2
 set top_signal_layer M7           ;# M8 and M9 carry power only
-set layer_adjustment 0.10         ;# 0.25 overflowed at global route on the placed top (1,691)
+# The detailed router's misses in the foot are M2 and M3 end-of-line and spacing at the
+# cells' pins, where the global router had counted 90% of the tracks free. Those two layers
+# are derated more, so that the global route lifts the longer wires to M4 and M5. A flat 0.25
+# overflowed on the placed top before the schedule's read chains (1,691 gcells).
+set layer_adjustment {M2 0.45 M3 0.30 M4-M7 0.10}
 set slew_margin 30                ;# percent
 set hold_mend_buffer BUFx2_ASAP7_75t_R
 set hold_mend_rounds 2
