@@ -320,7 +320,7 @@ area. A dash means the stage did not produce the figure.
    * - top-back-end-13
      - tam_top
      - 4299a6a
-     - detailed route, running at pass 8
+     - detailed route, stopped in pass 8 unfinished
      - -2.1
      - -4
      - +1.0
@@ -328,6 +328,61 @@ area. A dash means the stage did not produce the figure.
      - 13,371 (pass 7)
      - 9,479 placed
      - top_back_end_7.rst
+   * - top-back-end-14
+     - tam_top
+     - 5cf83ac, a copy
+     - global route, two router passes (stopped in pass 2)
+     - -17.1
+     - -38.8
+     - +0.6
+     - 0
+     - 66,602 (pass 1)
+     - \-
+     - top_back_end_14.rst
+   * - top-back-end-15
+     - tam_top
+     - 5cf83ac, a copy
+     - global route, two router passes
+     - -12.4
+     - -55.7
+     - -2.1
+     - 0
+     - 17,674 (pass 2)
+     - \-
+     - top_back_end_14.rst
+   * - top-back-end-16
+     - tam_top
+     - 5cf83ac, a copy
+     - global route, two router passes
+     - -28.1
+     - -223.2
+     - -1.0
+     - 0
+     - 50,085 (pass 2)
+     - \-
+     - top_back_end_14.rst
+   * - top-back-end-17
+     - tam_top
+     - 806016e
+     - detailed route, running
+     - -15.0
+     - -57.5
+     - +1.8
+     - 0
+     - \-
+     - \-
+     - top_back_end_14.rst
+   * - top-back-end-18
+     - tam_top
+     - 806016e and a copy
+     - placement, running
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - top_back_end_14.rst
 
 Function runs
 -------------

@@ -30,7 +30,9 @@ top-back-end-3): its detailed route does not converge in the hub's foot, and it 
 setup, hold and slew. The schedule's read ports now run as chains through its entries, and the
 current flow takes the top through global routing with setup at -2.1 ps and hold met
 (run top-back-end-13). The foot's hot spot is much smaller, but the detailed route has
-not yet been seen to converge.
+not yet been seen to converge. With M2 and M3 derated for global routing, two router
+passes leave 17,674 violations where they left 35,242 (run top-back-end-15), and setup at
+global route is -15.0 ps (run top-back-end-17).
 Each figure
 names the run that gave it; runs are listed in [runs/index.rst](runs/index.rst).
 
@@ -108,7 +110,13 @@ Open (each with its figure in [signoff/pending](signoff/pending)):
   [runs/top_back_end_7.rst](runs/top_back_end_7.rst),
   [doc/images/tam_top_foot_grt_array.png](doc/images/tam_top_foot_grt_array.png)).
   The full detailed route of top-back-end-13 left 13,371 violations after seven passes
-  and was still running when this was written.
+  and was stopped unfinished in the eighth. Derating M2 and M3 to 0.45 and 0.30 for the
+  global route lifted wire to M4 and M5, and the first two passes then left 58,431 and
+  17,674 violations (81,938 and 35,242 before) at 10 to 13 ps of setup at global route.
+  Padding every cell by a site left more (run top-back-end-16). The markers that remain
+  gather where each column's read chains end, beside the admission scheduler
+  ([runs/top_back_end_14.rst](runs/top_back_end_14.rst)). The full route of the
+  committed flow (run top-back-end-17) had not finished when this was written.
 - Global routing stopped in hold repair with GRT-0183 (heap underflow on a clock net
   that carries the double rule, run top-back-end-5). The clock leaves now lose the rule
   once routed, and the tree builder's wire buffers on a 320 um leaf are taken out before
@@ -140,9 +148,11 @@ Open (each with its figure in [signoff/pending](signoff/pending)):
 - The flat IR maps are to be repeated on a clean route of the top and on the current
   outline. The bump sources in signoff/ were written again for it, and `make signoff`
   now fails when they differ from the routed grid's.
-- Port registers at global route of top-back-end-13: 1,344 outside the 30 ps window,
-  the ingress registers down to -42.1 ps at SS, since the registers' mean moved about
-  15 ps later with the new hub while the beat registers keep their fixed offset.
+- Port registers at global route of top-back-end-17: 1,409 outside the 30 ps window
+  (1,344 in top-back-end-13), the ingress registers down to -40.0 ps and the latest
+  port registers at +38.0 ps at SS. The balance sets the ingress groups 26 ps before the
+  others at SS and cannot delay them further without passing the mean at FF. Taking the
+  balance's mean from the clocks check's own procedure changed nothing (within 0.2 ps).
 - Weaknesses found and not fixed: the entry array's chain length is set in both
   the RTL and the flow's settings; without the entries' fences global placement
   diverged (run top-foot-2); a VSS bump of the east column feeds one M9 strap
