@@ -364,24 +364,24 @@ area. A dash means the stage did not produce the figure.
    * - top-back-end-17
      - tam_top
      - 806016e
-     - detailed route, running
+     - detailed route, running at pass 3
      - -15.0
      - -57.5
      - +1.8
      - 0
-     - \-
+     - 17,859 (pass 2)
      - \-
      - top_back_end_14.rst
    * - top-back-end-18
      - tam_top
-     - 806016e and a copy
-     - placement, running
+     - 806016e, a copy
+     - global route
+     - -30.1
+     - -953.6
+     - -150.9
+     - 0
      - \-
-     - \-
-     - \-
-     - \-
-     - \-
-     - \-
+     - 9,534 placed
      - top_back_end_14.rst
 
 Function runs

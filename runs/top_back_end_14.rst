@@ -36,6 +36,8 @@ top-back-end-15     M2 0.45, M3 0.30, M4-M7 0.10
 top-back-end-16     one site of padding either side of every cell at detailed placement
 top-back-end-17     as -15 from synthesis, with the clock balance's mean taken from the
                     clocks check's own procedure
+top-back-end-18     as -17, with the admission scheduler and configuration decoder fenced
+                    below the entry array
 ==================  ==============================================================
 
 Results
@@ -52,8 +54,8 @@ setup at SS after repair (ps)          -2.1      -17.1     -12.4     -28.1     -
 hold at FF after repair (ps)           +2.2      +0.6      -2.1      -1.0      +1.8
 slew violations                        20        14        23        30        19
 port registers outside +/-30 ps        1,340     1,382     942       1,394     1,409
-router violations after pass 1         81,938    66,602    58,431    93,134    running
-router violations after pass 2         35,242    \-        17,674    50,085    running
+router violations after pass 1         81,938    66,602    58,431    93,134    56,537
+router violations after pass 2         35,242    \-        17,674    50,085    17,859
 =====================================  ========  ========  ========  ========  ========
 
 Demands are the global router's final report for the whole top. The foot's bin counts
@@ -90,8 +92,15 @@ and could not delay them further without moving them past the mean at FF (-6 ps 
 against the -11 ps that spares their hold buffers). The spread inside each group, from
 the tree's estimate to the routed clock, makes up the rest. This is open.
 
-Not done: the full route of -17 was started and had not finished a pass when this was
-written. The ECO, final stage and flat timing have not run on it. A run with the
-admission scheduler and configuration decoder fenced below the array and each column's
-chains ending at its lowest rows (run top-back-end-18, a copy of the checkout) was at
-placement when this was written.
+Consumers below the array. Run top-back-end-18 (a copy of the checkout at 806016e) put
+the array at the top of the control part, fenced the admission scheduler and the
+configuration decoder below it, and laid each column's chains on alternate rows, so that
+both chains end in the two lowest rows beside them. It placed at +4.2 ps, but its wire
+at global route grew from 1,303 to 1,417 mm, and after repair setup was -30.1 ps (TNS
+-954 ps), hold -117.5 ps at SS and -150.9 ps at FF, with 711 slew violations, the scan
+enable at 232.9 ps and port registers up to +241.2 ps from the mean. It was not routed
+and is not used. Why the clock and the scan enable degraded so far was not traced.
+
+The full route of -17 (``make top-route``, 8 threads) left 56,537 and then 17,859
+violations after its first two passes, as -15 did, and was still running when this
+was written. The ECO, final stage and flat timing have not run on it.
