@@ -364,12 +364,12 @@ area. A dash means the stage did not produce the figure.
    * - top-back-end-17
      - tam_top
      - 806016e
-     - detailed route, running at pass 3
+     - detailed route, running at pass 5
      - -15.0
      - -57.5
      - +1.8
      - 0
-     - 17,859 (pass 2)
+     - 6,579 (pass 4)
      - \-
      - top_back_end_14.rst
    * - top-back-end-18

@@ -102,5 +102,5 @@ enable at 232.9 ps and port registers up to +241.2 ps from the mean. It was not 
 and is not used. Why the clock and the scan enable degraded so far was not traced.
 
 The full route of -17 (``make top-route``, 8 threads) left 56,537 and then 17,859
-violations after its first two passes, as -15 did, and was still running when this
-was written. The ECO, final stage and flat timing have not run on it.
+violations after its first two passes, as -15 did, then 16,527 and 6,579 after passes
+3 and 4 (33,911 and 19,026 in -13), and was still running when this was written. The ECO, final stage and flat timing have not run on it.

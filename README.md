@@ -116,8 +116,9 @@ Open (each with its figure in [signoff/pending](signoff/pending)):
   Padding every cell by a site left more (run top-back-end-16). The markers that remain
   gather where each column's read chains end, beside the admission scheduler
   ([runs/top_back_end_14.rst](runs/top_back_end_14.rst)). The full route of the
-  committed flow (run top-back-end-17) left 56,537 and 17,859 violations after two
-  passes and had not finished when this was written. Fencing the admission scheduler
+  committed flow (run top-back-end-17) left 56,537, 17,859, 16,527 and 6,579 violations
+  after four passes (19,026 after four in top-back-end-13) and had not finished when
+  this was written. Fencing the admission scheduler
   and configuration decoder below the array lengthened the wire by 9% and broke timing
   at global route (run top-back-end-18), so it is not used.
 - Global routing stopped in hold repair with GRT-0183 (heap underflow on a clock net
