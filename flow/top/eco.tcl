@@ -66,6 +66,58 @@ foreach net $limit_nets {
   rsz::repair_net_cmd $net 0 $slew_margin 0
 }
 
+# CLOCK DRIVERS
+# limit_nets leaves clock nets out, since buffering one would unbalance the tree. A clock net
+# over the slew limit on extracted wires (the root net, 150 to 156 ps at SS at global route
+# of top-back-end-17) gets the next stronger buffer as its driver instead, which moves all its
+# loads by about the same time. Two rounds at most, each judged on the same extracted wires
+# with the new driver's drive.
+set stronger_clock_buffer [dict create \
+  BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L]
+proc clock_slew_drivers {report} {
+  report_check_types -max_slew -violators -no_line_splits > $report
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set drivers [dict create]
+  foreach line [split $text \n] {
+    lassign $line name limit value slack
+    if {![string is double -strict $limit] || ![string is double -strict $slack]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] ne "CLOCK"} continue
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inst [$iterm getInst]
+        dict set drivers [$inst getName] $inst
+      }
+    }
+  }
+  return [dict values $drivers]
+}
+set clock_drivers_resized {}
+foreach round {1 2} {
+  set resized 0
+  foreach inst [clock_slew_drivers $out_dir/eco_clock_slew_$round.txt] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $stronger_clock_buffer $master]} {
+      puts "eco: clock driver [$inst getName] ($master) over the slew limit has no stronger buffer"
+      continue
+    }
+    replace_cell [$inst getName] [dict get $stronger_clock_buffer $master]
+    lappend clock_drivers_resized "[$inst getName] $master [dict get $stronger_clock_buffer $master]"
+    incr resized
+  }
+  if {$resized == 0} break
+}
+foreach line $clock_drivers_resized {
+  puts "eco: clock driver $line"
+}
+
 # SETUP AND HOLD
 # Extraction at sign-off is this stage's own, so the hold margin only covers the derates'
 # rounding and the few ps that the reroute of the changed nets moves.
@@ -146,6 +198,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/
 set handle [open $out_dir/eco_summary.txt w]
 puts $handle "limit_nets_repaired [llength $limit_nets]"
 puts $handle "hold_buffers_mended $added"
+puts $handle "clock_drivers_resized [llength $clock_drivers_resized]"
 puts $handle "cells_changed [llength $changed]"
 puts $handle "rerouted_nets [dict size $nets]"
 puts $handle "max_slew_violations [sta::max_slew_violation_count]"
