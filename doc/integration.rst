@@ -132,7 +132,11 @@ of ``BUFx12f`` every 150 um takes it up the spine to a root at mid-height. From 
 spine's registers, a root for the hub and one branch for each tile's clock pin are fed, and
 the branches are balanced so that each tile's registers, behind the tile's tree, meet
 the mean arrival of the top's registers (Top flow notes, Clock tree). The clocks check of
-sign-off holds every register on a port path, the tiles' included, to 30 ps of that mean.
+sign-off holds every register on a port path to 5% of the period from that mean at every
+corner: 50 ps in ``func`` and 500 ps in ``shift``, as the tile's sign-off run reports its
+bound ("at most 0.05" ns). The top's flow aims at 30 ps, which leaves 20 ps for the step
+from its estimates to the extracted clock. Whether the check counts the tiles' clock pins
+at the top has not been seen in a sign-off run of the routed top.
 
 The block's insertion delay is the mean arrival of its registers behind the clock pin:
 
@@ -385,8 +389,9 @@ From the pending rows of sign-off (``signoff/pending``):
   top-back-end-3), and 17 at global route of run top-back-end-4, the worst 510 ps on the
   reset net to stations 3 and 4.
 * Clocks. Clock slew of 103 ps at TT against 60 ps (run top-back-end-3). At global route of
-  run top-back-end-4 the tiles are within the 30 ps window, but 1,101 ingress beat registers
-  are up to 48 ps early at SS.
+  run top-back-end-4 the tiles are within the flow's 30 ps aim, but 1,101 ingress beat
+  registers are up to 48 ps early at SS. At global route of run top-back-end-17 the port
+  registers lie within -40.0 and +38.0 ps of the mean at SS, inside the check's 50 ps.
 * RTL. The rtl check passes on the placed netlist of run hub-timing-2, not yet on a routed
   top.
 * Record. The top has no row of sign-off figures.

@@ -207,6 +207,17 @@ area. A dash means the stage did not produce the figure.
      - 0
      - 3,749
      - top_back_end_5.rst
+   * - tile-signoff-6
+     - tam_tile
+     - 4929bf4
+     - sign-off again on tile-signoff-5's build (signoff 1.6d, SIGNOFF PASS, 28 passed)
+     - +7.3
+     - 0
+     - +1.2
+     - 0
+     - 0
+     - 3,749
+     - top_back_end_19.rst
    * - top-foot-1 A
      - tam_top
      - 933b3bf with 7e6fb60's foot, one ingress offset
@@ -364,14 +375,14 @@ area. A dash means the stage did not produce the figure.
    * - top-back-end-17
      - tam_top
      - 806016e
-     - detailed route, running at pass 5
+     - detailed route, stopped in pass 15
      - -15.0
      - -57.5
      - +1.8
      - 0
-     - 6,579 (pass 4)
+     - 877 (pass 14)
      - \-
-     - top_back_end_14.rst
+     - top_back_end_14.rst, top_back_end_19.rst
    * - top-back-end-18
      - tam_top
      - 806016e, a copy
@@ -383,6 +394,28 @@ area. A dash means the stage did not produce the figure.
      - \-
      - 9,534 placed
      - top_back_end_14.rst
+   * - top-back-end-19
+     - tam_top
+     - c0ca719, a copy
+     - global route; trial route of three passes
+     - -19.6
+     - -806.9
+     - -56.8
+     - 0
+     - TRIALROW
+     - \-
+     - top_back_end_19.rst
+   * - top-back-end-20
+     - tam_top
+     - c0ca719, a copy
+     - global route
+     - N2WNS
+     - N2TNS
+     - N2HOLD
+     - N2OVF
+     - \-
+     - \-
+     - top_back_end_19.rst
 
 Function runs
 -------------

@@ -32,7 +32,12 @@ current flow takes the top through global routing with setup at -2.1 ps and hold
 (run top-back-end-13). The foot's hot spot is much smaller, but the detailed route has
 not yet been seen to converge. With M2 and M3 derated for global routing, two router
 passes leave 17,674 violations where they left 35,242 (run top-back-end-15), and setup at
-global route is -15.0 ps (run top-back-end-17).
+global route is -15.0 ps (run top-back-end-17). The full route of -17 came down to 877
+violations after 14 passes and was stopped: half of them were Rect Only on M4 and M5, on
+the clock nets' double-width wires, a width that the kit's width table does not allow.
+With the signal width on M4 and M5 those markers are gone, but the clock balance does not
+yet hold the tiles and hold at FF on single-width wire (runs top-back-end-19 and -20,
+[runs/top_back_end_19.rst](runs/top_back_end_19.rst)).
 Each figure
 names the run that gave it; runs are listed in [runs/index.rst](runs/index.rst).
 
@@ -117,8 +122,17 @@ Open (each with its figure in [signoff/pending](signoff/pending)):
   gather where each column's read chains end, beside the admission scheduler
   ([runs/top_back_end_14.rst](runs/top_back_end_14.rst)). The full route of the
   committed flow (run top-back-end-17) left 56,537, 17,859, 16,527 and 6,579 violations
-  after four passes (19,026 after four in top-back-end-13) and had not finished when
-  this was written. Fencing the admission scheduler
+  after four passes (19,026 after four in top-back-end-13), and 877 after 14, when it
+  was stopped: 444 of those were Rect Only markers on M4 and M5, falling by about 6% a
+  pass. Each lies on a double-width clock wire (the flow's rule ``clock_double``) at a
+  stacked via; the kit's width table allows no double width on M4 to M7. With the
+  signal width on M4 and M5 (run top-back-end-19) the first pass left 41,772 violations
+  against 56,537 and no Rect Only marker on M4 or M5, but after repair at global route
+  setup was -19.6 ps and hold -56.8 ps at FF; with the signal width on M4 to M7 (run
+  top-back-end-20) -29.2 ps and -40.7 ps. The tree's balance, tuned on double-width
+  wire, leaves the tiles 25 to 42 ps early at FF and the ingress registers late at FF.
+  The committed flow keeps the double width until the balance holds on single-width
+  wire ([runs/top_back_end_19.rst](runs/top_back_end_19.rst)). Fencing the admission scheduler
   and configuration decoder below the array lengthened the wire by 9% and broke timing
   at global route (run top-back-end-18), so it is not used.
 - Global routing stopped in hold repair with GRT-0183 (heap underflow on a clock net
@@ -140,7 +154,7 @@ Open (each with its figure in [signoff/pending](signoff/pending)):
   global route of top-back-end-4 the tiles sit within -9.4 to +10.8 ps of the mean.
   The beat registers, up to 48 ps early at SS there, now get their offset per corner;
   at global route of top-back-end-6, 17 of them are 30.1 to 30.9 ps early at SS and five
-  of station 0's south skid registers 34 to 36.6 ps late, outside the 30 ps window.
+  of station 0's south skid registers 34 to 36.6 ps late, outside the flow's 30 ps aim.
 - The rtl check failed on the trial route through 22 registers that synthesis merged or
   renamed. The hub restructure removed the duplicate register, and the check passes on
   the placed netlist of run hub-timing-2, not yet on a routed top. The crossings check
@@ -152,11 +166,18 @@ Open (each with its figure in [signoff/pending](signoff/pending)):
 - The flat IR maps are to be repeated on a clean route of the top and on the current
   outline. The bump sources in signoff/ were written again for it, and `make signoff`
   now fails when they differ from the routed grid's.
-- Port registers at global route of top-back-end-17: 1,409 outside the 30 ps window
+- Port registers at global route of top-back-end-17: 1,409 outside the flow's 30 ps aim
   (1,344 in top-back-end-13), the ingress registers down to -40.0 ps and the latest
-  port registers at +38.0 ps at SS. The balance sets the ingress groups 26 ps before the
-  others at SS and cannot delay them further without passing the mean at FF. Taking the
-  balance's mean from the clocks check's own procedure changed nothing (within 0.2 ps).
+  port registers at +38.0 ps at SS. The clocks check's own bound is 5% of the period,
+  50 ps in ``func``, as the tile's sign-off run reports it (run tile-signoff-6), so all
+  of them lie inside it at global route; the check has not run on a routed top. The
+  balance sets the ingress groups 26 ps before the others at SS and cannot delay them
+  further without passing the mean at FF. Taking the balance's mean from the clocks
+  check's own procedure changed nothing (within 0.2 ps).
+- The root clock net read 156 ps of slew at SS at global route of top-back-end-17. The
+  top's ECO stage now gives an over-limit clock net a stronger driver; a probe of that
+  step on -17's global route took the root buffer to BUFx16f and left no slew violation
+  on estimates. The stage has not run on a routed top.
 - Weaknesses found and not fixed: the entry array's chain length is set in both
   the RTL and the flow's settings; without the entries' fences global placement
   diverged (run top-foot-2); a VSS bump of the east column feeds one M9 strap
