@@ -402,17 +402,17 @@ area. A dash means the stage did not produce the figure.
      - -806.9
      - -56.8
      - 0
-     - TRIALROW
+     - 41,772 (pass 1)
      - \-
      - top_back_end_19.rst
    * - top-back-end-20
      - tam_top
      - c0ca719, a copy
      - global route
-     - N2WNS
-     - N2TNS
-     - N2HOLD
-     - N2OVF
+     - -29.2
+     - -407.2
+     - -40.7
+     - 0
      - \-
      - \-
      - top_back_end_19.rst

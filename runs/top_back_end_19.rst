@@ -80,7 +80,6 @@ from after repair. None of the three has overflow.
 A trial route of -19 (``flow/top/route_trial.tcl``, three passes, 8 threads) left 41,772
 violations after its first pass against 56,537 in -17, with no Rect Only marker on M4 or
 M5 (-17: 2,726 and 1,716) and 22 on M6 and 3 on M7, where -19 still has the double width.
-TRIALMORE
 
 Estimated on -17's own global route, the rule of -19 alone (a probe that swapped the rule
 on -17's global-route database and estimated again) moved the registers' mean from 708.0
