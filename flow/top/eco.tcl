@@ -76,21 +76,9 @@ set stronger_clock_buffer [dict create \
   BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
   BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L]
 proc clock_slew_drivers {report} {
-  report_check_types -max_slew -violators -no_line_splits > $report
-  set handle [open $report]
-  set text [read $handle]
-  close $handle
   set drivers [dict create]
-  foreach line [split $text \n] {
-    lassign $line name limit value slack
-    if {![string is double -strict $limit] || ![string is double -strict $slack]} continue
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} continue
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} continue
-    set db_net [sta::sta_to_db_net $net]
-    if {[$db_net getSigType] ne "CLOCK"} continue
-    foreach iterm [$db_net getITerms] {
+  foreach net [violator_nets $report -max_slew 1] {
+    foreach iterm [[sta::sta_to_db_net $net] getITerms] {
       if {[$iterm isOutputSignal]} {
         set inst [$iterm getInst]
         dict set drivers [$inst getName] $inst

@@ -1,7 +1,8 @@
 # SLEW AND LOAD
-# Signal nets with a pin over its slew or load limit
-proc limit_nets {report} {
-  report_check_types -max_slew -max_capacitance -violators -no_line_splits > $report
+# Nets with a pin over a limit of the given checks, clock nets or signal nets, from the
+# violators' report, which is kept
+proc violator_nets {report checks clock} {
+  report_check_types {*}$checks -violators -no_line_splits > $report
   set handle [open $report]
   set text [read $handle]
   close $handle
@@ -10,11 +11,16 @@ proc limit_nets {report} {
     lassign $line name limit value slack
     if {![string is double -strict $limit] || ![string is double -strict $slack]} continue
     set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
-    if {$net ne "" && [[sta::sta_to_db_net $net] getSigType] ne "CLOCK"} {
+    if {$net ne "" && ([[sta::sta_to_db_net $net] getSigType] eq "CLOCK") == $clock} {
       dict set nets [get_full_name $net] $net
     }
   }
   return [dict values $nets]
+}
+
+# Signal nets with a pin over its slew or load limit
+proc limit_nets {report} {
+  return [violator_nets $report {-max_slew -max_capacitance} 0]
 }
 
 # MEMORY
