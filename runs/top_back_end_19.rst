@@ -78,8 +78,11 @@ The global-route figures of -17 are from its own run; its tiles' and ingress fig
 from after repair. None of the three has overflow.
 
 A trial route of -19 (``flow/top/route_trial.tcl``, three passes, 8 threads) left 41,772
-violations after its first pass against 56,537 in -17, with no Rect Only marker on M4 or
-M5 (-17: 2,726 and 1,716) and 22 on M6 and 3 on M7, where -19 still has the double width.
+violations after its first pass and 12,761 after its second, against 56,537 and 17,859 in
+-17, with no Rect Only marker on M4 or M5 (-17: 2,726 and 1,716 after pass 1, 1,607 and
+514 after pass 2) and 12 on M6 and 3 on M7 after pass 2, where -19 still has the double
+width. The other classes fell too (12,746 against 15,709 after pass 2); their placement
+differs from -17's by the tree and its repair, and why they fell was not traced.
 
 Estimated on -17's own global route, the rule of -19 alone (a probe that swapped the rule
 on -17's global-route database and estimated again) moved the registers' mean from 708.0
@@ -90,7 +93,11 @@ both corners, against buffer delay, which is about 1.8 times longer at SS, and t
 balance trims each corner with delay buffers (``clock_delay_step``, measured on
 double-width wire), so it cannot place the tiles at both corners at once. The ingress
 registers, set to stand 11 ps before the mean at FF, end up after it, and their 0 ps
-minimum input delay then needs hold buffers. Neither run is used.
+minimum input delay then needs hold buffers: after repair every hold miss of -20 at FF is
+an ingress input (77 endpoints, worst -40.7 ps on ``ing_tdata[251]``, whose register's
+late clock arrival is 595.0 ps against 525.7 ps, early, at the egress register that the
+input delay refers to), and its setup misses are in the hub
+(-29.2 ps) and on ingress inputs (-10.2 ps). Neither run is used.
 
 Clock window
 ------------
