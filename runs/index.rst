@@ -402,7 +402,7 @@ area. A dash means the stage did not produce the figure.
      - -806.9
      - -56.8
      - 0
-     - 12,761 (pass 2)
+     - 11,438 (pass 3)
      - \-
      - top_back_end_19.rst
    * - top-back-end-20

@@ -77,10 +77,10 @@ global-route wire (mm)                      1,303            1,315            1,
 The global-route figures of -17 are from its own run; its tiles' and ingress figures are
 from after repair. None of the three has overflow.
 
-A trial route of -19 (``flow/top/route_trial.tcl``, three passes, 8 threads) left 41,772
-violations after its first pass and 12,761 after its second, against 56,537 and 17,859 in
--17, with no Rect Only marker on M4 or M5 (-17: 2,726 and 1,716 after pass 1, 1,607 and
-514 after pass 2) and 12 on M6 and 3 on M7 after pass 2, where -19 still has the double
+A trial route of -19 (``flow/top/route_trial.tcl``, three passes, 8 threads) left 41,772,
+12,761 and 11,438 violations after its three passes, against 56,537, 17,859 and 16,527
+in -17, with no Rect Only marker on M4 or M5 (-17: 2,726 and 1,716 after pass 1, 1,607 and
+514 after pass 2) and 12 on M6 and 3 on M7 after passes 2 and 3 (-17: 16 and 3 after pass 3), where -19 still has the double
 width. The other classes fell too (12,746 against 15,709 after pass 2); their placement
 differs from -17's by the tree and its repair, and why they fell was not traced.
 

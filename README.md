@@ -126,8 +126,8 @@ Open (each with its figure in [signoff/pending](signoff/pending)):
   was stopped: 444 of those were Rect Only markers on M4 and M5, falling by about 6% a
   pass. Each lies on a double-width clock wire (the flow's rule ``clock_double``) at a
   stacked via; the kit's width table allows no double width on M4 to M7. With the
-  signal width on M4 and M5 (run top-back-end-19) two trial passes left 41,772 and
-  12,761 violations against 56,537 and 17,859, with no Rect Only marker on M4 or M5, but after repair at global route
+  signal width on M4 and M5 (run top-back-end-19) three trial passes left 41,772,
+  12,761 and 11,438 violations against 56,537, 17,859 and 16,527, with no Rect Only marker on M4 or M5, but after repair at global route
   setup was -19.6 ps and hold -56.8 ps at FF; with the signal width on M4 to M7 (run
   top-back-end-20) -29.2 ps and -40.7 ps. The tree's balance, tuned on double-width
   wire, leaves the tiles 25 to 42 ps early at FF and the ingress registers late at FF.
