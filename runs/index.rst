@@ -408,12 +408,12 @@ area. A dash means the stage did not produce the figure.
    * - top-back-end-20
      - tam_top
      - c0ca719, a copy
-     - global route
+     - full route running at the end of the session
      - -29.2
      - -407.2
      - -40.7
      - 0
-     - \-
+     - 12,767 (pass 2)
      - \-
      - top_back_end_19.rst
 

@@ -84,6 +84,12 @@ in -17, with no Rect Only marker on M4 or M5 (-17: 2,726 and 1,716 after pass 1,
 width. The other classes fell too (12,746 against 15,709 after pass 2); their placement
 differs from -17's by the tree and its repair, and why they fell was not traced.
 
+The full route of -20 (``flow/top/route.tcl`` on its global route, 8 threads, started
+at the end of this session) left 40,881 violations after its first pass, none of them
+Rect Only on any layer, and 12,767 after its second (17,859 in -17), still with no Rect
+Only marker. Whether it converges was not seen before this record was written; its
+hold at FF (-40.7 ps at global route) would still need the balance fixed.
+
 Estimated on -17's own global route, the rule of -19 alone (a probe that swapped the rule
 on -17's global-route database and estimated again) moved the registers' mean from 708.0
 to 812.9 ps at SS and tiles 2 and 3 to -77 ps, with hold at FF from +1.8 to -40.0 ps.

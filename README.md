@@ -129,7 +129,8 @@ Open (each with its figure in [signoff/pending](signoff/pending)):
   signal width on M4 and M5 (run top-back-end-19) three trial passes left 41,772,
   12,761 and 11,438 violations against 56,537, 17,859 and 16,527, with no Rect Only marker on M4 or M5, but after repair at global route
   setup was -19.6 ps and hold -56.8 ps at FF; with the signal width on M4 to M7 (run
-  top-back-end-20) -29.2 ps and -40.7 ps. The tree's balance, tuned on double-width
+  top-back-end-20) -29.2 ps and -40.7 ps, and its full route left 40,881 and 12,767
+  violations after two passes, none Rect Only (not seen to its end). The tree's balance, tuned on double-width
   wire, leaves the tiles 25 to 42 ps early at FF and the ingress registers late at FF.
   The committed flow keeps the double width until the balance holds on single-width
   wire ([runs/top_back_end_19.rst](runs/top_back_end_19.rst)). Fencing the admission scheduler
