@@ -1,9 +1,10 @@
 # CLOCK WIRES
-# The clock nets above the leaves keep to the clock layers at a multiple of the width and
-# spacing, and are estimated on those layers' resistance and capacitance with the resistance
-# divided by that multiple, as the global router's parasitics count them.
+# The clock nets above the leaves keep to the clock layers at a multiple of the spacing, and of
+# the width on the layers not listed in clock_rule_single_width. They are estimated on those
+# layers' resistance and capacitance with each layer's resistance divided by its width's
+# multiple, as the global router's parasitics count them.
 proc set_clock_wires {} {
-  global clock_layers clock_rule clock_rule_scale
+  global clock_layers clock_rule clock_rule_scale clock_rule_single_width
   set tech [ord::get_db_tech]
   lassign [split $clock_layers -] lowest highest
   set low_level [[$tech findLayer $lowest] getRoutingLevel]
@@ -16,8 +17,10 @@ proc set_clock_wires {} {
       lappend widths [$layer getName] *1
       continue
     }
-    lappend widths [$layer getName] *$clock_rule_scale
+    set scale [expr {[$layer getName] in $clock_rule_single_width ? 1 : $clock_rule_scale}]
+    lappend widths [$layer getName] *$scale
     lassign [est::dblayer_wire_rc $layer] resistance capacitance
+    set resistance [expr {$resistance / $scale}]
     lassign [dict get $sums [$layer getDirection]] total_resistance total_capacitance count
     dict set sums [$layer getDirection] [list [expr {$total_resistance + $resistance}] \
       [expr {$total_capacitance + $capacitance}] [incr count]]
@@ -29,7 +32,7 @@ proc set_clock_wires {} {
   dict for {direction sum} $sums {
     lassign $sum resistance capacitance count
     set side [expr {$direction eq "HORIZONTAL" ? "h" : "v"}]
-    set resistance [sta::resistance_sta_ui [expr {$resistance / $count / $clock_rule_scale}]]
+    set resistance [sta::resistance_sta_ui [expr {$resistance / $count}]]
     set capacitance [sta::capacitance_sta_ui [expr {$capacitance / $count}]]
     lappend wire_rc -${side}_resistance [expr {$resistance * [sta::distance_ui_sta 1.0]}] \
       -${side}_capacitance [expr {$capacitance * [sta::distance_ui_sta 1.0]}]

@@ -118,9 +118,16 @@ set clock_hub_instance u_hub      ;# its registers and gates get a root of their
 # A leaf of the tree builder's can run along a register column of the spine, 20 registers over
 # 208 um with 185 ps of clock slew at SS once. Longer leaves are cut into pieces of this span.
 set clock_leaf_span 40.0
-# The clock nets above the leaves are routed at twice the width and spacing.
+# The clock nets above the leaves are routed at twice the spacing, at the signal width. The
+# kit's width table allows 0.024 um and then 0.12 um on M4 and M5, and 0.032 um and then
+# 0.16 um on M6 and M7, so a double width is no legal width there. On M4 and M5 the router
+# could not clear it either: 2,173 of the 2,191 Rect Only markers after two passes of run
+# top-back-end-15 lay on clock nets, each a short double-width stub at a VIA34 or VIA45, and
+# after 14 passes of run top-back-end-17, 441 of its 877 violations were Rect Only on M4
+# and M5.
 set clock_rule clock_double
 set clock_rule_scale 2
+set clock_rule_single_width {M4 M5 M6 M7}
 set clock_layers M4-M7
 # Delay buffers balance the tiles and the gated branches. Each corner's step in ps is the
 # buffer's delay driving another, and an RVT swap trims by the difference.
