@@ -43,6 +43,8 @@ write_spef $out_dir/eco_before.spef
 foreach scene [sta::scenes] {
   read_spef -corner $scene $out_dir/eco_before.spef
 }
+# The port delays count again from the register nearest the mean on these wires.
+read_modes $modes
 report_scene_slacks $out_dir/eco_before.txt
 report_clock_offsets $out_dir/eco_before_clock.txt $tile_latency $clock_window
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/eco_before_drv.txt
@@ -178,6 +180,8 @@ write_spef $out_dir/eco.spef
 foreach scene [sta::scenes] {
   read_spef -corner $scene $out_dir/eco.spef
 }
+# The port delays count again from the register nearest the mean on these wires.
+read_modes $modes
 report_scene_slacks $out_dir/eco_slacks.txt
 report_clock_offsets $out_dir/eco_clock.txt $tile_latency $clock_window
 report_path_classes $out_dir/eco_classes.txt 0

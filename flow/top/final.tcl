@@ -62,6 +62,8 @@ write_spef $out_dir/final.spef
 foreach scene [sta::scenes] {
   read_spef -corner $scene $out_dir/final.spef
 }
+# The port delays count from the register nearest the mean on the extracted wires.
+read_modes $modes
 
 # REPORTS
 report_scene_slacks $out_dir/final_slacks.txt

@@ -59,6 +59,11 @@ puts "Clock rule added on $clock_rule_nets nets"
 pin_access
 global_route -congestion_report_file $out_dir/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
+# The port delays count from the register nearest the mean clock arrival, chosen when the
+# modes are read. Read at the top of the stage, before any parasitics, they took one that the
+# global routes put 29 ps early at FF, which read as hold misses on the ingress inputs (run
+# top-back-end-20), so they are read again on the routes.
+read_modes $modes
 report_clock_offsets $out_dir/route_grt_clock.txt $tile_latency $clock_window
 report_scene_slacks $out_dir/route_grt_before_repair.txt
 

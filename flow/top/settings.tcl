@@ -139,7 +139,9 @@ set clock_balance_rounds 6
 # A chain of delay buffers in front of a BUFx12f is slower than its steps add up to, and delay
 # cannot be taken back, so the first round makes up only part of each shortfall.
 set clock_first_share 0.75
-set clock_window 30.0             ;# ps either side of the registers' mean, as the clocks check
+# The flow's aim in ps either side of the registers' mean. The clocks check allows 5% of the
+# period, 50 ps in func, as the tile's sign-off run reports it (run tile-signoff-6).
+set clock_window 30.0
 # An ingress input has 0 ps of minimum delay, and its path to the beat register is a port
 # buffer and a short wire (17 ps at FF), against 13 ps of hold time and uncertainty. Clocked
 # 11 ps before the mean at FF, the beat registers need no hold buffer. The offset is set for
