@@ -169,8 +169,45 @@ puts "eco: [llength $limit_nets] nets repaired for slew and load, $added hold bu
 wait_for_memory $route_memory_gb
 
 # DETAILED ROUTE
+# The router can stop with DRT-1231, a pin without an access point, on nets that the ECO did
+# not touch, as the sign-off tool's closing notes warn. The wires of the nets on the pins that
+# it names are then taken off too, and the route runs once more on the guides that they keep.
+# Any other stop, or a second one, ends the stage.
 set_thread_count $route_threads
-detailed_route -output_drc $out_dir/eco_drc.rpt -verbose 1
+proc eco_detailed_route {out_dir} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $out_dir/eco_drc.rpt -verbose 1} message]
+  set text [utl::teeStringEnd]
+  return [list $failed $message $text]
+}
+lassign [eco_detailed_route $out_dir] failed message text
+set access_nets [dict create]
+if {$failed} {
+  if {$message ne "DRT-1231"} {
+    error "eco: detailed route stopped with $message"
+  }
+  foreach {all inst_name pin_name} [regexp -all -inline {No access point for (\S+)/([^/\s(.]+)} $text] {
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    dict set access_nets [[$iterm getNet] getName] [$iterm getNet]
+  }
+  if {[dict size $access_nets] == 0} {
+    error "eco: detailed route stopped with DRT-1231 on no pin that this stage could read"
+  }
+  dict for {name net} $access_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: DRT-1231, wires of [dict size $access_nets] nets taken off: [dict keys $access_nets]"
+  lassign [eco_detailed_route $out_dir] failed message text
+  if {$failed} {
+    error "eco: detailed route stopped again with $message"
+  }
+}
 set drc_count [router_violations $out_dir/eco_drc.rpt]
 report_markers $out_dir/eco_drc.rpt $out_dir/eco_markers.txt 10.0
 
@@ -196,6 +233,7 @@ puts $handle "rerouted_nets [dict size $nets]"
 puts $handle "max_slew_violations [sta::max_slew_violation_count]"
 puts $handle "max_capacitance_violations [sta::max_capacitance_violation_count]"
 puts $handle "router_violations $drc_count"
+puts $handle "access_nets_rerouted [dict size $access_nets]"
 puts $handle "routed [expr {[design_is_routed] ? "yes" : "no"}]"
 close $handle
 
