@@ -4,10 +4,27 @@
 # buffers legalised from there left long wires to the pins (setup -243 ps at global route
 # in run top-back-end-2).
 
+# An endpoint whose setup slack leaves no room (the ingress buffer's decoded fields, whose
+# long setup path and short hold path meet at the same D pin: 120 endpoints at global route of
+# run top-back-end-21) gets its buffer further up its hold path instead, at the input pin
+# there whose worst setup path has the most room.
+
+# Worst setup slack in ps of the paths through a pin, or of those ending at it
+proc setup_room {pin {through 1}} {
+  if {$through} {
+    set path [lindex [find_timing_paths -path_delay max -through $pin -group_path_count 1] 0]
+  } else {
+    set path [lindex [find_timing_paths -path_delay max -to $pin -group_path_count 1] 0]
+  }
+  return [expr {$path eq "" ? 1e9 : [sta::time_sta_ui [$path slack]]}]
+}
+
 # The names of the new cells and nets start with prefix, which must differ between stages.
 proc mend_hold {margin buffer rounds {prefix mend_hold}} {
+  global hold_mend_room
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer]
+  set room $hold_mend_room
   set added 0
   for {set round 1} {$round <= $rounds} {incr round} {
     # Paths go stale once the netlist changes, so every endpoint is read first.
@@ -15,22 +32,38 @@ proc mend_hold {margin buffer rounds {prefix mend_hold}} {
     foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 2000 -endpoint_path_count 1] {
       set name [get_full_name [$path pin]]
       if {![dict exists $endpoints $name]} {
-        dict set endpoints $name [sta::time_sta_ui [$path slack]]
+        dict set endpoints $name [list [sta::time_sta_ui [$path slack]] [[$path path] pins]]
       }
     }
-    set chosen {}
-    dict for {name hold} $endpoints {
-      set setup_path [lindex [find_timing_paths -path_delay max -to [get_pins $name] -group_path_count 1] 0]
-      set setup [expr {$setup_path eq "" ? 1e9 : [sta::time_sta_ui [$setup_path slack]]}]
-      if {$setup < 60} {
+    set chosen [dict create]
+    dict for {name found} $endpoints {
+      lassign $found hold pins
+      set setup [setup_room [get_pins $name] 0]
+      if {$setup >= $room} {
+        puts [format "mend_hold: %s hold %.1f ps, setup %.1f ps, buffered" $name $hold $setup]
+        dict set chosen $name 1
+        continue
+      }
+      set best {}
+      set best_setup $room
+      foreach pin [lrange $pins 0 end-1] {
+        if {[$pin is_top_level_port] || [get_property $pin direction] ne "input"} continue
+        set through [setup_room $pin]
+        if {$through >= $best_setup} {
+          set best [get_full_name $pin]
+          set best_setup $through
+        }
+      }
+      if {$best eq {}} {
         puts [format "mend_hold: %s hold %.1f ps, setup %.1f ps leaves no room" $name $hold $setup]
       } else {
-        puts [format "mend_hold: %s hold %.1f ps, setup %.1f ps, buffered" $name $hold $setup]
-        lappend chosen $name
+        puts [format "mend_hold: %s hold %.1f ps, setup %.1f ps, buffered at %s (%.1f ps)" \
+          $name $hold $setup $best $best_setup]
+        dict set chosen $best 1
       }
     }
     set inserted 0
-    foreach name $chosen {
+    foreach name [dict keys $chosen] {
       set iterm [sta::sta_to_db_pin [get_pins $name]]
       lassign [$iterm getAvgXY] found pin_x pin_y
       set cell [odb::dbInst_create $block $master ${prefix}_${round}_$inserted]

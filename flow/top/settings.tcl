@@ -166,7 +166,14 @@ set top_signal_layer M7           ;# M8 and M9 carry power only
 set layer_adjustment {M2 0.45 M3 0.30 M4-M7 0.10}
 set slew_margin 30                ;# percent
 set hold_mend_buffer BUFx2_ASAP7_75t_R
-set hold_mend_rounds 2
+# Each round puts one buffer, about 12 ps at FF, on each path left under the hold margin. An
+# ingress input is clocked from the register nearest the mean at the early derate and caught
+# at the late one, so it starts about 0.1 x the insertion delay (55 ps at FF) short. Two
+# rounds left 133 ingress endpoints at up to -48.2 ps at global route of run top-back-end-21;
+# six left 30 at -14.2 ps on a probe of that database.
+set hold_mend_rounds 6
+# Setup slack in ps that a mending buffer needs at its pin: it costs about 27 ps at SS.
+set hold_mend_room 40
 set foot_usage_bin 2.28           ;# um, four gcells, for the foot's usage map
 
 # DETAILED ROUTE
