@@ -35,19 +35,33 @@ proc mend_hold {margin buffer rounds {prefix mend_hold}} {
         dict set endpoints $name [list [sta::time_sta_ui [$path slack]] [[$path path] pins]]
       }
     }
+    # One buffer a round on any path. An endpoint whose path already has this round's buffer
+    # waits for the next, and a buffer up a path goes on no pin of a path buffered this round.
+    # Without this, endpoints that share their inputs' pins stacked up to four buffers on one
+    # path, for -77.6 ps of setup at SS (global route of run top-back-end-22).
     set chosen [dict create]
+    set taken [dict create]
     dict for {name found} $endpoints {
       lassign $found hold pins
+      set names [lmap pin $pins {get_full_name $pin}]
+      if {[llength [lmap pin $names {expr {[dict exists $chosen $pin] ? $pin : [continue]}}]] > 0} {
+        puts [format "mend_hold: %s hold %.1f ps, left to the next round" $name $hold]
+        continue
+      }
       set setup [setup_room [get_pins $name] 0]
       if {$setup >= $room} {
         puts [format "mend_hold: %s hold %.1f ps, setup %.1f ps, buffered" $name $hold $setup]
         dict set chosen $name 1
+        foreach pin $names {
+          dict set taken $pin 1
+        }
         continue
       }
       set best {}
       set best_setup $room
       foreach pin [lrange $pins 0 end-1] {
-        if {[$pin is_top_level_port] || [get_property $pin direction] ne "input"} continue
+        if {[$pin is_top_level_port] || [get_property $pin direction] ne "input"
+            || [dict exists $taken [get_full_name $pin]]} continue
         set through [setup_room $pin]
         if {$through >= $best_setup} {
           set best [get_full_name $pin]
@@ -60,6 +74,9 @@ proc mend_hold {margin buffer rounds {prefix mend_hold}} {
         puts [format "mend_hold: %s hold %.1f ps, setup %.1f ps, buffered at %s (%.1f ps)" \
           $name $hold $setup $best $best_setup]
         dict set chosen $best 1
+        foreach pin $names {
+          dict set taken $pin 1
+        }
       }
     }
     set inserted 0

@@ -172,8 +172,9 @@ set hold_mend_buffer BUFx2_ASAP7_75t_R
 # rounds left 133 ingress endpoints at up to -48.2 ps at global route of run top-back-end-21;
 # six left 30 at -14.2 ps on a probe of that database.
 set hold_mend_rounds 6
-# Setup slack in ps that a mending buffer needs at its pin: it costs about 27 ps at SS.
-set hold_mend_room 40
+# Setup slack in ps that a mending buffer needs at its pin. With its wire it cost 28 to 41 ps
+# at SS at global route of run top-back-end-22.
+set hold_mend_room 60
 set foot_usage_bin 2.28           ;# um, four gcells, for the foot's usage map
 
 # DETAILED ROUTE
