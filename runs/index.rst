@@ -407,15 +407,48 @@ area. A dash means the stage did not produce the figure.
      - top_back_end_19.rst
    * - top-back-end-20
      - tam_top
-     - c0ca719, a copy
-     - full route running at the end of the session
+     - c0ca719, a copy (flow of 66bdb4a)
+     - full route, 102 violations after pass 19 and still running
      - -29.2
      - -407.2
      - -40.7
      - 0
-     - 12,767 (pass 2)
+     - 102 (pass 19)
      - \-
-     - top_back_end_19.rst
+     - top_back_end_21.rst
+   * - top-back-end-21
+     - tam_top
+     - adb6325, a copy
+     - global route from -20's tree
+     - -22.9
+     - -427.8
+     - -48.2
+     - 0
+     - \-
+     - \-
+     - top_back_end_21.rst
+   * - top-back-end-22
+     - tam_top
+     - 63f9389, a copy
+     - global route from -20's tree
+     - -77.6
+     - -3,513.4
+     - -8.9
+     - 0
+     - \-
+     - \-
+     - top_back_end_21.rst
+   * - top-back-end-23
+     - tam_top
+     - a29c3be, a copy
+     - global route from -20's tree
+     - -46.4
+     - -1,083.2
+     - -11.8
+     - 0
+     - \-
+     - \-
+     - top_back_end_21.rst
 
 Function runs
 -------------
