@@ -35,9 +35,13 @@ passes leave 17,674 violations where they left 35,242 (run top-back-end-15), and
 global route is -15.0 ps (run top-back-end-17). The full route of -17 came down to 877
 violations after 14 passes and was stopped: half of them were Rect Only on M4 and M5, on
 the clock nets' double-width wires, a width that the kit's width table does not allow.
-With the signal width on M4 and M5 those markers are gone, but the clock balance does not
-yet hold the tiles and hold at FF on single-width wire (runs top-back-end-19 and -20,
-[runs/top_back_end_19.rst](runs/top_back_end_19.rst)).
+The clock rule now keeps the signal width on M4 to M7, and the full route of that flow
+(run top-back-end-20) has no Rect Only marker and came down to 102 violations after 19
+passes, more slowly in its last passes; it had not ended when this was written. At global
+route the ingress inputs miss either hold or setup by 9 to 48 ps, depending on how their
+hold is mended, since each input pays about 0.1 x the clock's insertion delay on both
+sides (runs top-back-end-21 to -23,
+[runs/top_back_end_21.rst](runs/top_back_end_21.rst)).
 Each figure
 names the run that gave it; runs are listed in [runs/index.rst](runs/index.rst).
 
@@ -129,11 +133,18 @@ Open (each with its figure in [signoff/pending](signoff/pending)):
   signal width on M4 and M5 (run top-back-end-19) three trial passes left 41,772,
   12,761 and 11,438 violations against 56,537, 17,859 and 16,527, with no Rect Only marker on M4 or M5, but after repair at global route
   setup was -19.6 ps and hold -56.8 ps at FF; with the signal width on M4 to M7 (run
-  top-back-end-20) -29.2 ps and -40.7 ps, and its full route left 40,881 and 12,767
-  violations after two passes, none Rect Only (not seen to its end). The tree's balance, tuned on double-width
-  wire, leaves the tiles 25 to 42 ps early at FF and the ingress registers late at FF.
-  The committed flow keeps the double width until the balance holds on single-width
-  wire ([runs/top_back_end_19.rst](runs/top_back_end_19.rst)). Fencing the admission scheduler
+  top-back-end-20) -29.2 ps and -40.7 ps. The committed flow now has the signal width on
+  M4 to M7. The full route of -20 left 40,881, 12,767, 3,780 (pass 4), 880 (pass 10),
+  232 (pass 15) and 102 (pass 19) violations, none Rect Only, and was still running when
+  this was written ([runs/top_back_end_21.rst](runs/top_back_end_21.rst)). The tiles sit
+  2 to 42 ps early at FF at its global route, inside the clocks check's 50 ps; the hold
+  misses there are all ingress inputs. Those inputs count from the register nearest the
+  mean at its early arrival and are caught at the late one, without common-path credit,
+  which costs about 55 ps at FF and 84 ps at SS on each side. Hold mending at the top now
+  buffers up the path where the endpoint has no setup room, one buffer a path a round,
+  six rounds: global route of -23 reads setup -46.4 ps (ingress) and hold -11.8 ps at FF
+  on 16 ingress endpoints, against -22.9 and -48.2 ps with two rounds (run -21). A tree
+  with less insertion delay is the next step; it has not been tried. Fencing the admission scheduler
   and configuration decoder below the array lengthened the wire by 9% and broke timing
   at global route (run top-back-end-18), so it is not used.
 - Global routing stopped in hold repair with GRT-0183 (heap underflow on a clock net
@@ -179,7 +190,14 @@ Open (each with its figure in [signoff/pending](signoff/pending)):
   top's ECO stage now gives an over-limit clock net a stronger driver; a probe of that
   step on -17's global route took the root buffer to BUFx16f and left no slew violation
   on estimates. The stage has not run on a routed top.
-- Weaknesses found and not fixed: the entry array's chain length is set in both
+- The top's ECO stage routes again once if the detailed router stops with DRT-1231 (a pin
+  without access point), taking the wires of the nets it names off first, as the sign-off
+  tool's closing notes advise. That branch has not run.
+- Weaknesses found and not fixed: hold mending judges a buffer's setup cost before the
+  buffer has a wire, so a buffer on a slow net can cost more than the room it was given
+  (65 ps at SS on the slot decoder's output in run top-back-end-23); the global-route stage
+  still chooses the port delays' reference register without wires before the
+  route and again after it, and the sign-off tool chooses its own on extracted wires; the entry array's chain length is set in both
   the RTL and the flow's settings; without the entries' fences global placement
   diverged (run top-foot-2); a VSS bump of the east column feeds one M9 strap
   where the others feed two; the chain-end fix is in the top's tree stage, while the
