@@ -408,12 +408,12 @@ area. A dash means the stage did not produce the figure.
    * - top-back-end-20
      - tam_top
      - c0ca719, a copy (flow of 66bdb4a)
-     - full route, 102 violations after pass 19 and still running
+     - full route, 1 violation after passes 43 to 50 and still running
      - -29.2
      - -407.2
      - -40.7
      - 0
-     - 102 (pass 19)
+     - 1 (pass 50)
      - \-
      - top_back_end_21.rst
    * - top-back-end-21
@@ -445,6 +445,17 @@ area. A dash means the stage did not produce the figure.
      - -46.4
      - -1,083.2
      - -11.8
+     - 0
+     - \-
+     - \-
+     - top_back_end_21.rst
+   * - top-back-end-24
+     - tam_top
+     - a29c3be, a copy, repeater spacing 105 um
+     - tree and global route
+     - -19.2
+     - -105.2
+     - -6.1
      - 0
      - \-
      - \-

@@ -40,7 +40,10 @@ pass   violations  top-back-end-17
 No marker of any pass is Rect Only. After pass 15 the 232 were end-of-line keep-out 120,
 shorts 40, metal spacing 34, end of line 31 and cut spacing 7, on M2 to M6.
 
-The route was still running, in its 20th pass, when this was written.
+Later passes left 80 (pass 20), 40 (21), 19 (23 to 26), 13 (28, 29), 6 (30 to 32), 3
+(33 to 42) and 1 violation (43 to 50). The route was still running, in its 51st pass of
+at most 64, when this was written; the last marker had lasted eight passes. From pass
+15 on the router had the machine to itself but for the runs below.
 
 Port delays: the register they count from
 ------------------------------------------
@@ -113,3 +116,23 @@ is the 0.1 x insertion delay that both sides of every ingress input pay; the ins
 delay follows from the longest tile branch, which the hub's registers are balanced to. A
 shorter tree (faster repeaters on the trunk and branches) shrinks both sides at once and is
 the next step; it has not been tried.
+
+Repeater spacing on single-width wire
+-------------------------------------
+
+Run top-back-end-24 is a29c3be with one setting changed, ``clock_repeater_spacing`` from
+150 to 105 um (tree from top-back-end-20's placement, then global route). The reasoning was
+that at the signal width the wire's resistance doubles and the best spacing falls by the
+square root of two. The tree's own measure does not bear that out: a loop stage read 45.8 ps
+at SS for 105 um (0.44 ps a micron) against 60.3 ps for 150 um in -20 (0.40 ps a micron).
+
+At global route after repair it read setup -19.2 ps at SS (TNS -105.2; ingress -13.9 ps on
+17 endpoints, internal -19.2 ps on 5) and hold -6.1 ps at FF (27 endpoints from tile stream
+and result pins, in func and shift, and -2.9 ps on 3 ingress endpoints). The registers' mean
+was 830.4 / 540.5 ps (836.6 / 554.3 in -21), tiles -37.6 to +10.8 ps and the ingress
+registers -36.9 to -7.3 ps at SS and -14.1 to -1.2 ps at FF, so hold mending needed 433
+buffers (770 in -23), with 75 endpoints without room. No overflow, 1,313,511 um of wire.
+
+That is the best global route on the single-width rule so far, but its gain comes from
+where the balance put the ingress registers, not from a shorter tree, so the cause is not
+shown and the setting is not committed. It is the first thing to judge again next.

@@ -37,7 +37,8 @@ violations after 14 passes and was stopped: half of them were Rect Only on M4 an
 the clock nets' double-width wires, a width that the kit's width table does not allow.
 The clock rule now keeps the signal width on M4 to M7, and the full route of that flow
 (run top-back-end-20) has no Rect Only marker and came down to 102 violations after 19
-passes, more slowly in its last passes; it had not ended when this was written. At global
+passes and to one after 43; it was still in its 51st pass of at most 64, with that one
+marker left, when this was written. At global
 route the ingress inputs miss either hold or setup by 9 to 48 ps, depending on how their
 hold is mended, since each input pays about 0.1 x the clock's insertion delay on both
 sides (runs top-back-end-21 to -23,
@@ -135,16 +136,19 @@ Open (each with its figure in [signoff/pending](signoff/pending)):
   setup was -19.6 ps and hold -56.8 ps at FF; with the signal width on M4 to M7 (run
   top-back-end-20) -29.2 ps and -40.7 ps. The committed flow now has the signal width on
   M4 to M7. The full route of -20 left 40,881, 12,767, 3,780 (pass 4), 880 (pass 10),
-  232 (pass 15) and 102 (pass 19) violations, none Rect Only, and was still running when
-  this was written ([runs/top_back_end_21.rst](runs/top_back_end_21.rst)). The tiles sit
+  232 (pass 15), 102 (pass 19), 3 (pass 33) and 1 (passes 43 to 50) violations, none
+  Rect Only, and was still running when this was written ([runs/top_back_end_21.rst](runs/top_back_end_21.rst)). The tiles sit
   2 to 42 ps early at FF at its global route, inside the clocks check's 50 ps; the hold
   misses there are all ingress inputs. Those inputs count from the register nearest the
   mean at its early arrival and are caught at the late one, without common-path credit,
   which costs about 55 ps at FF and 84 ps at SS on each side. Hold mending at the top now
   buffers up the path where the endpoint has no setup room, one buffer a path a round,
   six rounds: global route of -23 reads setup -46.4 ps (ingress) and hold -11.8 ps at FF
-  on 16 ingress endpoints, against -22.9 and -48.2 ps with two rounds (run -21). A tree
-  with less insertion delay is the next step; it has not been tried. Fencing the admission scheduler
+  on 16 ingress endpoints, against -22.9 and -48.2 ps with two rounds (run -21). With
+  the clock repeaters 105 um apart instead of 150 (run -24, not committed) global route
+  read setup -19.2 ps and hold -6.1 ps, because the balance put the ingress registers
+  earlier, not because the tree got shorter; that is to be judged again. A tree with less
+  insertion delay has not been tried. Fencing the admission scheduler
   and configuration decoder below the array lengthened the wire by 9% and broke timing
   at global route (run top-back-end-18), so it is not used.
 - Global routing stopped in hold repair with GRT-0183 (heap underflow on a clock net
