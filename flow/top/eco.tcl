@@ -5,6 +5,16 @@ source $flow_dir/top/repair.tcl
 source $flow_dir/top/mend_hold.tcl
 
 set out_dir $::env(OUT_DIR)
+# The stage runs twice. ECO_STAGE=eco repairs hold on the routed top (route.odb, with the route
+# stage's markers). ECO_STAGE=drv puts repeaters on the nets that the threshold stage leaves over
+# the slew and load limits (vt.odb, with the ECO's markers, which are none). Each writes its
+# reports, SPEF and database under its own name.
+set stage $::env(ECO_STAGE)
+array set stage_input {eco route drv vt}
+array set stage_markers {eco route_drc.rpt drv eco_drc.rpt}
+if {![info exists stage_input($stage)]} {
+  error "eco: ECO_STAGE is $stage, not eco or drv"
+}
 set modes [dict create func $::env(SDC) shift $::env(SHIFT_SDC)]
 set tile_libs [dict create ss $::env(TILE_LIB_SS) ff $::env(TILE_LIB_FF)]
 
@@ -15,7 +25,7 @@ foreach corner $corners {
   read_libraries $corner
   read_liberty [dict get $tile_libs $corner]
 }
-read_db $out_dir/route.odb
+read_db $out_dir/$stage_input($stage).odb
 dict for {mode sdc} $modes {
   set_mode $mode
   foreach corner $corners {
@@ -39,16 +49,16 @@ set tile_latency [tile_clock_latency $tile_libs]
 # Each scene reads the SPEF for itself, since one read leaves the fast scenes' hold off.
 # The extraction runs in a session of its own (flow/top/extract.tcl), since the extractor
 # rewrites the wires that the detailed router reads later in this stage.
-exec env EXTRACT_DB=$out_dir/route.odb EXTRACT_SPEF=$out_dir/eco_before.spef \
+exec env EXTRACT_DB=$out_dir/$stage_input($stage).odb EXTRACT_SPEF=$out_dir/${stage}_before.spef \
   openroad -no_init -exit $flow_dir/top/extract.tcl >@ stdout 2>@ stderr
 foreach scene [sta::scenes] {
-  read_spef -corner $scene $out_dir/eco_before.spef
+  read_spef -corner $scene $out_dir/${stage}_before.spef
 }
 # The port delays count again from the register nearest the mean on these wires.
 read_modes $modes
-report_scene_slacks $out_dir/eco_before.txt
-report_clock_offsets $out_dir/eco_before_clock.txt $tile_latency $clock_window
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/eco_before_drv.txt
+report_scene_slacks $out_dir/${stage}_before.txt
+report_clock_offsets $out_dir/${stage}_before_clock.txt $tile_latency $clock_window
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/${stage}_before_drv.txt
 
 # CHANGES
 # Every change is estimated from placement while the other nets keep their extracted
@@ -77,12 +87,21 @@ foreach inst [$block getInsts] {
 est::set_parasitics_src placement
 
 # SLEW AND LOAD
-# Nets over the limits are listed, not buffered, and setup is not repaired here. On the
-# route of top-back-end-25 this stage buffered 57 such nets and repaired setup to +0.005 ps
+# In the ECO, nets over the limits are listed, not buffered, and setup is not repaired. On the
+# route of top-back-end-25 that stage buffered 57 such nets and repaired setup to +0.005 ps
 # on placement estimates. Routed again through the foot, the new nets detoured (one from
 # 3.4 to 28.0 fF, another 50 um net at 30.3 fF), and setup at SS fell from -54.1 to
 # -377.5 ps (run top-back-end-26). Hold buffers sit at their loads and stayed short.
-set limit_nets [limit_nets $out_dir/eco_limits.txt]
+# The threshold stage then leaves a few nets that no faster twin mends (13 nets and 81 pins
+# in run top-back-end-26): a driver such as place27562 stands 67 um from its 17 loads, and the
+# 165 um net of place38000 reads 5.4 kOhm. The design-rule stage gives each one repeater, placed
+# from the extracted pins rather than by the estimates' buffering (insert_repeaters).
+set limit_nets [limit_nets $out_dir/${stage}_limits.txt]
+set repeaters 0
+if {$stage eq "drv"} {
+  set repeaters [insert_repeaters $out_dir/${stage}_limits.txt $repeater_cell $repeater_near_um \
+    $out_dir/${stage}_repeaters.txt]
+}
 
 # CLOCK DRIVERS
 # limit_nets leaves clock nets out, since buffering one would unbalance the tree. A clock net
@@ -108,7 +127,7 @@ proc clock_slew_drivers {report} {
 set clock_drivers_resized {}
 foreach round {1 2} {
   set resized 0
-  foreach inst [clock_slew_drivers $out_dir/eco_clock_slew_$round.txt] {
+  foreach inst [clock_slew_drivers $out_dir/${stage}_clock_slew_$round.txt] {
     set master [[$inst getMaster] getName]
     if {![dict exists $stronger_clock_buffer $master]} {
       puts "eco: clock driver [$inst getName] ($master) over the slew limit has no stronger buffer"
@@ -127,11 +146,29 @@ foreach line $clock_drivers_resized {
 # HOLD
 # Extraction at sign-off is this stage's own, so the hold margin only covers the derates'
 # rounding and the few ps that the reroute of the changed nets moves.
-set eco_hold_margin 5
+# The design-rule stage repairs only hold that its repeaters break, without a margin, since the
+# ECO's margin has served once already.
+set eco_hold_margin [expr {$stage eq "eco" ? 5 : 0}]
 set repair_iterations 500
 repair_timing -hold -hold_margin $eco_hold_margin -max_passes $repair_passes \
   -max_iterations $repair_iterations -verbose
-set added [mend_hold $eco_hold_margin $hold_mend_buffer $hold_mend_rounds eco_hold]
+set added [mend_hold $eco_hold_margin $hold_mend_buffer $hold_mend_rounds ${stage}_hold]
+
+# PORT AND TILE-EDGE HOLD
+# Our flat timing of both levels reads these paths worse than sign-off on the tile's views:
+# it counts the port budgets from a register 7.75 ps earlier, since the tiles' registers
+# count towards its mean, and a tile's views carry no derate on its clock-to-output (7.5 ps
+# on the worst tile output). Paths from the inputs and from the tiles' outputs keep
+# port_hold_margin, in both stages.
+set tile_outputs [get_pins -quiet -of_objects [get_cells -quiet u_tile_*] -filter "direction == output"]
+if {[llength $tile_outputs] == 0} {
+  error "eco: no tile output pin found for the tile-edge hold margin"
+}
+set port_added [mend_hold $port_hold_margin $hold_mend_buffer $hold_mend_rounds ${stage}_port_hold \
+  [list -from [all_inputs -no_clocks]]]
+incr port_added [mend_hold $port_hold_margin $hold_mend_buffer $hold_mend_rounds ${stage}_edge_hold \
+  [list -through $tile_outputs]]
+incr added $port_added
 
 # LEGALISATION
 # Cells that kept their master stay where they are.
@@ -208,28 +245,33 @@ dict for {name entry} $cells {
 puts "eco: $rewired cells rewired in place and $removed removed; their changed nets are routed again"
 # The route stage may hand on a few markers (route_eco_markers). Each signal net that a
 # marker names is routed again too.
-set marker_nets [dict create]
-set handle [open $out_dir/route_drc.rpt]
-foreach line [split [read $handle] \n] {
-  if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
-  foreach token [regexp -all -inline {net:\S+} $sources] {
-    # The report writes some names with their brackets escaped, as the database may hold them.
-    set name [string range $token 4 end]
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set name [string map {\\ {}} $name]
+proc marker_nets {report} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  set handle [open $report]
+  foreach line [split [read $handle] \n] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    foreach token [regexp -all -inline {net:\S+} $sources] {
+      # The report writes some names with their brackets escaped, as the database may hold them.
+      set name [string range $token 4 end]
       set net [$block findNet $name]
-    }
-    if {$net eq "NULL"} {
-      error "eco: the route's marker names net $name, which the database does not hold"
-    }
-    if {![$net isSpecial]} {
-      dict set marker_nets $name $net
+      if {$net eq "NULL"} {
+        set name [string map {\\ {}} $name]
+        set net [$block findNet $name]
+      }
+      if {$net eq "NULL"} {
+        error "eco: a marker in $report names net $name, which the database does not hold"
+      }
+      if {![$net isSpecial]} {
+        dict set found $name $net
+      }
     }
   }
+  close $handle
+  return $found
 }
-close $handle
-set route_markers [router_violations $out_dir/route_drc.rpt]
+set marker_nets [marker_nets $out_dir/$stage_markers($stage)]
+set route_markers [router_violations $out_dir/$stage_markers($stage)]
 if {$route_markers > 0 && [dict size $marker_nets] == 0} {
   error "eco: the route left $route_markers markers on no signal net that this stage could read"
 }
@@ -255,7 +297,7 @@ foreach net [$block getNets] {
     dict set kept_guides [$net getName] [list $net $guides]
   }
 }
-global_route -allow_congestion -congestion_report_file $out_dir/eco_congestion.rpt
+global_route -allow_congestion -congestion_report_file $out_dir/${stage}_congestion.rpt
 set restored 0
 dict for {name entry} $kept_guides {
   lassign $entry net guides
@@ -271,7 +313,7 @@ dict for {name entry} $kept_guides {
   }
 }
 puts "eco: guides of [dict size $kept_guides] nets that keep their wires put back ($restored guides)"
-puts "eco: [llength $limit_nets] nets over the slew and load limits, $added hold buffers mended,\
+puts "eco: [llength $limit_nets] nets over the slew and load limits, $repeaters repeaters, $added hold buffers mended,\
   [llength $changed] cells new or changed, [dict size $nets] nets rerouted"
 
 wait_for_memory $route_memory_gb
@@ -284,8 +326,8 @@ wait_for_memory $route_memory_gb
 set_thread_count $route_threads
 proc eco_detailed_route {out_dir} {
   utl::teeStringBegin
-  global route_end_iter
-  set failed [catch {detailed_route -output_drc $out_dir/eco_drc.rpt -droute_end_iter $route_end_iter \
+  global route_end_iter stage
+  set failed [catch {detailed_route -output_drc $out_dir/${stage}_drc.rpt -droute_end_iter $route_end_iter \
     -verbose 1} message]
   set text [utl::teeStringEnd]
   return [list $failed $message $text]
@@ -330,8 +372,31 @@ while 1 {
   }
   puts "eco: $message, wires taken off [dict size $access_nets] nets so far: [dict keys $access_nets]"
 }
-set drc_count [router_violations $out_dir/eco_drc.rpt]
-report_markers $out_dir/eco_drc.rpt $out_dir/eco_markers.txt 10.0
+set drc_count [router_violations $out_dir/${stage}_drc.rpt]
+# A route that ends with a few markers (one on the design-rule stage's route of run
+# top-back-end-27, from its 12th pass to its 30th) takes off the wires of the nets that they
+# name and routes again, twice at most.
+set marker_attempts 0
+while {$drc_count > 0 && $drc_count <= $route_eco_markers && $marker_attempts < 2} {
+  incr marker_attempts
+  set left_nets [marker_nets $out_dir/${stage}_drc.rpt]
+  if {[dict size $left_nets] == 0} break
+  file copy -force $out_dir/${stage}_drc.rpt $out_dir/${stage}_drc_$marker_attempts.rpt
+  dict for {name net} $left_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: $drc_count markers left, wires taken off [dict keys $left_nets]; routed again"
+  lassign [eco_detailed_route $out_dir] failed message text
+  incr route_attempts
+  if {$failed} {
+    error "eco: detailed route stopped with $message (attempt $route_attempts)"
+  }
+  set drc_count [router_violations $out_dir/${stage}_drc.rpt]
+}
+report_markers $out_dir/${stage}_drc.rpt $out_dir/${stage}_markers.txt 10.0
 
 # OUTPUTS
 # The database is written ahead of extraction, which drops the router's patches. Written
@@ -339,28 +404,30 @@ report_markers $out_dir/eco_drc.rpt $out_dir/eco_markers.txt 10.0
 # area) where the router had left none.
 set routed [design_is_routed]
 if {$drc_count > 0 || !$routed} {
-  write_db $out_dir/eco_failed.odb
+  write_db $out_dir/${stage}_failed.odb
 } else {
-  write_db $out_dir/eco.odb
+  write_db $out_dir/$stage.odb
 }
 
 # REPORTS
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/eco.spef
+write_spef $out_dir/$stage.spef
 foreach scene [sta::scenes] {
-  read_spef -corner $scene $out_dir/eco.spef
+  read_spef -corner $scene $out_dir/$stage.spef
 }
 # The port delays count again from the register nearest the mean on these wires.
 read_modes $modes
-report_scene_slacks $out_dir/eco_slacks.txt
-report_clock_offsets $out_dir/eco_clock.txt $tile_latency $clock_window
-report_path_classes $out_dir/eco_classes.txt 0
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/eco_drv.txt
+report_scene_slacks $out_dir/${stage}_slacks.txt
+report_clock_offsets $out_dir/${stage}_clock.txt $tile_latency $clock_window
+report_path_classes $out_dir/${stage}_classes.txt 0
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/${stage}_drv.txt
 
-set handle [open $out_dir/eco_summary.txt w]
+set handle [open $out_dir/${stage}_summary.txt w]
 puts $handle "limit_nets_over [llength $limit_nets]"
+puts $handle "repeaters $repeaters"
 puts $handle "hold_buffers_mended $added"
+puts $handle "port_hold_buffers $port_added"
 puts $handle "clock_drivers_resized [llength $clock_drivers_resized]"
 puts $handle "cells_changed [llength $changed]"
 puts $handle "cells_rewired $rewired"
@@ -373,9 +440,10 @@ puts $handle "max_capacitance_violations [sta::max_capacitance_violation_count]"
 puts $handle "router_violations $drc_count"
 puts $handle "access_nets_rerouted [dict size $access_nets]"
 puts $handle "route_attempts $route_attempts"
+puts $handle "marker_reroutes $marker_attempts"
 puts $handle "routed [expr {$routed ? "yes" : "no"}]"
 close $handle
 
 if {$drc_count > 0 || !$routed} {
-  error "ECO route left $drc_count violations, see $out_dir/eco_drc.rpt"
+  error "ECO route left $drc_count violations, see $out_dir/${stage}_drc.rpt"
 }

@@ -14,7 +14,7 @@ foreach corner $corners {
   read_libraries $corner
   read_liberty [dict get $tile_libs $corner]
 }
-read_db $out_dir/vt.odb
+read_db $out_dir/vt2.odb
 dict for {mode sdc} $modes {
   set_mode $mode
   foreach corner $corners {

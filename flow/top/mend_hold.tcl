@@ -20,7 +20,8 @@ proc setup_room {pin {through 1}} {
 }
 
 # The names of the new cells and nets start with prefix, which must differ between stages.
-proc mend_hold {margin buffer rounds {prefix mend_hold}} {
+# path_args narrow the paths (-from, -through), which are all paths without them.
+proc mend_hold {margin buffer rounds {prefix mend_hold} {path_args {}}} {
   global hold_mend_room
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer]
@@ -29,7 +30,8 @@ proc mend_hold {margin buffer rounds {prefix mend_hold}} {
   for {set round 1} {$round <= $rounds} {incr round} {
     # Paths go stale once the netlist changes, so every endpoint is read first.
     set endpoints [dict create]
-    foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 2000 -endpoint_path_count 1] {
+    foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 2000 \
+        -endpoint_path_count 1 {*}$path_args] {
       set name [get_full_name [$path pin]]
       if {![dict exists $endpoints $name]} {
         dict set endpoints $name [list [sta::time_sta_ui [$path slack]] [[$path path] pins]]

@@ -192,3 +192,96 @@ proc report_markers {report file square} {
   close $handle
   return $total
 }
+
+# REPEATERS
+# Each signal net with a pin over the slew or load limit in the report gets one repeater,
+# judged on extracted wires. Where the driver's own pin is over the limit, or the farthest load
+# over it lies within near_um of the driver, the driver is too weak for its load: the repeater
+# stands beside the driver and takes every load. Otherwise the wire is too long: the repeater
+# stands halfway to the farthest load over the limit and takes the loads that lie at least that
+# far from the driver, so that each of the two wires is about half as long. Locations are the
+# pins' own, in Manhattan distance. Nets driven from a port are listed and left.
+proc pin_location {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+
+proc insert_repeaters {report cell near_um log} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set over [dict create]
+  set nets [dict create]
+  set handle [open $report]
+  foreach line [split [read $handle] \n] {
+    lassign $line name limit value slack
+    if {![string is double -strict $limit] || ![string is double -strict $slack]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      error "repeaters: the report names $name, which is no pin"
+    }
+    dict set over [get_full_name $pin] 1
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && [[sta::sta_to_db_net $net] getSigType] ne "CLOCK"} {
+      dict set nets [get_full_name $net] $net
+    }
+  }
+  close $handle
+  set out [open $log w]
+  set index 0
+  dict for {net_name net} $nets {
+    set driver ""
+    set loads {}
+    foreach pin [get_pins -quiet -of_objects $net] {
+      if {[sta::sta_to_db_pin $pin] eq "NULL"} continue
+      if {[$pin is_driver]} {
+        set driver $pin
+      } elseif {[$pin is_load]} {
+        lappend loads $pin
+      }
+    }
+    if {$driver eq "" || [llength $loads] == 0} {
+      puts $out "$net_name left: no driving cell or no load"
+      continue
+    }
+    lassign [pin_location $driver] dx dy
+    set far 0
+    set far_xy [list $dx $dy]
+    foreach pin $loads {
+      if {![dict exists $over [get_full_name $pin]]} continue
+      lassign [pin_location $pin] x y
+      set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+      if {$distance >= $far} {
+        set far $distance
+        set far_xy [list $x $y]
+      }
+    }
+    if {[dict exists $over [get_full_name $driver]] || $far <= $near_um * $dbu} {
+      set kind beside
+      set at [list $dx $dy]
+      set taken $loads
+    } else {
+      set kind halfway
+      set at [list [expr {($dx + [lindex $far_xy 0]) / 2}] [expr {($dy + [lindex $far_xy 1]) / 2}]]
+      set taken {}
+      foreach pin $loads {
+        lassign [pin_location $pin] x y
+        if {2 * (abs($x - $dx) + abs($y - $dy)) >= $far} {
+          lappend taken $pin
+        }
+      }
+    }
+    incr index
+    set location [list [expr {double([lindex $at 0]) / $dbu}] [expr {double([lindex $at 1]) / $dbu}]]
+    insert_buffer -buffer_cell $cell -net $net_name -load_pins $taken -location $location \
+      -buffer_name drv_repeater_$index -net_name drv_repeater_net_$index
+    puts $out [format "%s %s drv_repeater_%d at %.2f %.2f, %d of %d loads, farthest over the limit %.1f um" \
+      $net_name $kind $index {*}$location [llength $taken] [llength $loads] [expr {double($far) / $dbu}]]
+  }
+  close $out
+  return $index
+}

@@ -181,6 +181,18 @@ set hold_mend_rounds 6
 # Setup slack in ps that a mending buffer needs at its pin. With its wire it cost 28 to 41 ps
 # at SS at global route of run top-back-end-22.
 set hold_mend_room 60
+# Hold margin in ps on paths from the inputs and from the tiles' outputs (eco.tcl): the flat
+# reading's 7.75 ps earlier reference and the views' 7.5 ps without derates, and 2 ps for the
+# reroute. Flat timing of run top-back-end-26 read -4.0 ps on 75 ingress endpoints and -1.6
+# on one tile output, where sign-off passed.
+set port_hold_margin 10
+# Setup slack in ps under which the threshold stage swaps a path's cells. The stage closed at
+# +1.04 ps at SS with none (run top-back-end-27), and sign-off extracts and rounds on its own.
+set vt_setup_margin 5
+# Repeaters of the design-rule stage (insert_repeaters in repair.tcl). A load over the slew
+# limit within this reach of its driver means a weak driver rather than a long wire.
+set repeater_cell BUFx4f_ASAP7_75t_L
+set repeater_near_um 30
 set foot_usage_bin 2.28           ;# um, four gcells, for the foot's usage map
 
 # DETAILED ROUTE

@@ -77,13 +77,15 @@ top_corner_lib_ss = $(TOP_TILE_LIB)
 top_corner_lib_tt = $(TOP_TILE_LIB_TT)
 top_corner_lib_ff = $(TOP_TILE_LIB_FF)
 
-.PHONY: top-cts top-grt top-route top-eco top-vt top-final top-gds top-views top-picture
+.PHONY: top-cts top-grt top-route top-eco top-vt top-drv top-vt2 top-final top-gds top-views top-picture
 
 top-cts: $(TOP_DIR)/cts.odb
 top-grt: $(TOP_DIR)/grt.odb
 top-route: $(TOP_DIR)/route.odb
 top-eco: $(TOP_DIR)/eco.odb
 top-vt: $(TOP_DIR)/vt.odb
+top-drv: $(TOP_DIR)/drv.odb
+top-vt2: $(TOP_DIR)/vt2.odb
 top-final: $(TOP_DIR)/final.odb
 top-gds: $(TOP_DIR)/final.gds
 top-views: $(TOP_VIEWS) $(TOP_HANDOFF)
@@ -116,7 +118,15 @@ $(TOP_DIR)/stamps/vt: $(TOP_DIR)/eco.odb FORCE
 	@$(STAMP) $@ $< $(TOP_DIR)/eco.spef $(TOP_TILE_LIBS) $(TOP_SDC) $(TOP_SHIFT_SDC) flow/top/vt.tcl \
 	  $(TOP_REPAIR_TCL) $(TOP_SETTINGS) $(COMMON_TCL)
 
-$(TOP_DIR)/stamps/final: $(TOP_DIR)/vt.odb FORCE
+$(TOP_DIR)/stamps/drv: $(TOP_DIR)/vt.odb FORCE
+	@$(STAMP) $@ $< $(TOP_DIR)/eco_drc.rpt $(TOP_TILE_LIBS) $(TOP_SDC) $(TOP_SHIFT_SDC) flow/top/eco.tcl \
+	  flow/top/extract.tcl $(TOP_REPAIR_TCL) $(TOP_SETTINGS) $(COMMON_TCL)
+
+$(TOP_DIR)/stamps/vt2: $(TOP_DIR)/drv.odb FORCE
+	@$(STAMP) $@ $< $(TOP_DIR)/drv.spef $(TOP_TILE_LIBS) $(TOP_SDC) $(TOP_SHIFT_SDC) flow/top/vt.tcl \
+	  $(TOP_REPAIR_TCL) $(TOP_SETTINGS) $(COMMON_TCL)
+
+$(TOP_DIR)/stamps/final: $(TOP_DIR)/vt2.odb FORCE
 	@$(STAMP) $@ $< $(TOP_TILE_LIBS) $(TOP_SDC) $(TOP_SHIFT_SDC) flow/top/final.tcl $(TOP_REPAIR_TCL) \
 	  $(TOP_SETTINGS) $(COMMON_TCL)
 
@@ -143,11 +153,19 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/stamps/route
 	$(RUN) route $(TOP_DIR)/logs/route.log env $(TOP_BACK_ENV) $(OPENROAD) flow/top/route.tcl
 
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/stamps/eco
-	$(RUN) eco $(TOP_DIR)/logs/eco.log env $(TOP_BACK_ENV) $(OPENROAD) flow/top/eco.tcl
+	$(RUN) eco $(TOP_DIR)/logs/eco.log env $(TOP_BACK_ENV) ECO_STAGE=eco $(OPENROAD) flow/top/eco.tcl
 
 # Threshold swaps keep every wire, so the ECO's extraction serves them.
 $(TOP_DIR)/vt.odb: $(TOP_DIR)/stamps/vt
-	$(RUN) vt $(TOP_DIR)/logs/vt.log env $(TOP_BACK_ENV) $(OPENROAD) flow/top/vt.tcl
+	$(RUN) vt $(TOP_DIR)/logs/vt.log env $(TOP_BACK_ENV) VT_IN=eco VT_OUT=vt $(OPENROAD) flow/top/vt.tcl
+
+# The design-rule stage is the ECO's script with repeaters in place of hold repair. The
+# threshold stage then runs again on its extracted wires.
+$(TOP_DIR)/drv.odb: $(TOP_DIR)/stamps/drv
+	$(RUN) drv $(TOP_DIR)/logs/drv.log env $(TOP_BACK_ENV) ECO_STAGE=drv $(OPENROAD) flow/top/eco.tcl
+
+$(TOP_DIR)/vt2.odb: $(TOP_DIR)/stamps/vt2
+	$(RUN) vt2 $(TOP_DIR)/logs/vt2.log env $(TOP_BACK_ENV) VT_IN=drv VT_OUT=vt2 $(OPENROAD) flow/top/vt.tcl
 
 $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: $(TOP_DIR)/stamps/final
 	$(RUN) final $(TOP_DIR)/logs/final.log env $(TOP_BACK_ENV) $(OPENROAD) flow/top/final.tcl
