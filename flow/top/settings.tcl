@@ -181,11 +181,13 @@ set hold_mend_rounds 6
 # Setup slack in ps that a mending buffer needs at its pin. With its wire it cost 28 to 41 ps
 # at SS at global route of run top-back-end-22.
 set hold_mend_room 60
-# Hold margin in ps on paths from the inputs and from the tiles' outputs (eco.tcl): the flat
-# reading's 7.75 ps earlier reference and the views' 7.5 ps without derates, and 2 ps for the
-# reroute. Flat timing of run top-back-end-26 read -4.0 ps on 75 ingress endpoints and -1.6
-# on one tile output, where sign-off passed.
-set port_hold_margin 10
+# Hold margin in ps on paths from the inputs and from the tiles' outputs (eco.tcl), beyond the
+# hold repair's own. Flat timing reads these paths worse than sign-off: it counts the port
+# budgets from a register 7.75 ps earlier, and the tile's views carry no derate on their
+# clock-to-output (7.5 ps). A margin of 10 ps (attempt e33 of run top-back-end-27) put 480
+# buffers into the design-rule stage and left 49 ingress endpoints whose setup had no room for
+# one. The signed-off database (attempt e34) was made with none.
+set port_hold_margin 0
 # Setup slack in ps under which the threshold stage swaps a path's cells. The stage closed at
 # +1.04 ps at SS with none (run top-back-end-27), and sign-off extracts and rounds on its own.
 set vt_setup_margin 5
