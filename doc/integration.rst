@@ -138,7 +138,8 @@ bound ("at most 0.05" ns). The top's flow aims at 30 ps, which leaves 20 ps for 
 from its estimates to the extracted clock. On the routed top of run top-back-end-25 the
 clocks check passed: tiles -27.9 to +26.1 ps of the mean at FF and port registers -32.9
 to +32.8 ps at SS. Run top-back-end-26, on the same route after the ECO and threshold
-stages, gives -28.0 to +25.9 ps and -33.1 to +32.7 ps.
+stages, gives -28.0 to +25.9 ps and -33.1 to +32.7 ps, and the signed-off database of run
+top-back-end-27 -28.1 to +25.6 ps and -33.2 to +32.6 ps.
 
 The block's insertion delay is the mean arrival of its registers behind the clock pin:
 
@@ -146,6 +147,9 @@ The block's insertion delay is the mean arrival of its registers behind the cloc
 corner   registers' mean     tiles against the    run
          arrival             mean
 =======  ==================  ===================  ========================================
+SS       731.9 ps            -13.3 to +25.6 ps    top-back-end-27, signed off
+TT       570.1 ps            not recorded         top-back-end-27, sign-off's figure
+FF       477.3 ps            -28.1 to +12.0 ps    top-back-end-27, signed off
 SS       731.9 ps            -13.3 to +25.9 ps    top-back-end-26, after the ECO and
                                                   threshold stages
 FF       477.3 ps            -28.0 to +12.2 ps    top-back-end-26, after the ECO and
@@ -159,8 +163,10 @@ SS       675.1 ps            -3.2 to +10.8 ps     top-back-end-4, global route
 FF       417.0 ps            -9.4 to +10.7 ps     top-back-end-4, global route
 =======  ==================  ===================  ========================================
 
-Run top-back-end-26 is the current outline and flow: top-back-end-25's route after the ECO
-and threshold stages. Run top-back-end-25 is the same route before its ECO stage. Run
+Run top-back-end-27 is the current outline and flow, and the signed-off database:
+top-back-end-25's route after the ECO stage of top-back-end-26 and the threshold,
+design-rule and second threshold stages. Run top-back-end-26 is the same route after the ECO
+and the first threshold stage. Run top-back-end-25 is the same route before its ECO stage. Run
 top-back-end-3 was made on the outline with a foot of 79.92 um and the clock tree of
 its time, run top-back-end-4 on the foot of 110.16 um with the tree of the current flow,
 and neither on the current outline. Inside the tile, the tree puts the registers 257 ps
@@ -321,8 +327,7 @@ Power
 item                                   power       run
 =====================================  ==========  ===================================
 tile, direct workload                  11.2 mW     tile-signoff-4 (sign-off)
-block, direct workload                 125.45 mW   top-back-end-26 (sign-off), after the
-                                                   ECO and threshold stages
+block, direct workload                 125.46 mW   top-back-end-27 (sign-off)
 =====================================  ==========  ===================================
 
 The supply is 0.70 V. The tile of tower 0 is fully active in the direct workload, and its
@@ -356,13 +361,13 @@ Hand-off
      - tile-signoff-4
    * - top layout with the tiles' layout inside, ``final.gds``
      - ``make top-gds``
-     - top-back-end-26, after the ECO and threshold stages
+     - top-back-end-27, signed off
    * - top LEF, Liberty at SS, TT and FF, and the clock report of each corner (``views/``)
      - ``make top-views``
-     - top-back-end-26, after the ECO and threshold stages
+     - top-back-end-27, signed off
    * - top netlist, parasitics and both SDC files, copied into ``views/``
      - ``make top-views``
-     - top-back-end-26, after the ECO and threshold stages
+     - top-back-end-27, signed off
    * - bump feed points, ``bumps.txt``
      - ``make top-pdn``
      - not recorded on the current outline
@@ -371,29 +376,26 @@ Hand-off
      - equal to the grid of top-back-end-25
    * - pictures of the routed tile and top
      - ``make tile-picture``, ``make top-picture``
-     - tile-signoff-4, top-back-end-26
+     - tile-signoff-4, top-back-end-27
    * - every level, both sign-offs and the project's own checks
      - ``make signoff``
      - no recorded run
 
 There is no ``top-handoff`` target. ``make top-views`` leaves the top's files in
 ``build/tam_top/views/`` without the GDS and without sums. The top's views of run
-top-back-end-26 come from a database that has no router marker and passes drc and lvs but
-misses setup by 8.9 ps on one endpoint and the slew limit on 81 pins, so they serve
-integration trials, not sign-off.
+top-back-end-27 come from its signed-off database (``SIGNOFF PASS tam_top``). Release 1.0,
+one ``make signoff`` from a clean checkout, has not been run, so no hand-off is a release.
 
 Open items
 ----------
 
-From the pending rows of sign-off (``signoff/pending``), on the final database of run
-top-back-end-26:
-
-* Slack. Setup -8.9 ps at SS on one clock gate's enable. Hold passes, +3.9 ps.
-* Electrical. 81 pins over the 150 ps slew limit at SS, worst 351 ps.
-* Record. The top has no row of sign-off figures.
-
-The drc, lvs, rtl, clocks, crossings, ir and power checks pass on that database, and the
-routing check finds no marker.
+Sign-off has no pending row: the top passes on the final database of run top-back-end-27.
+Our flat timing of both levels fails hold at FF on that database, -2.9 ps on 84 ingress
+endpoints (it counts their budgets from the mean of all registers, tiles included, 7.75 ps
+earlier than sign-off) and -1.6 ps on one tile output, ``u_tile_4/res_data[63]`` (the tile's
+views carry no derate on their clock-to-output). An integration that times the block flat
+should count the ingress budgets from the mean arrival in the table above, or leave the
+block 3 ps more hold at those inputs.
 
 Also open:
 

@@ -482,6 +482,17 @@ area. A dash means the stage did not produce the figure.
      - 0
      - 10,137
      - top_back_end_26.rst
+   * - top-back-end-27
+     - tam_top
+     - 8b0a44d (e34); on top-back-end-26's ECO database (e31)
+     - threshold swaps with SLVT, design-rule stage (13 repeaters, 0 markers), threshold again, final, GDS, views, sign-off (SIGNOFF PASS, 28 passed, figures recorded), flat timing (fails hold, -2.9), scan shift, IR maps
+     - +6.2
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 10,138
+     - top_back_end_27.rst
    * - tile-release-1
      - tam_tile
      - 271f5e6 (tile unchanged since tile-signoff-4)

@@ -14,8 +14,8 @@ The routed and signed-off tile (run tile-signoff-2), fill left out: flops in blu
 logic in orange, buffers in green, clock gates in red, the lane-band fences of the
 deskew lines hatched next to the east edge, where every pin sits. The placed block is
 in [doc/images/tam_top_place.png](doc/images/tam_top_place.png) (run top-place-2), and
-the routed block in [doc/images/tam_top_final.png](doc/images/tam_top_final.png) (run
-top-back-end-26, after the ECO and threshold stages): the eight tiles in a column on the
+the routed and signed-off block in [doc/images/tam_top_final.png](doc/images/tam_top_final.png)
+(run top-back-end-27): the eight tiles in a column on the
 west, the spine on the east, and the hub's foot at the south.
 
 ## Targets and results
@@ -24,29 +24,27 @@ The tile is signed off: `SIGNOFF PASS tam_tile` in run tile-signoff-4, at 57.5% 
 utilisation with 1,293 hold buffers (4,397 in tile-signoff-2), its figures recorded in
 runs/signoff.csv. Rebuilt from an empty build folder, it gave the same figures and
 `SIGNOFF PASS` again (run tile-signoff-5). The tile's release run passes too (`signoff run
---release`, run tile-release-1). The block is not signed off. Its detailed route converges
-to 3 markers (run top-back-end-25), and the ECO stage now ends clean on it: 748 hold buffers,
-1,499 nets routed again, 0 violations after 20 passes (run top-back-end-26,
-[runs/top_back_end_26.rst](runs/top_back_end_26.rst)). A new threshold stage then swaps
-RVT cells for their LVT twins, which keep every wire, on failing setup paths and slew
-drivers. On that database setup at SS is -8.9 ps on one clock gate's enable (-54.1 ps on
-74 endpoints before), hold at FF +3.6 ps, and 81 pins are over the slew limit (188
-before). Its sign-off run gave `SIGNOFF FAIL tam_top` with 25 checks passed, among them
-drc, lvs, rtl, clocks, crossings, ir and power, routing failed only on its stale pending
-row (no marker; the row is removed), and slack, electrical and record open (attempt e31; an earlier attempt had written the ECO's database after an extraction
-that drops the router's patches, and failed routing, drc and lvs on 51,692 markers).
-Flat timing of both levels reads setup -8.9 ps and hold -4.0 ps, the hold misses on
-ingress ports, whose budgets flat timing counts from a register 7.75 ps earlier than
-sign-off does (-23.5 ps before the tiles' hold margin). Flat IR at 1.25 x peak on
-top-back-end-26 (attempt e30): 1.12% (VDD) and 1.09% (VSS) for the block, at most 0.90% in a
-tile, against 3%.
+--release`, run tile-release-1). The block is signed off: `SIGNOFF PASS tam_top` in run
+top-back-end-27 ([runs/top_back_end_27.rst](runs/top_back_end_27.rst)), with its figures in
+runs/signoff.csv. Its database is the route of top-back-end-25 after the ECO stage of
+top-back-end-26 (748 hold buffers, 0 markers), a threshold stage that swaps RVT cells for their
+LVT twins and, on a path still failing with no RVT cell left, LVT for SLVT (120 SLVT cells), a
+design-rule stage that puts one repeater on each of the 13 nets still over the slew limit and
+routes their 26 nets again (0 markers), and the threshold stage once more. Sign-off: setup
++6.2 ps at SS, hold +4.3 ps at FF, no slew, load or fanout violation, lvs and drc (on the deck's sampled
+windows) pass, power 125.46 mW. Flat timing of both levels, our own check, still fails hold at FF: -2.9 ps
+on 84 ingress endpoints, whose budgets it counts from a register 7.75 ps earlier than
+sign-off does, and -1.6 ps on one tile output, where the tile's views carry no derate
+(setup +2.4 ps). Flat IR at 1.25 x peak: 1.12% (VDD) and 1.09% (VSS) for the block, at most
+0.90% in a tile, against 3%. Release 1.0, one `make signoff` from a clean checkout, has not
+been run: the flow takes longer than a working session.
 Each figure
 names the run that gave it; runs are listed in [runs/index.rst](runs/index.rst).
 
 | target | required | measured | run |
 |---|---|---|---|
-| clk_core, slow corner (SS), setup | 1.0 GHz | tile +7.3 ps routed (sign-off, tile-signoff-4 and -5, tile-release-1); top -8.9 ps on one clock gate's enable after the ECO and threshold stages (final stage and flat timing, top-back-end-26), -54.1 ps on the route before them (top-back-end-25), +1.8 ps placed (top-back-end-13) | tile-signoff-4, top-back-end-26 |
-| hold, fast corner (FF) | >= 0 | tile +1.2 ps (sign-off, tile-signoff-4); top +3.6 ps after the ECO and threshold stages with 20 ps of hold uncertainty at the tiles' clock pins (final stage), flat timing -4.0 ps on 75 endpoints, ingress ports whose budgets it counts from an earlier register (top-back-end-26); -5.2 ps, flat -23.5 ps, on the route before them (top-back-end-25) | tile-signoff-4, top-back-end-26 |
+| clk_core, slow corner (SS), setup | 1.0 GHz | tile +7.3 ps routed (sign-off, tile-signoff-4 and -5, tile-release-1); top +6.2 ps (sign-off), flat timing of both levels +2.4 ps (top-back-end-27); -54.1 ps on the route before the ECO, threshold and design-rule stages (top-back-end-25), +1.8 ps placed (top-back-end-13) | tile-signoff-4, top-back-end-27 |
+| hold, fast corner (FF) | >= 0 | tile +1.2 ps (sign-off, tile-signoff-4); top +4.3 ps (sign-off, with 20 ps of hold uncertainty at the tiles' clock pins), flat timing -2.9 ps on 84 ingress endpoints, whose budgets it counts from an earlier register, and -1.6 ps on one tile output (top-back-end-27); -5.2 ps, flat -23.5 ps, on the route before the ECO (top-back-end-25) | tile-signoff-4, top-back-end-27 |
 | direct throughput, four towers | 4.0 shift cycles a clock | 4.000 | bench workload |
 | broadcast throughput, eight towers | 8.0 shift cycles a clock | 8.000 | bench broadcast |
 | tile cells | about 26,000 (estimate) | 22,319 at synthesis, 28,349 routed with buffers and taps | count-1, tile-signoff-2 |
@@ -56,7 +54,7 @@ names the run that gave it; runs are listed in [runs/index.rst](runs/index.rst).
 | tile aspect, long edge east | about 1.5:1 | 1.40:1 (68.74 x 96.12 um, 6,607 um2 against the outline goal of 7,000) | tile-signoff-4 |
 | top outline | at most 105,000 um2 | 110.916 x 945.540 um, 104,876 um2, foot of 143.37 um | top-back-end-5 |
 | channel between tiles | at most 12 um | 3.88 um | tile-place-1 |
-| SLVT share | at most 35% of cells | tile 0.4% (0.2% of area), top 0% | tile-signoff-2, top-back-end-3 |
+| SLVT share | at most 35% of cells | tile 0.4% (0.2% of area), top 120 of 75,773 placed cells (0.16%) | tile-signoff-2, top-back-end-27 |
 | scan chains | about 1,000 flops or fewer | tile 8 x 656, spine 12 x 852 at most; the shift check passes on the final netlists of both levels (76 chains at the top) | tile-place-1, top-place-2, top-back-end-3 |
 | static IR drop | tile 0.6%, top 1.8% at peak (3% at 1.25 x peak, flat) | tile 0.18% at peak (sign-off); top's ir check passes (0.89%); flat at 1.25 x peak with all eight tiles and the top's own power 1.12% (VDD) for the block, 0.90% at most in a tile (u_tile_2, VSS) | tile-signoff-2, top-back-end-25 |
 | mutants caught (bench) | 85% of 30, 70% of 20 in control | top 30 of 30 and 18 of 20, tile 30 of 30 and 20 of 20 | mutbench-4 |
@@ -81,12 +79,12 @@ Closed:
   ([runs/tile_signoff_4.rst](runs/tile_signoff_4.rst)). Setup (+7.3 ps) and hold
   (+1.2 ps) are thin; the binding setup path is the enable of the deskew strobe
   register's clock gate, which the tree clocked about 130 ps early in tile-signoff-3.
-- The top through a full detailed route (3 markers, run top-back-end-25), an ECO stage
-  that routes 748 hold buffers clean, a threshold stage, fill, GDS with the tiles' layout,
-  LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC, and a full sign-off run in which
-  25 checks pass, drc and lvs among them, and no router marker is left (run
-  top-back-end-26;
-  [runs/top_back_end_26.rst](runs/top_back_end_26.rst)). The scan shift check passes all
+- The top from RTL to GDS and views, signed off: a full detailed route (3 markers, run
+  top-back-end-25), an ECO stage that routes 748 hold buffers clean (top-back-end-26), the
+  threshold, design-rule and second threshold stages, fill, GDS with the tiles' layout,
+  LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC, and `SIGNOFF PASS tam_top` (28
+  checks) with its figures in runs/signoff.csv (run top-back-end-27;
+  [runs/top_back_end_27.rst](runs/top_back_end_27.rst)). The scan shift check passes all
   76 chains on that netlist.
 - The cause of the 18 ps by which flat timing read hold across the tiles' edges worse
   than the top on the tile's views: the views carry no derates and assume a clock without
@@ -97,31 +95,31 @@ Closed:
   `scripts/xstate.sh` (four-state run), `scripts/scan_shift.py`,
   `scripts/ir_maps.py` (flat IR maps at 1.25 x peak) and `scripts/flat_timing.tcl`
   (flat timing of both levels in sta, with the port-register clock report). On the
-  routed top of top-back-end-26: flat timing -8.9 ps setup and -4.0 ps hold, the scan
-  shift check passes on all 76 chains, and the flat IR maps give 1.12% at 1.25 x peak.
+  signed-off top of top-back-end-27: the scan shift check passes on all 76 chains and the
+  flat IR maps give 1.12% at 1.25 x peak; flat timing fails (below).
 - Every control mutant of the tile is caught (the drain run), and the three top
   survivors are argued equivalent in doc/verification.rst (Equivalent mutants).
 
-Open (each with its figure in [signoff/pending](signoff/pending)):
+Open (sign-off has no pending row left):
 
-- Slack: setup -8.9 ps at SS on one clock gate's enable in the stream issue, on a path
-  that is all LVT after the threshold stage; hold passes (run top-back-end-26). Flat
-  timing reads hold -4.0 ps on ingress ports, since it counts their budgets from a
-  register 7.75 ps earlier than sign-off, and -1.6 ps on one tile output.
-- Slew: 81 pins over 150 ps at SS, worst 351 ps at ``place37997/A``. The threshold stage
-  took 188 to 81; the rest need stronger buffers, and the ECO's slew buffers detoured
-  through the foot once routed (setup -377.5 ps, attempt e28 of top-back-end-26).
+- Flat timing of both levels fails hold at FF: -2.9 ps on 84 ingress endpoints, since it
+  counts their budgets from the mean of all registers, tiles included (a register 7.75 ps
+  earlier than sign-off's), and -1.6 ps on one tile output (`u_tile_4/res_data[63]`, in
+  both modes), where the tile's views carry no derate on their clock-to-output
+  (top-back-end-27). A hold margin of 10 ps on such paths (attempt e33 of that run) left 49
+  ingress endpoints without setup room for a buffer.
 - The ingress inputs pay about 0.1 x the clock's insertion delay on both sides of their
   window, since their port delays count from the reference register's early arrival
   without common-path credit ([runs/top_back_end_21.rst](runs/top_back_end_21.rst)).
-  After the ECO and threshold stages of top-back-end-26 they pass on the tile's views, while
-  flat timing reads hold -4.0 ps and setup -3.2 ps on them. A tree with less insertion
-  delay has not been tried.
+  They pass at sign-off (top-back-end-27), while flat timing reads hold -2.9 ps on them.
+  Clocking the ingress registers early within the clocks check's window, or a tree with
+  less insertion delay, has not been tried.
 - Hub timing at placement is +1.5 ps at SS (runs top-back-end-5 and -6), against the
   +50 ps that we aim for before the tree.
-- runs/signoff.csv has no row for the top, since the top has not passed.
 - Release 1.0: one `make signoff` from a clean checkout has not been run; the top's
-  flow to its route takes hours (the route stage alone 172 minutes on 12 threads).
+  flow to its route takes hours (the route stage alone 172 minutes on 12 threads), and the
+  whole flow does not fit in one working session. `signoff run --release` has not been run
+  on the top.
 - Weaknesses found and not fixed: hold mending judges a buffer's setup cost before the
   buffer has a wire, so a buffer on a slow net can cost more than the room it was given
   (65 ps at SS on the slot decoder's output in run top-back-end-23); the global-route stage
@@ -135,8 +133,9 @@ Open (each with its figure in [signoff/pending](signoff/pending)):
   the slots run's generator assumes that the ingress buffer's two places fill
   alternately; the model may order watchdog records ahead of start and never-fit records
   within one clock, against the specification, which no case tests; the threshold stage
-  swaps every RVT cell of a failing path, not the fewest that would serve, and has no
-  bound on leakage (power passes at 125.45 mW); flat timing counts the port budgets from
+  swaps every RVT cell of a failing path (and then every LVT cell for SLVT), not the fewest
+  that would serve, and has no bound on leakage (power passes at 125.46 mW); the
+  design-rule stage's repeater rule was judged on one database, with 13 nets; flat timing counts the port budgets from
   the mean of all registers, tiles included, where sign-off counts the top's alone.
 - The grid plan ([doc/grid.rst](doc/grid.rst)) and the integration notes
   ([doc/integration.rst](doc/integration.rst)) are written from the run records, and
