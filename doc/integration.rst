@@ -383,7 +383,8 @@ Hand-off
 
 There is no ``top-handoff`` target. ``make top-views`` leaves the top's files in
 ``build/tam_top/views/`` without the GDS and without sums. The top's views of run
-top-back-end-27 come from its signed-off database (``SIGNOFF PASS tam_top``). Release 1.0,
+top-back-end-27 come from its signed-off database (``SIGNOFF PASS tam_top``, and the
+release bars of ``signoff run --release`` pass on it, run top-release-1). Release 1.0,
 one ``make signoff`` from a clean checkout, has not been run, so no hand-off is a release.
 
 Open items

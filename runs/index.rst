@@ -493,6 +493,17 @@ area. A dash means the stage did not produce the figure.
      - 0
      - 10,138
      - top_back_end_27.rst
+   * - top-release-1
+     - tam_top
+     - 8b0a44d (top-back-end-27's database, attempt e34)
+     - signoff run --release: SIGNOFF PASS, 30 passed
+     - +6.2
+     - 0
+     - +4.3
+     - \-
+     - 0
+     - 10,138
+     - top_back_end_27.rst
    * - tile-release-1
      - tam_tile
      - 271f5e6 (tile unchanged since tile-signoff-4)

@@ -120,6 +120,17 @@ drc                        0 violations on the deck's sampled windows (228 of
                            blocks break are not judged
 =========================  =====================================================
 
+Release bars
+------------
+
+``signoff run signoff/tam_top.toml -j 8 --release --out build/signoff/tam_top_release`` on
+the same checkout and database (run top-release-1 in ``runs/index.rst``) gave:
+
+``SIGNOFF PASS tam_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults``
+
+The tile's release run passed in tile-release-1. Neither database comes from a
+clean-checkout ``make signoff``, so this is not release 1.0.
+
 Own checks
 ----------
 

@@ -26,7 +26,8 @@ runs/signoff.csv. Rebuilt from an empty build folder, it gave the same figures a
 `SIGNOFF PASS` again (run tile-signoff-5). The tile's release run passes too (`signoff run
 --release`, run tile-release-1). The block is signed off: `SIGNOFF PASS tam_top` in run
 top-back-end-27 ([runs/top_back_end_27.rst](runs/top_back_end_27.rst)), with its figures in
-runs/signoff.csv. Its database is the route of top-back-end-25 after the ECO stage of
+runs/signoff.csv, and its release run passes too (`signoff run --release`, run
+top-release-1, on the same database). Its database is the route of top-back-end-25 after the ECO stage of
 top-back-end-26 (748 hold buffers, 0 markers), a threshold stage that swaps RVT cells for their
 LVT twins and, on a path still failing with no RVT cell left, LVT for SLVT (120 SLVT cells), a
 design-rule stage that puts one repeater on each of the 13 nets still over the slew limit and
@@ -118,8 +119,9 @@ Open (sign-off has no pending row left):
   +50 ps that we aim for before the tree.
 - Release 1.0: one `make signoff` from a clean checkout has not been run; the top's
   flow to its route takes hours (the route stage alone 172 minutes on 12 threads), and the
-  whole flow does not fit in one working session. `signoff run --release` has not been run
-  on the top.
+  whole flow does not fit in one working session. `signoff run --release` passes at both
+  levels on the current databases (tile-release-1, top-release-1), but neither database comes
+  from a clean-checkout run.
 - Weaknesses found and not fixed: hold mending judges a buffer's setup cost before the
   buffer has a wire, so a buffer on a slow net can cost more than the room it was given
   (65 ps at SS on the slot decoder's output in run top-back-end-23); the global-route stage
