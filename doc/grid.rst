@@ -244,32 +244,33 @@ tile's sign-off power and the top's cells with the top's report, all at 1.25 x p
 feed the block at the bump points of ``signoff/tam_top.bumps.toml`` (114 VDD and 84 VSS
 points).
 
-Run top-back-end-25, on the current outline: the routed top (three router markers, all
-spacing; the lvs check found no short) without the ECO stage, with the tile of run
-tile-signoff-4 (14.019 mW a tile at 1.25 x peak) and 44.525 mW in the top's cells at
-1.25 x peak. Worst drop at 1.25 x peak against 3%:
+Run top-back-end-27, on the current outline: the signed-off top (attempt e34), with the tile
+of run tile-signoff-4 (14.019 mW a tile at 1.25 x peak) and 44.671 mW in the top's cells at
+1.25 x peak, from the run's sign-off power report. Worst drop at 1.25 x peak against 3%:
 
 ==========  =======  =======  ==========================================================
 part        VDD      VSS      worst place (VDD; VSS)
 ==========  =======  =======  ==========================================================
-u_tile_0    0.670%   0.811%   the tile's clock buffer clkbuf_3_7_0; clkbuf_3_2_0
-u_tile_1    0.681%   0.806%   the same
+u_tile_0    0.671%   0.812%   the tile's clock buffer clkbuf_3_7_0; clkbuf_3_2_0
+u_tile_1    0.681%   0.807%   the same
 u_tile_2    0.726%   0.903%   the same
 u_tile_3    0.685%   0.828%   the same
 u_tile_4    0.719%   0.889%   the same
-u_tile_5    0.682%   0.819%   the same
-u_tile_6    0.701%   0.880%   the same
-u_tile_7    0.687%   0.849%   clkbuf_3_7_0; a filler
-top cells   1.115%   1.088%   a filler in the foot; the clock repeater clock_loop_18
-block       1.115%   1.088%   as the top's cells
+u_tile_5    0.683%   0.820%   the same
+u_tile_6    0.702%   0.880%   the same
+u_tile_7    0.688%   0.849%   clkbuf_3_7_0; a filler
+top cells   1.117%   1.088%   a filler in the foot; the clock repeater clock_loop_18
+block       1.117%   1.088%   as the top's cells
 ==========  =======  =======  ==========================================================
 
+Run top-back-end-25 (the same route without the ECO and later stages, 44.525 mW in the top's
+cells at 1.25 x peak) gave the same figures within 0.002 points (top's cells 1.115% on VDD).
 A tile cell's figure is the tile's own drop (1.612 mV on VDD, up to 1.696 mV on VSS, about
 0.24% of 0.70 V) plus the top's drop at the tile's pins beside it (3.1 to 4.9 mV). The
 block's map, VDD on the left and VSS on the right, worst points marked:
 
 .. image:: images/tam_top_ir_route.png
-   :alt: Flat drop of tam_top at 1.25 x peak, run top-back-end-25
+   :alt: Flat drop of tam_top at 1.25 x peak, run top-back-end-27
 
 and the worst tile, ``u_tile_2``, in images/tam_top_ir_route_tile2.png.
 
@@ -290,7 +291,8 @@ tile (67.66 um wide)    0.18%, rail not recorded (pass)             tile-signoff
 tile (68.74 um wide)    passed, figure not recorded                 tile-signoff-3,
                                                                     tile-signoff-4
 top                     passed (2 of 2 items), figure not recorded  top-back-end-3
-top                     0.89%, passed (2 of 2 items)                top-back-end-25
+top                     0.89%, passed (2 of 2 items)                top-back-end-25,
+                                                                    top-back-end-27
 top, tiles only         0.41% VDD, 0.45% VSS with an assumed        top-place-2
                         15 mW a tile (the grid stage's estimate)
 ======================  ==========================================  =======================
