@@ -54,7 +54,7 @@ e32        threshold stage with SLVT and no margin: setup -8.88 to +1.04 ps at S
 e33        threshold stage with the 5 ps margin, then the design-rule stage with a hold
            margin of 10 ps on paths from the inputs and the tiles' outputs
            (``port_hold_margin``): 480 hold buffers beside the 13 repeaters, 867 nets
-           routed again, and 49 ingress endpoints of the decoded fields (for example
+           routed again, and 13 ingress endpoints of the decoded fields (for example
            ``entry_class[22]``, setup 6.2 ps) left without a buffer for want of setup
            room. Its detailed route ran beside the sign-off of e34; see below.
 e34        the flow of 8b0a44d: threshold stage with the 5 ps margin, design-rule stage
@@ -151,10 +151,12 @@ Own checks
 Attempt e33
 -----------
 
-Attempt e33's design-rule stage was killed by the kernel for want of memory (20 GB) during
-its first router pass, when the final stage, flat timing and sign-off of e34 ran beside it.
-It was started again at 22:16 on the same inputs (its own threshold database) and reached
-1,753 violations after its first pass. It was still routing when this record was written.
+Attempt e33's design-rule stage was killed twice by the kernel for want of memory: during its
+first router pass, when the final stage, flat timing and sign-off of e34 ran beside it, and
+again in its third pass (after 1,753 and 216 violations), when the release sign-off of e34
+and a CI run ran beside it. The stage waits for 30 GB before its router starts, but not for
+runs that start after it. It did not finish, so the 10 ps port margin has no routed result,
+and the flow keeps ``port_hold_margin`` at 0.
 
 What stays open
 ---------------

@@ -185,7 +185,7 @@ set hold_mend_room 60
 # hold repair's own. Flat timing reads these paths worse than sign-off: it counts the port
 # budgets from a register 7.75 ps earlier, and the tile's views carry no derate on their
 # clock-to-output (7.5 ps). A margin of 10 ps (attempt e33 of run top-back-end-27) put 480
-# buffers into the design-rule stage and left 49 ingress endpoints whose setup had no room for
+# buffers into the design-rule stage and left 13 ingress endpoints whose setup had no room for
 # one. The signed-off database (attempt e34) was made with none.
 set port_hold_margin 0
 # Setup slack in ps under which the threshold stage swaps a path's cells. The stage closed at

@@ -107,8 +107,9 @@ Open (sign-off has no pending row left):
   counts their budgets from the mean of all registers, tiles included (a register 7.75 ps
   earlier than sign-off's), and -1.6 ps on one tile output (`u_tile_4/res_data[63]`, in
   both modes), where the tile's views carry no derate on their clock-to-output
-  (top-back-end-27). A hold margin of 10 ps on such paths (attempt e33 of that run) left 49
-  ingress endpoints without setup room for a buffer.
+  (top-back-end-27). A hold margin of 10 ps on such paths (attempt e33 of that run) left 13
+  ingress endpoints without setup room for a buffer, and its route was killed twice for want
+  of memory while other runs went on beside it, so it has no routed result.
 - The ingress inputs pay about 0.1 x the clock's insertion delay on both sides of their
   window, since their port delays count from the reference register's early arrival
   without common-path credit ([runs/top_back_end_21.rst](runs/top_back_end_21.rst)).
@@ -137,7 +138,9 @@ Open (sign-off has no pending row left):
   within one clock, against the specification, which no case tests; the threshold stage
   swaps every RVT cell of a failing path (and then every LVT cell for SLVT), not the fewest
   that would serve, and has no bound on leakage (power passes at 125.46 mW); the
-  design-rule stage's repeater rule was judged on one database, with 13 nets; flat timing counts the port budgets from
+  design-rule stage's repeater rule was judged on one database, with 13 nets; the router's
+  wait for 30 GB of memory guards only its own start, and runs started beside it had the
+  kernel kill it twice (attempt e33 of top-back-end-27); flat timing counts the port budgets from
   the mean of all registers, tiles included, where sign-off counts the top's alone.
 - The grid plan ([doc/grid.rst](doc/grid.rst)) and the integration notes
   ([doc/integration.rst](doc/integration.rst)) are written from the run records, and
