@@ -49,7 +49,7 @@ names the run that gave it; runs are listed in [runs/index.rst](runs/index.rst).
 | direct throughput, four towers | 4.0 shift cycles a clock | 4.000 | bench workload |
 | broadcast throughput, eight towers | 8.0 shift cycles a clock | 8.000 | bench broadcast |
 | tile cells | about 26,000 (estimate) | 22,319 at synthesis, 28,349 routed with buffers and taps | count-1, tile-signoff-2 |
-| top cells | about 16,000 (estimate) | 53,779 at synthesis, 75,012 routed with buffers and taps (215,211 at both levels); the size check passes | top-back-end-25 |
+| top cells | about 16,000 (estimate) | 53,779 at synthesis, 75,773 placed in the signed-off top with buffers, taps and repeaters (75,012 routed before the ECO, top-back-end-25; 215,211 at both levels); the size check passes | top-back-end-27 |
 | DESKEW_DEPTH | 8 to 24, nearest the estimate in the outline | 8 | count-1 |
 | tile utilisation | 58% | 57.5% routed (scripts/check_targets.py --final); 62.2% in tile-signoff-2 | tile-signoff-4 |
 | tile aspect, long edge east | about 1.5:1 | 1.40:1 (68.74 x 96.12 um, 6,607 um2 against the outline goal of 7,000) | tile-signoff-4 |
