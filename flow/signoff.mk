@@ -1,6 +1,8 @@
 # SIGN-OFF
 # Every level to GDS and views, the sign-off of each with its record, and the project's own
 # checks. Each step runs even when an earlier one fails, and the summary names every failure.
+# The tile's sign-off runs beside the top's flow, which needs only the tile's views; a step run
+# in the background counts as failed through its line in the summary.
 # The bump sources in the top's sign-off configuration are committed, so the bumps step fails
 # when they differ from what the routed top's grid gives.
 SIGNOFF_JOBS ?= 4
@@ -18,10 +20,12 @@ signoff:
 	  echo "$$result $$name" | tee -a $(SIGNOFF_LOG)/summary.txt; \
 	}; \
 	step tile $(MAKE) tile-handoff tile-picture; \
+	step signoff_tile signoff run signoff/tam_tile.toml -j $(SIGNOFF_JOBS) --record & \
+	tile_signoff=$$!; \
 	step top $(MAKE) top-views top-gds top-picture; \
 	step bumps bash -c '$(PYTHON_EXE) scripts/bump_sources.py $(TOP_DIR)/bumps.txt --out $(SIGNOFF_LOG)/bumps.toml \
 	  && diff signoff/tam_top.bumps.toml $(SIGNOFF_LOG)/bumps.toml'; \
-	step signoff_tile signoff run signoff/tam_tile.toml -j $(SIGNOFF_JOBS) --record; \
+	wait $$tile_signoff; \
 	step signoff_top signoff run signoff/tam_top.toml -j $(SIGNOFF_JOBS) --record; \
 	step flat_timing $(MAKE) flat-timing; \
 	step scan_shift_tile $(PYTHON_EXE) scripts/scan_shift.py $(TILE)/final.v $(TILE)/cts_scan_chains.txt \
@@ -32,4 +36,5 @@ signoff:
 	step targets $(PYTHON_EXE) scripts/check_targets.py --final; \
 	step ir_maps $(MAKE) ir-maps; \
 	cat $(SIGNOFF_LOG)/summary.txt; \
+	if grep -q '^FAIL' $(SIGNOFF_LOG)/summary.txt; then failed=1; fi; \
 	[ $$failed -eq 0 ]

@@ -202,3 +202,34 @@ proc report_clock_offsets {file tile_latency window} {
   }
   close $handle
 }
+
+# HOLD REPAIR BESIDE THE INPUTS
+# repair_timing -hold walks a failing path from its start and puts its buffer behind the first
+# driver that it may change. On a path from an input that driver is the port, whose net has one
+# load, the input buffer, so the buffer delays every endpoint of the input. The ingress inputs
+# feed the entry registers, which need the buffers, and the slot decoders' fields, whose setup
+# paths then carry them: up to three on ing_tdata[353] cost entry_class[22] 113 ps at SS and
+# left it 3.3 ps of setup in run top-back-end-27. With the input nets kept from the repair,
+# its buffers go behind the input buffer and drive only the loads that fail hold.
+proc input_port_nets {} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    set net [$bterm getNet]
+    if {$net ne "NULL"} {
+      lappend names [$net getName]
+    }
+  }
+  if {[llength $names] == 0} {
+    error "input_port_nets: the block has no signal input"
+  }
+  return [get_nets $names]
+}
+
+proc repair_hold_beside_inputs {args} {
+  set nets [input_port_nets]
+  set_dont_touch $nets
+  set status [catch {repair_timing -hold {*}$args} message options]
+  unset_dont_touch $nets
+  return -options $options $message
+}

@@ -150,7 +150,7 @@ foreach line $clock_drivers_resized {
 # ECO's margin has served once already.
 set eco_hold_margin [expr {$stage eq "eco" ? 5 : 0}]
 set repair_iterations 500
-repair_timing -hold -hold_margin $eco_hold_margin -max_passes $repair_passes \
+repair_hold_beside_inputs -hold_margin $eco_hold_margin -max_passes $repair_passes \
   -max_iterations $repair_iterations -verbose
 set added [mend_hold $eco_hold_margin $hold_mend_buffer $hold_mend_rounds ${stage}_hold]
 
@@ -160,6 +160,14 @@ set added [mend_hold $eco_hold_margin $hold_mend_buffer $hold_mend_rounds ${stag
 # count towards its mean, and a tile's views carry no derate on its clock-to-output (7.5 ps
 # on the worst tile output). Paths from the inputs and from the tiles' outputs keep
 # port_hold_margin, in both stages.
+# Loads of an input whose setup is short first move up the input's hold chain as far as their
+# hold allows with port_hold_margin and unshare_guard to spare, which gives the port margin's
+# buffers setup room on the slot decoders' fields (ECO stage only).
+if {$stage eq "eco"} {
+  set unshared [unshare_input_chains [expr {$port_hold_margin + $unshare_guard}] $hold_mend_room \
+    $out_dir/${stage}_unshared.txt]
+  puts "eco: $unshared loads moved up their inputs' hold chains"
+}
 set tile_outputs [get_pins -quiet -of_objects [get_cells -quiet u_tile_*] -filter "direction == output"]
 if {[llength $tile_outputs] == 0} {
   error "eco: no tile output pin found for the tile-edge hold margin"

@@ -102,3 +102,72 @@ proc mend_hold {margin buffer rounds {prefix mend_hold} {path_args {}}} {
   }
   return $added
 }
+
+# LOADS MOVED UP AN INPUT'S HOLD CHAIN
+# The hold repair puts its buffers in one chain behind an input buffer, and every load of the
+# input hangs at the chain's end, so a slot decoder's field, whose setup path starts at the same
+# input as an entry register's data bit, carries all the buffers that the data bit needs. A load
+# whose setup slack is under room is moved to the earliest net of its chain at which its hold
+# slack, less the fast arrival that the skipped buffers add, stays at margin or more. Slacks and
+# arrivals are read once, before any move, as the stage's extracted parasitics give them; the
+# moved loads are listed in report with what was estimated for each.
+proc pin_arrival {pin edge} {
+  set rise [get_property $pin arrival_${edge}_rise]
+  set fall [get_property $pin arrival_${edge}_fall]
+  return [expr {$edge eq "min" ? min($rise, $fall) : max($rise, $fall)}]
+}
+
+proc unshare_input_chains {margin room report} {
+  set block [ord::get_db_block]
+  set handle [open $report w]
+  puts $handle [format "%-20s %-60s %5s %5s %9s %9s %9s" input load from to hold_ps est_hold setup_ps]
+  set moves {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    # The chain: the input's net and each net behind a buffer that is its net's only load
+    set chain [list $net]
+    set drivers [list {}]
+    while 1 {
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      if {[llength $loads] != 1} break
+      set inst [[lindex $loads 0] getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} break
+      set output [$inst findITerm Y]
+      set net [$output getNet]
+      if {$output eq "NULL" || $net eq "NULL"} break
+      lappend chain $net
+      lappend drivers "[$inst getName]/Y"
+    }
+    # The input buffer's net and one hold buffer's at least
+    if {[llength $chain] < 3} continue
+    set last [lindex $chain end]
+    set end_arrival [pin_arrival [get_pins [lindex $drivers end]] min]
+    foreach iterm [$last getITerms] {
+      if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set pin [get_pins $name]
+      set setup [get_property $pin slack_max]
+      if {$setup eq "" || $setup >= $room} continue
+      set hold [get_property $pin slack_min]
+      for {set index 1} {$index < [llength $chain] - 1} {incr index} {
+        set skipped [expr {$end_arrival - [pin_arrival [get_pins [lindex $drivers $index]] min]}]
+        if {$hold - $skipped >= $margin} {
+          lappend moves [list $iterm [lindex $chain $index]]
+          puts $handle [format "%-20s %-60s %5d %5d %9.1f %9.1f %9.1f" [$bterm getName] $name \
+            [expr {[llength $chain] - 1}] $index $hold [expr {$hold - $skipped}] $setup]
+          break
+        }
+      }
+    }
+  }
+  foreach move $moves {
+    lassign $move iterm net
+    $iterm disconnect
+    $iterm connect $net
+  }
+  puts $handle "[llength $moves] loads moved"
+  close $handle
+  return [llength $moves]
+}

@@ -186,8 +186,15 @@ set hold_mend_room 60
 # budgets from a register 7.75 ps earlier, and the tile's views carry no derate on their
 # clock-to-output (7.5 ps). A margin of 10 ps (attempt e33 of run top-back-end-27) put 480
 # buffers into the design-rule stage and left 13 ingress endpoints whose setup had no room for
-# one. The signed-off database (attempt e34) was made with none.
-set port_hold_margin 0
+# one. The signed-off database of run top-back-end-27 (attempt e34) was made with none, and
+# flat timing then failed hold by 2.9 ps on 84 ingress endpoints and 1.6 ps on a tile output.
+# The margin is 10 ps again, with the hold chains behind the input buffers and the decoders'
+# loads moved up them (unshare_input_chains), so that those endpoints have setup room.
+set port_hold_margin 10
+# Hold slack in ps beyond port_hold_margin that a load moved up its input's hold chain keeps
+# on the estimate, for its new wire (14 moves on the final database of top-back-end-27 skipped
+# 15 to 19 ps of buffer and wire at FF each).
+set unshare_guard 2
 # Setup slack in ps under which the threshold stage swaps a path's cells. The stage closed at
 # +1.04 ps at SS with none (run top-back-end-27), and sign-off extracts and rounds on its own.
 set vt_setup_margin 5
