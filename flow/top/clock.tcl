@@ -205,12 +205,17 @@ proc report_clock_offsets {file tile_latency window} {
 
 # HOLD REPAIR BESIDE THE INPUTS
 # repair_timing -hold walks a failing path from its start and puts its buffer behind the first
-# driver that it may change. On a path from an input that driver is the port, whose net has one
-# load, the input buffer, so the buffer delays every endpoint of the input. The ingress inputs
-# feed the entry registers, which need the buffers, and the slot decoders' fields, whose setup
-# paths then carry them: up to three on ing_tdata[353] cost entry_class[22] 113 ps at SS and
-# left it 3.3 ps of setup in run top-back-end-27. With the input nets kept from the repair,
-# its buffers go behind the input buffer and drive only the loads that fail hold.
+# driver that it may change, with every load under the margin. On a path from an input that
+# driver is the port, whose net has one load, the input buffer, so the buffer delays every
+# endpoint of the input: up to three on ing_tdata[353] cost the slot decoder's path to
+# entry_class[22] 113 ps at SS and left it 3.3 ps of setup in run top-back-end-27. In the ECO,
+# where few paths still miss, the input nets are kept from the repair, so that its buffers go
+# behind the input buffer and drive only the loads that miss. The tree and global-route stages
+# keep the plain repair: with the input nets kept there (attempt h1 of run top-back-end-28),
+# the tree's repair put in 123 buffers instead of 405, the global route's mending 828 instead
+# of 433 at the endpoints, and the global route ended with ingress setup at -15.2 ps on 54
+# endpoints and ingress hold at -12.9 ps on 14, against -13.9 on 17 and -2.9 on 3 on the
+# tree of top-back-end-24 (built before the tiles' clock pins had their own hold uncertainty).
 proc input_port_nets {} {
   set names {}
   foreach bterm [[ord::get_db_block] getBTerms] {

@@ -754,7 +754,7 @@ report_scene_slacks $out_dir/cts_before_repair.txt
 # own delay and its branch. Repair is bounded in passes, as in placement, and goes on at
 # global route.
 repair_timing -setup -repair_tns 100 -max_passes $repair_passes -verbose
-repair_hold_beside_inputs -hold_margin $hold_margin -max_passes $repair_passes -verbose
+repair_timing -hold -hold_margin $hold_margin -max_passes $repair_passes -verbose
 
 # DETAILED PLACEMENT
 detailed_placement

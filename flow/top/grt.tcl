@@ -95,7 +95,7 @@ puts "Clock rule taken off $leaf_nets leaf nets"
 # Each move reroutes what it changes, so the passes and moves are bounded.
 set repair_iterations 500
 repair_timing -setup -repair_tns 100 -max_passes $repair_passes -max_iterations $repair_iterations -verbose
-repair_hold_beside_inputs -hold_margin $hold_margin -max_passes $repair_passes \
+repair_timing -hold -hold_margin $hold_margin -max_passes $repair_passes \
   -max_iterations $repair_iterations -verbose
 # repair_timing stops short of the margin on some endpoints (RSZ-0064), so those get a
 # buffer each where setup allows it. The buffers go in after the incremental route has

@@ -188,8 +188,8 @@ set hold_mend_room 60
 # buffers into the design-rule stage and left 13 ingress endpoints whose setup had no room for
 # one. The signed-off database of run top-back-end-27 (attempt e34) was made with none, and
 # flat timing then failed hold by 2.9 ps on 84 ingress endpoints and 1.6 ps on a tile output.
-# The margin is 10 ps again, with the hold chains behind the input buffers and the decoders'
-# loads moved up them (unshare_input_chains), so that those endpoints have setup room.
+# The margin is 10 ps again, and the ECO first moves the decoders' loads up their inputs' hold
+# chains (unshare_input_chains), so that those endpoints have setup room.
 set port_hold_margin 10
 # Hold slack in ps beyond port_hold_margin that a load moved up its input's hold chain keeps
 # on the estimate, for its new wire (14 moves on the final database of top-back-end-27 skipped
