@@ -172,10 +172,25 @@ set tile_outputs [get_pins -quiet -of_objects [get_cells -quiet u_tile_*] -filte
 if {[llength $tile_outputs] == 0} {
   error "eco: no tile output pin found for the tile-edge hold margin"
 }
-set port_added [mend_hold $port_hold_margin $hold_mend_buffer $hold_mend_rounds ${stage}_port_hold \
-  [list -from [all_inputs -no_clocks]]]
-incr port_added [mend_hold $port_hold_margin $hold_mend_buffer $hold_mend_rounds ${stage}_edge_hold \
-  [list -through $tile_outputs]]
+# The margin's buffers are sized to the setup room at their pin: BUFx2 in RVT where it has
+# hold_mend_room, as every other hold buffer, and then, for the endpoints left, in LVT or SLVT.
+# In place, at the D pins of 40 of the global route's hold buffers on the final database of
+# run top-back-end-27, the three cost 35.9, 27.3 and 22.3 ps at SS and gave 14.4, 11.8 and
+# 10.3 ps at FF, and the endpoints that the RVT buffer left (attempt e35 of run
+# top-back-end-28) were 0.1 to 5.2 ps short of the margin with 24.5 to 58.6 ps of setup.
+# LVT and SLVT each need their cost at SS and 8 ps.
+set port_hold_sizes [list RVT $hold_mend_buffer $hold_mend_room \
+  LVT BUFx2_ASAP7_75t_L 35 SLVT BUFx2_ASAP7_75t_SL 30]
+set room_kept $hold_mend_room
+set port_added 0
+foreach {vt buffer room} $port_hold_sizes {
+  set hold_mend_room $room
+  incr port_added [mend_hold $port_hold_margin $buffer $hold_mend_rounds ${stage}_port_hold_$vt \
+    [list -from [all_inputs -no_clocks]]]
+  incr port_added [mend_hold $port_hold_margin $buffer $hold_mend_rounds ${stage}_edge_hold_$vt \
+    [list -through $tile_outputs]]
+}
+set hold_mend_room $room_kept
 incr added $port_added
 
 # LEGALISATION
