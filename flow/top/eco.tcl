@@ -206,6 +206,15 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+# New cells keep one site free on each side. Legalised at their pins, hold buffers abutted the
+# registers that they serve, and the router found no access point on the pin beside one: a scan
+# flop's SI in run top-back-end-26 (attempt e27) and entry_data[147]'s D in attempt e36 of run
+# top-back-end-28, whose route then restarted from 2,573 violations and stood at 435 after ten
+# more passes (against 385 after the first two before the stop).
+set new_cells [lmap inst $changed {expr {[dict exists $cells [$inst getName]] ? [continue] : $inst}}]
+if {[llength $new_cells] > 0} {
+  set_placement_padding -instances [get_cells [lmap inst $new_cells {$inst getName}]] -left 1 -right 1
+}
 detailed_placement
 foreach inst [$block getInsts] {
   set name [$inst getName]
