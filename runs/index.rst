@@ -504,6 +504,28 @@ area. A dash means the stage did not produce the figure.
      - 0
      - 10,138
      - top_back_end_27.rst
+   * - top-back-end-28
+     - tam_top
+     - c56552c (h1, e35), 0ab4326 (e36), 6ae3dbc (e37)
+     - h1: tree and global route with the input nets kept from the hold repair (worse, taken back); e35, e36: ECO with the 10 ps port margin, unshared chains and sized buffers, stopped unrouted (e36 at 435 violations); e37 routing
+     - -15.2 (h1, global route)
+     - -286.3
+     - -12.9
+     - 0
+     - \-
+     - \-
+     - top_back_end_28.rst
+   * - release-1.0 (running)
+     - both
+     - 9153eaf from an empty build folder
+     - tile rebuilt byte for byte, SIGNOFF PASS tam_tile (27 passed); top global route (no overflow), detailed route running
+     - -12.2 (top, global route)
+     - -353.4
+     - -3.1
+     - 0
+     - \-
+     - \-
+     - top_back_end_28.rst
    * - tile-release-1
      - tam_tile
      - 271f5e6 (tile unchanged since tile-signoff-4)

@@ -206,11 +206,12 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
-# New cells keep one site free on each side. Legalised at their pins, hold buffers abutted the
-# registers that they serve, and the router found no access point on the pin beside one: a scan
-# flop's SI in run top-back-end-26 (attempt e27) and entry_data[147]'s D in attempt e36 of run
-# top-back-end-28, whose route then restarted from 2,573 violations and stood at 435 after ten
-# more passes (against 385 after the first two before the stop).
+# New cells keep one site free on each side. Legalised at their pins, hold buffers abut the
+# registers that they serve, and the router has stopped with no access point on such a pin: a
+# scan flop's SI beside a hold buffer in run top-back-end-26 (attempt e27), and the D pin of
+# u_hub.u_ingress_buffer.entry_data[147] in attempt e36 of run top-back-end-28, whose route then
+# started again from 2,573 violations and stood at 435 after ten more passes (385 after the
+# first two).
 set new_cells [lmap inst $changed {expr {[dict exists $cells [$inst getName]] ? [continue] : $inst}}]
 if {[llength $new_cells] > 0} {
   set_placement_padding -instances [get_cells [lmap inst $new_cells {$inst getName}]] -left 1 -right 1

@@ -37,8 +37,12 @@ windows) pass, power 125.46 mW. Flat timing of both levels, our own check, still
 on 84 ingress endpoints, whose budgets it counts from a register 7.75 ps earlier than
 sign-off does, and -1.6 ps on one tile output, where the tile's views carry no derate
 (setup +2.4 ps). Flat IR at 1.25 x peak: 1.12% (VDD) and 1.09% (VSS) for the block, at most
-0.90% in a tile, against 3%. Release 1.0, one `make signoff` from a clean checkout, has not
-been run: the flow takes longer than a working session.
+0.90% in a tile, against 3%. Release 1.0, one `make signoff` from a clean checkout, is
+running: it started from an empty build folder in a clean clone of 9153eaf, rebuilt the tile
+byte for byte as signed off (`SIGNOFF PASS tam_tile: 27 passed`), and had reached the top's
+detailed route when this was written ([runs/top_back_end_28.rst](runs/top_back_end_28.rst)).
+The whole flow takes longer than a working session, so the run goes on from its route in the
+next one; it has no verdict for the block yet.
 Each figure
 names the run that gave it; runs are listed in [runs/index.rst](runs/index.rst).
 
@@ -107,22 +111,33 @@ Open (sign-off has no pending row left):
   counts their budgets from the mean of all registers, tiles included (a register 7.75 ps
   earlier than sign-off's), and -1.6 ps on one tile output (`u_tile_4/res_data[63]`, in
   both modes), where the tile's views carry no derate on their clock-to-output
-  (top-back-end-27). A hold margin of 10 ps on such paths (attempt e33 of that run) left 13
-  ingress endpoints without setup room for a buffer, and its route was killed twice for want
-  of memory while other runs went on beside it, so it has no routed result.
+  (top-back-end-27). The flow's ECO now keeps a 10 ps margin on such paths, moves the
+  slot decoders' loads up their inputs' hold chains and sizes the margin's buffers to the
+  setup room (RVT, LVT, SLVT), which buffered every such endpoint in attempt e36 of
+  top-back-end-28. No attempt of that run has a routed ECO yet: e36's detailed route stopped
+  once on a pin without access point and stood at 435 violations when it was stopped by hand,
+  and e37 (new cells legalised with a free site on each side) was still routing. Until a
+  routed ECO with the margin passes flat timing, this stays open.
 - The ingress inputs pay about 0.1 x the clock's insertion delay on both sides of their
   window, since their port delays count from the reference register's early arrival
   without common-path credit ([runs/top_back_end_21.rst](runs/top_back_end_21.rst)).
   They pass at sign-off (top-back-end-27), while flat timing reads hold -2.9 ps on them.
-  Clocking the ingress registers early within the clocks check's window, or a tree with
-  less insertion delay, has not been tried.
+  The ingress registers are clocked early by the tree's balance (SS -18, FF -11 ps aimed);
+  routed, they sat 33.2 ps early to 0.2 ps late at SS and 10.5 ps early to 5.7 ps late at
+  FF (top-back-end-27),
+  since their branch hangs at the end of the hub's long wire. Clocking them earlier at FF
+  alone needs a branch with more cell and less wire delay, which has not been tried. Keeping
+  the input nets from the tree's hold repair made the global route worse (attempt h1 of
+  top-back-end-28).
 - Hub timing at placement is +1.5 ps at SS (runs top-back-end-5 and -6), against the
   +50 ps that we aim for before the tree.
-- Release 1.0: one `make signoff` from a clean checkout has not been run; the top's
-  flow to its route takes hours (the route stage alone 172 minutes on 12 threads), and the
-  whole flow does not fit in one working session. `signoff run --release` passes at both
-  levels on the current databases (tile-release-1, top-release-1), but neither database comes
-  from a clean-checkout run.
+- Release 1.0: `make signoff` from a clean checkout started in run top-back-end-28 and had
+  not ended when this was written. The whole flow does not fit in one working session (the
+  tile 92 minutes, the top's tree and global route 51 minutes, its route about three hours,
+  ECO, design-rule stage and sign-offs about three more), so the run goes on in the same
+  build folder: the stamps keep each finished stage whose inputs have not changed.
+  `signoff run --release` passes at both levels on the current databases (tile-release-1,
+  top-release-1), which do not come from a clean-checkout run.
 - Weaknesses found and not fixed: hold mending judges a buffer's setup cost before the
   buffer has a wire, so a buffer on a slow net can cost more than the room it was given
   (65 ps at SS on the slot decoder's output in run top-back-end-23); the global-route stage
