@@ -66,7 +66,12 @@ e36        0ab4326   as e35, with the margin's buffers sized to the setup room (
 e37        6ae3dbc   as e36, with one free site on each side of every new cell when it is
                      legalised. Running on 4 router threads beside the release run's route (the
                      committed flow routes on 12), with the memory wait at 12 GB, so its route is
-                     a test and not the flow's. Its result belongs to the next record.
+                     a test and not the flow's. Its route read 2,242 and 318 violations and then
+                     stopped with DRT-1231 on the same pin as e36
+                     (``entry_data[147]$_DFF_P_/D``, whose net ``net42620`` the ECO's own hold
+                     repair made), so the padding did not prevent that stop. It had started
+                     again and was in its first pass at 05:40 UTC; its result belongs to the
+                     next record.
 =========  ========  ==========================================================================
 
 The buffer costs come from a probe on the final database of top-back-end-27: 40 of the global
@@ -79,8 +84,10 @@ What is not shown
 -----------------
 
 No attempt of this run has a routed ECO, so there is no flat timing or sign-off figure for the
-10 ps margin, the sizing or the unsharing yet. e36's route did not converge while it ran, and
-whether the padding of e37 changes that is open.
+10 ps margin, the sizing or the unsharing yet. e36's route did not converge while it ran. The
+ECO of top-back-end-26 (e31), without the margin and with the input nets in its repair, routed
+from 1,051 violations to none in 20 passes with no DRT-1231; whether keeping the input nets out
+of the ECO's repair leads to the stop on ``entry_data[147]`` has not been tested.
 
 Release run
 -----------
@@ -103,7 +110,8 @@ top tree                   1,019
 top global route           2,084   no overflow; setup -12.2 ps at SS (ingress -11.6 on
                                    57 endpoints, internal -12.2 on 23), hold -3.1 ps at
                                    FF (3 scan, 1 ingress); 17 slew pins
-top detailed route         \-      running
+top detailed route         \-      running: 41,029, 12,477, 4,138 violations in its first
+                                   three passes, 198 at 05:39 UTC
 =========================  ======  ===================================================
 
 The commits after 9153eaf (0ab4326, 6ae3dbc) change ``flow/top/eco.tcl`` alone, which only the
