@@ -367,10 +367,14 @@ module admission_scheduler
       base_fits[e] = entry_pending[e] && tower_free[e] && !lower_blocking[e];
       share_hot[e] = 8'd1 << entry_share[e];
       share_fits_entry[e] = (share_hot[e] & share_fits) != '0;
-      eligible_next[e] = base_fits[e] && share_fits_entry[e] && power_fits[e];
+      // The entries marked failed and started in this clock are still pending in the state
+      // that the next clock's decisions read: the marked one is left out of the next start,
+      // though it still counts as a lower pending entry of its tower, and the started one
+      // is left out of the next never-fit check.
+      eligible_next[e] = base_fits[e] && share_fits_entry[e] && power_fits[e] && !mark_failed[e];
       never_fits_next[e] = entry_pending[e]
                            && (12'(entry_weight[e]) > power_budget || 5'(entry_share[e]) > share_budget)
-                           && !mark_failed[e];
+                           && !mark_failed[e] && !start_entry[e];
     end
 
     for (int g = 0; g < GROUPS; g++) begin

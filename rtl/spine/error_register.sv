@@ -11,7 +11,11 @@ module error_register
   input  logic [SLOTS-1:0]       clear_count,
   input  logic [15:0]            late_set,       // codes raised outside the slots of a beat
   input  logic [TOWERS-1:0]      watchdog_expired,
-  input  logic [15:0]            queue_lost,     // record losses, one clock after their event
+  // Record losses are known one clock after their event, when the event's codes are
+  // applied, and are applied with them: a slot record's loss in its slot's place, the loss
+  // of a start, never-fit or watchdog record after the slots.
+  input  logic [SLOTS-1:0]       slot_record_lost,
+  input  logic [15:0]            late_record_lost,
   output logic [15:0]            sticky,
   output logic [15:0]            discard_count
 );
@@ -70,11 +74,14 @@ module error_register
       if (error_seen[s]) begin
         sticky[pending_code[s]] = 1'b1;
       end
+      if (slot_record_lost[s]) begin
+        sticky[ERR_ERROR_LOST] = 1'b1;
+      end
       if (pending_issue) begin
         sticky = sticky & ~pending_clear[s];
       end
     end
-    sticky = sticky | pending_set;
+    sticky = sticky | pending_set | late_record_lost;
     sticky[ERR_WATCHDOG] = sticky[ERR_WATCHDOG] | (pending_watchdog != '0);
 
     count_cleared = pending_issue && pending_count_clear != '0;
@@ -97,7 +104,7 @@ module error_register
       sticky_q <= 16'd0;
       count_q <= 16'd0;
     end else begin
-      sticky_q <= sticky | queue_lost;
+      sticky_q <= sticky;
       count_q <= discard_count;
     end
   end

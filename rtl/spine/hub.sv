@@ -361,10 +361,11 @@ module hub
   logic [SLOTS-1:0]      slot_error;
   logic [SLOTS-1:0][2:0] slot_error_tower;
   logic [SLOTS-1:0][4:0] slot_error_entry;
-  logic                  error_lost;
+  logic [SLOTS-1:0]      slot_record_lost;
+  logic                  late_record_lost;
   logic                  start_lost;
   logic [15:0]           late_set;
-  logic [15:0]           queue_lost;
+  logic [15:0]           late_lost;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
@@ -375,9 +376,9 @@ module hub
     end
     late_set = 16'd0;
     late_set[ERR_NEVER_FITS] = failed_valid;
-    queue_lost = 16'd0;
-    queue_lost[ERR_ERROR_LOST] = error_lost;
-    queue_lost[ERR_START_LOST] = start_lost;
+    late_lost = 16'd0;
+    late_lost[ERR_ERROR_LOST] = late_record_lost;
+    late_lost[ERR_START_LOST] = start_lost;
   end
 
   error_register u_error_register (
@@ -390,7 +391,8 @@ module hub
     .clear_count   (clear_count),
     .late_set      (late_set),
     .watchdog_expired (watchdog_expired),
-    .queue_lost    (queue_lost),
+    .slot_record_lost (slot_record_lost),
+    .late_record_lost (late_lost),
     .sticky        (error_sticky),
     .discard_count (error_count)
   );
@@ -447,7 +449,8 @@ module hub
     .readback_sequence (readback_sequence),
     .readback_pop      (readback_pop),
     .readback_room     (readback_room),
-    .error_lost        (error_lost),
+    .slot_record_lost  (slot_record_lost),
+    .late_record_lost  (late_record_lost),
     .start_lost        (start_lost)
   );
 

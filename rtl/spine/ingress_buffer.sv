@@ -97,8 +97,8 @@ module ingress_buffer
   // Each slot's class and tower, the towers that the beat's stream words wait for, and
   // each slot's tile read by tower are decoded from the pins and written with the beat, so
   // that the issue decision of the next clock starts from flops. The descriptor pins sit
-  // next to their slot's command field. Only the stream towers, which need the descriptor
-  // alone, are merged over the slots ahead of the flops.
+  // next to their slot's command field. Only the stream towers are merged over the slots
+  // ahead of the flops.
   logic [SLOTS-1:0][CLASSES-1:0] pin_class;
   logic [SLOTS-1:0][TOWERS-1:0]  pin_tower_hot;
   logic [TOWERS-1:0]             pin_stream_towers;
@@ -122,10 +122,18 @@ module ingress_buffer
     assign pin_read_hot[s] = pin_tower_hot[s] & {TOWERS{pin_class[s][4]}};
   end
 
+  // Only a tower's first slot can wait for its pacing: a stream word after another slot for
+  // its tower is discarded as a second slot. An earlier stream word for the tower already
+  // puts the tower in the set, so only the earlier tile configuration words need leave it out.
+  logic [TOWERS-1:0] pin_config_towers;   // towers of the tile configuration words so far
+
   always_comb begin
     pin_stream_towers = '0;
+    pin_config_towers = '0;
     for (int s = 0; s < SLOTS; s++) begin
-      pin_stream_towers = pin_stream_towers | (pin_tower_hot[s] & {TOWERS{pin_class[s][0]}});
+      pin_stream_towers = pin_stream_towers
+                          | (pin_tower_hot[s] & ~pin_config_towers & {TOWERS{pin_class[s][0]}});
+      pin_config_towers = pin_config_towers | (pin_tower_hot[s] & {TOWERS{pin_class[s][3]}});
     end
   end
 

@@ -40,7 +40,8 @@ module record_queues
   output logic [7:0]             readback_sequence,
   input  logic                   readback_pop,
   output logic [SLOTS:1]         readback_room,    // bit k: at least k free places
-  output logic                   error_lost,
+  output logic [SLOTS-1:0]       slot_record_lost, // one clock after the event
+  output logic                   late_record_lost, // never-fit or watchdog record
   output logic                   start_lost
 );
 
@@ -204,7 +205,8 @@ module record_queues
     errors_kept_count = errors_total & error_free;
     errors_kept = {errors_kept_count[3], errors_kept_count[1] & !errors_kept_count[3],
                    (errors_kept_count[0] & !errors_kept_count[1]) | (errors_kept_count[2] & !errors_kept_count[3])};
-    error_lost = candidate != candidate_keep;
+    slot_record_lost = candidate[SLOTS-1:0] & ~candidate_keep[SLOTS-1:0];
+    late_record_lost = candidate[CANDIDATES-1:SLOTS] != candidate_keep[CANDIDATES-1:SLOTS];
 
     start_keep = ev_start && start_count != 4'(START_DEPTH);
     start_lost = ev_start && !start_keep;

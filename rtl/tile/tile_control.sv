@@ -45,7 +45,7 @@ module tile_control
   // TEST STATE
   logic [4:0]  entry;
   logic [15:0] pattern_count;
-  logic [15:0] header_count;
+  logic [16:0] header_count;                           // held at its maximum, never wraps
   logic        abort_command;
   logic        abort_watchdog;
   logic        test_active;                            // from start to the closing fold
@@ -79,8 +79,8 @@ module tile_control
       if (fold_end) begin
         test_active <= 1'b0;
       end
-      if (header) begin
-        header_count <= header_count + 16'd1;
+      if (header && header_count != '1) begin
+        header_count <= header_count + 17'd1;
       end
       if (abort) begin
         abort_watchdog <= abort_cause[0];
@@ -123,12 +123,14 @@ module tile_control
   logic                  count_mismatch;
 
   assign signatures_move = signatures_waiting & ~result_full;
-  assign count_mismatch = ({1'b0, header_count} != ({1'b0, pattern_count} + 17'd1));
+  // The count has one bit more than the pattern count, so that the largest pattern count
+  // plus its closing header matches, and a count past it does not wrap into a match.
+  assign count_mismatch = header_count != ({1'b0, pattern_count} + 17'd1);
 
   always_ff @(posedge clk) begin
     if (signatures_move) begin
       result_fields <= {entry, die_set, broadcast, abort_command, abort_watchdog, count_mismatch,
-                        header_count};
+                        header_count[15:0]};
       result_signature <= signature;
     end
   end
