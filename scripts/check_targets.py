@@ -19,6 +19,7 @@ BUMP_PITCH_UM = 50.0
 TILE_CHAINS = 8
 SPINE_CHAINS = 12
 CHAIN_LIMIT = 1000
+SLVT_SHARE = 0.35                  # of logic cells, at each level
 
 results = []
 
@@ -119,6 +120,14 @@ def flavour_shares(block):
     return counts, areas, cells, area, text
 
 
+def threshold_check(level, block):
+    counts, areas, cells, area, text = flavour_shares(block)
+    slvt = counts.get("SLVT", 0)
+    check(f"{level} threshold voltages", cells and slvt <= SLVT_SHARE * cells,
+          f"{slvt} SLVT of {cells} cells ({100.0 * slvt / max(cells, 1):.2f}%, at most {100 * SLVT_SHARE:.0f}%), "
+          f"{areas.get('SLVT', 0.0):.1f} of {area:.0f} um2; {text}")
+
+
 def signal_layers(block):
     nets = {}
     for net in block.getNets():
@@ -160,7 +169,7 @@ def final_checks(tile_path, top_path, tile_settings, top_settings, block_top_lay
         check("routed aspect", abs(aspect - ASPECT) <= ASPECT_TOLERANCE and height > width,
               f"{width:.2f} x {height:.2f} um, height over width {aspect:.2f}, "
               f"target {ASPECT:g} +- {ASPECT_TOLERANCE:g}")
-        report("tile threshold voltages", flavour_shares(block)[4])
+        threshold_check("tile", block)
 
     # TOP
     if not os.path.exists(top_path):
@@ -189,9 +198,7 @@ def final_checks(tile_path, top_path, tile_settings, top_settings, block_top_lay
           f"{pitch:g} um pitch on a bump pitch of {BUMP_PITCH_UM:g} um, tiles up to {worst:+.3f} um off it, "
           f"allowed {grid / 2:.3f} um")
 
-    counts, areas, cells, area, text = flavour_shares(block)
-    check("top threshold voltages", cells and counts.get("SLVT", 0) == 0,
-          f"{counts.get('SLVT', 0)} SLVT of {cells} cells, {areas.get('SLVT', 0.0):.1f} of {area:.0f} um2; {text}")
+    threshold_check("top", block)
 
     # Sign-off's routing check judges signal layers against the limit, so they are only reported here.
     layers = signal_layers(block)

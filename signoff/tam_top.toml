@@ -47,18 +47,14 @@ gds = "build/tam_tile/final.gds"
 lib = { slow = "build/tam_tile/views/tam_tile_ss.lib", typical = "build/tam_tile/views/tam_tile_tt.lib", fast = "build/tam_tile/views/tam_tile_ff.lib" }
 
 # RESET
+# The synchroniser's two flops have an asynchronous reset, so they stay out of the chains and
+# the pin clears them in shift as in func.
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
 to = ["u_reset_sync.stage1", "u_reset_sync.sync_rst_n"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "the block reset is asynchronous at the pin and asserts only the two flops of reset_sync, which release it on the clock"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n"]
-modes = ["shift"]
-reason = "in shift the synchroniser's scan flops take their scan inputs, so the reset pin reaches no register"
 
 # SCAN
 [[inserted]]

@@ -19,5 +19,24 @@ else
   failed=$((failed + 1))
 fi
 
+# Both levels must fail the threshold voltage share when SLVT cells pass 35%.
+if openroad -python -no_splash -exit tests/cases/check_targets/slvt_block.py "$scratch/slvt.odb" > "$scratch/slvt.log" 2>&1; then
+  output=$(python3 scripts/check_targets.py --final --tile-final "$scratch/slvt.odb" --top-db "$scratch/slvt.odb" 2>&1)
+  status=$?
+  if [ $status -eq 1 ] && grep -q "FAIL  tile threshold voltages" <<< "$output" \
+      && grep -q "FAIL  top threshold voltages" <<< "$output"; then
+    echo "PASS  SLVT over 35%: $(grep 'FAIL  top threshold voltages' <<< "$output")"
+    passed=$((passed + 1))
+  else
+    echo "FAIL  SLVT over 35%: exit $status"
+    grep "threshold" <<< "$output"
+    failed=$((failed + 1))
+  fi
+else
+  echo "FAIL  SLVT over 35%: the test database could not be written"
+  tail -n 5 "$scratch/slvt.log"
+  failed=$((failed + 1))
+fi
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
