@@ -249,9 +249,9 @@ rather than a failure we saw, and carry the severity of that failure.
        rebuilt ``split_adder`` are each proved equal to plain arithmetic with a Yosys
        equivalence run on the unit. The share test is small enough to check
        exhaustively.
-     - bench budgets, extended with a power budget and a share budget each written
-       below the running sum while a pending entry's weight or share fits the wrapped
-       room, and held until the tests drain
+     - bench admission, with a power budget and a share budget each written below the
+       running sum while a pending entry's weight or share fits the wrapped room, and
+       held until the tests drain
    * - T4
      - The power sum now exists twice, as the carry-save pair and as the register read
        at 0x24 that is loaded from its next state. A path that updates one and not
@@ -264,8 +264,9 @@ rather than a failure we saw, and carry the severity of that failure.
      - Read 0x24 in the clock of and the clock after each of those events, and in a
        clock where a start meets a release on another tower. The bench also asserts
        that the register equals the sum of the carry-save pair in every clock.
-     - bench limits (reads at every release boundary), the new assertion in every
-       run
+     - bench admission (reads at every release boundary). The assertion on the
+       carry-save pair is not run, since it would reach inside the design
+       (Verification note, Review coverage)
    * - T5
      - The scheduler marks never-fit entries from S(c-1) in clock c, and with the
        registered choice the start in clock c also uses S(c-1). Entry 0 of weight 200
@@ -278,20 +279,21 @@ rather than a failure we saw, and carry the severity of that failure.
      - medium
      - The choice made in clock c-1 leaves out the entry marked in that clock, so a
        code 6 is final. The Admission section states this, and the model follows.
-     - bench budgets (budget raised in the beat after an entry that cannot fit, and
+     - bench admission (budget raised in the beat after an entry that cannot fit, and
        the sums read once the tower is idle)
    * - T6
      - The Reset section puts the whole block in reset from the first clock edge at
        which the pin is low, but a tile takes its reset from a station register, so
-       its elevator outputs move for at least one clock after that edge. The count is
-       not given, so neither the model nor the bench fixes it. The first round changed
-       the stations' reset, and the stage left out (T7) would add one more clock. An
-       extra strobe after a reset shifts the stacked dies' wrapper chains once more.
+       its elevator outputs move for at least one clock after that edge. The first
+       round changed the stations' reset, and the stage left out (T7) would add one
+       more clock. An extra strobe after a reset shifts the stacked dies' wrapper chains
+       once more.
      - medium
-     - The Reset section gives, for the stations and tiles, the last clock after the
-       pin is sampled low in which ``elv_up``, ``elv_strobe``, ``elv_capture`` and the
-       return chain can still move, and the clock in which each leaves reset.
-     - bench reset, with elevator events compared clock by clock through the reset
+     - The Interface note (Reset) gives the clocks after that edge in which
+       ``elv_up``, ``elv_strobe`` and ``elv_capture`` can still move, and the clock
+       from which ``ing_tready`` and ``egr_tvalid`` are low.
+     - not covered: the bench neither models nor checks the elevator ports in reset
+       (Verification note, Review coverage)
    * - T7
      - The stations' reset (+15 ps placed over 800 um) was left out because a register
        stage would move T0. With the route loss of T1 this path is likely to fail once
@@ -345,9 +347,10 @@ rather than a failure we saw, and carry the severity of that failure.
        enable would change the sum that test software reads, while admission still
        uses the carry-save pair.
      - low
-     - The Interface note discards such a write and reports it as code 3 (reserved
-       address), and the model follows.
-     - bench errors (a write to each of 0x24 to 0x26 from each slot, then a read)
+     - The Interface note (Spine address map) gives the outcome, and the model
+       follows.
+     - bench errors (one write to 0x24 from slot 0, then a read); no run writes 0x25
+       or 0x26 or writes 0x24 from another slot
 
 We found nothing wrong in the following items:
 
@@ -446,7 +449,7 @@ run that measures the row.
        over the slots the entry would take the OR of both words.
      - high
      - None needed for this change. The configuration decoder gives the write to the
-       last of them, as the Interface's slot order states, and the change leaves the
+       last of them, as the Interface note (Ingress) states, and the change leaves the
        write side as it was. The slots run now writes entries from two and from four
        slots of a beat and reads them back. A decoder that ORs the words or keeps the
        first fails it (Verification, Runs).

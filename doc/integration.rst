@@ -237,11 +237,10 @@ reset ends).
 The reset clears the control flops, valid bits and tables of both levels. The schedule
 empties, the power budget returns to 0xFFF, the share budget to 16 and the watchdog limit to
 0 (off), records in flight are lost, and the tiles clear their tables and MISRs. Data
-pipeline flops are not reset, because a reset valid bit qualifies every use of them. The
-Interface note (Reset) does not give the last clock in which ``elv_up``, ``elv_strobe`` and
-``elv_capture`` can still move after the pin is sampled low. A tile takes its reset from a
-station register, so they move for at least one clock after that edge (Design review note,
-Third review, T6).
+pipeline flops are not reset, because a reset valid bit qualifies every use of them. A tile
+takes its reset from a station register, so ``elv_up``, ``elv_strobe`` and ``elv_capture``
+can still move for a few clocks after the pin is sampled low. The Interface note (Reset)
+gives those clocks.
 
 Scan
 ----
@@ -403,7 +402,6 @@ Also open:
 * Hub timing at placement. The second timing round placed at +1.8 ps at SS with an ingress
   band of 74 rows and at -47.8 ps with 58 (run hub-timing-2). The current flow's settings
   give the band 74 rows again.
-* The last clock in which the elevator outputs move after the reset pin falls (T6, above).
 * The sign-off power sources: ``scripts/bump_sources.py`` on the feed points of run
   top-back-end-25's grid gives the committed ``signoff/tam_top.bumps.toml`` exactly.
 * The VDD and VSS pins of the top's abstract LEF have not been checked.

@@ -128,7 +128,8 @@ bits       field
 =========  =============================================================================
 
 All other bits are ignored. Abort takes the entry number as its address and the
-spine as target. A start word, or an abort aimed at a tile, coming in on the ingress
+spine as target. An abort whose address is not an entry (0x18 and up) is reserved
+(code 3). A start word, or an abort aimed at a tile, coming in on the ingress
 is reserved. Start and abort words are only made by the hub, for the tiles (see
 control words). A reserved op or target, or an address outside the maps below, is
 discarded and reported (error code 3).
@@ -155,13 +156,15 @@ address        r/w   content
 0x20           r/w   power budget, bits 11:0, reset 0xFFF
 0x21           r/w   share budget, bits 4:0, reset 16
 0x22           r/w   watchdog limit, bits 15:0, reset 0 (0 disables the watchdog)
-0x23           r/w   error register: sticky bits 15:0, discarded-word count 47:32.
-                     A write of 1 to a sticky bit clears it; a write with bit 63
-                     set clears the count.
+0x23           r/w   error register: sticky bits 15:0, discarded-word count 47:32,
+                     wrapping from 0xFFFF to 0. A write of 1 to a sticky bit
+                     clears it; a write with bit 63 set clears the count.
 0x24           r     running sums: power 11:0, share 20:16
 0x25           r     cycle counter, bits 31:0
 0x26           r     tower state: bit t running, bit 8+t draining
 =============  ====  ===========================================================
+
+A write to 0x24 to 0x26 is discarded and reported (code 3).
 
 Schedule entry word:
 
@@ -177,6 +180,9 @@ bits       r/w   field
 38:36      r/w   stream share, in quarter slots a clock (direct uses 4, broadcast 1)
 15:0       r/w   pattern count
 =========  ====  ================================================================
+
+Bits that the entry word or a register does not name are ignored on a write and read
+as 0, and the state field is ignored on a write.
 
 An entry is written only while it is empty, done or failed. A write to a pending or
 running entry is discarded and reported (error code 5). A reset makes every entry
@@ -223,7 +229,9 @@ record                  words     rest of the header, then the words that follow
 start                   1         51:48 die set, 47 mode, 31:0 timestamp of the admission clock
 done                    5         51:48 die set, 47 mode, 46 aborted by command,
                                   45 watchdog, 44 header count mismatch,
-                                  43:28 headers received; then the MISRs of dies 0, 1, 2, 3
+                                  43:28 headers received, low 16 bits of a count
+                                  that stops at 0x1FFFF; then the MISRs of dies
+                                  0, 1, 2, 3
 error                   1         51:48 code, 47:46 slot (0 where none), 31:0 timestamp
 read-back               2         51 target (0 spine, 1 tile), 15:0 address; then the data
 ======================  ========  ===============================================================
@@ -253,12 +261,14 @@ for pacing.
 Each discarded word adds one to the discarded-word count (codes 1 to 4). Codes 1 to 7
 each make one error record, in the clock of the event, several in slot order when a
 beat has several. The hub keeps three record queues: errors (four records), starts
-(eight) and spine read-backs (four). An error that finds its queue full sets bit 8
-and makes no record. A start always happens, and a start record that finds its queue
-full is lost and sets bit 9.
+(eight) and spine read-backs (four). After the queues, the egress holds up to three
+more record words (a buffer of two and its output register). An error that finds its
+queue full sets bit 8 and makes no record. A start always happens, and a start record
+that finds its queue full is lost and sets bit 9.
 
 The tile writes 0 into the tower field of its headers, and its station puts in the
-tower number. A tile read-back has entry 31.
+tower number. A tile read-back has entry 31. A spine read-back has tower 0 and
+entry 31.
 
 Records from one tower keep their order, and so do the hub's own records (start,
 error, spine read-back). Hub records made in one clock are queued in this order:
@@ -286,7 +296,9 @@ wait. A slot waits for:
   it;
 * room: a read, until its answer has room (a spine read needs a free place in the
   hub's read-back queue, a tile read needs that tower to have no read outstanding;
-  a tile read is outstanding until its record reaches the hub).
+  a tile read is outstanding until its record reaches the hub). A read with a
+  reserved target, address or descriptor bit needs no room. Any other read waits for
+  room even if it is then discarded (codes 2 and 4).
 
 When the beat issues, every slot takes effect in that clock (the issue clock i), in
 slot order:
@@ -296,10 +308,11 @@ slot order:
 * A header or data word for a tower that is not running is discarded (code 1). A
   tower whose start is decided in clock i is not yet running in clock i.
 * A second slot for a tower already addressed by an earlier slot of the beat is
-  discarded (code 2), whatever its kind. Idle slots and spine configuration words
-  address no tower.
+  discarded (code 2), whatever its kind. Idle slots, reserved slots and spine
+  configuration words address no tower.
 * A configuration word for the spine acts in clock i (write or abort) or answers
-  into the record queue (read).
+  into the record queue (read). Writes of one entry in one beat are each judged on
+  S(i), and the last one stands.
 * A configuration word for a tile goes to that tower like a stream word, if the
   tower is neither running nor draining and its start is not decided in clock i.
   Otherwise it is discarded (code 4).
@@ -329,19 +342,26 @@ share to the sums, sends the start control word on the tower's ``str_`` port (se
 by the tile in clock c + 2 + floor(t/2)), queues a start record with timestamp c,
 and clears the tower's watchdog count, all in S(c+1). Each lower pending entry is
 then passed over once. An entry passed over eight times is blocking until it starts.
-A write of budgets therefore governs starts from the second clock after it.
+A write of budgets therefore governs starts from the second clock after it. A write of
+an entry clears its pass-over count.
 
 In every clock the lowest pending entry whose weight exceeds the power budget, or
 whose share exceeds the share budget, in S(c-1) is marked failed in clock c and
-reported (code 6). An entry is marked and reported once.
+reported (code 6). An entry is marked and reported once. The entry marked in clock c
+is left out in clock c+1, so the next entry that can never fit is marked then. The
+never-fit check of clock c also leaves out the entry whose start was decided in clock
+c-1. The entry marked in clock c-1 does not start in clock c, though it still counts
+in that choice as a lower pending entry of its tower, and as a blocking one if it is
+blocking. A code 6 is therefore final.
 
 A tower's test ends in the issue clock i of its word with the last flag, or in the
 clock of an abort. Its share is released and the entry becomes done (failed for an
 abort) in S(i+1). The tower is draining from then until S(i+1+DRAIN_CLOCKS), when its
 weight is released. A tower is idle when it is neither running nor draining and at
 most one of its done records has not yet left its tile, counting the one just ended.
-While every record leaves its tile before the same tower's next test ends, starts
-depend on the stream alone.
+A done record counts as out of its tile in S(L+9), where L is the clock in which the
+station takes its last word at the tile's ``res_`` port. While every record leaves its
+tile before the same tower's next test ends, starts depend on the stream alone.
 
 Abort and watchdog
 ~~~~~~~~~~~~~~~~~~
@@ -357,7 +377,9 @@ With a limit L > 0, a test started in clock c, or fed its last word so far in cl
 with no word issued in clocks c+1 to c+L expires in clock c+L: its test ends as for an abort, the entry is failed,
 and the hub reports code 7. The abort word reaches the tile in that clock plus
 2 + floor(t/2), with cause watchdog (and command, if an abort command met it in the
-same clock, which then reports no code 5).
+same clock, which then reports no code 5). A nonzero limit written below a running
+tower's count expires its test in the clock after the write issues, unless a word for
+that tower issues in that clock.
 
 Tile
 ----
@@ -376,9 +398,9 @@ follows.
   test.
 * Data with the last flag: its shift cycles, then the test ends.
 
-Headers and data words between tests shift nothing, are not counted and leave the
-current mapping as it is. Strobe delays above DESKEW_DEPTH-1 act as DESKEW_DEPTH-1,
-like the lane delays.
+Headers and data words between tests shift nothing and are not counted. They, and a
+start, leave the current mapping as it is. Strobe delays above DESKEW_DEPTH-1 act as
+DESKEW_DEPTH-1, like the lane delays.
 
 Elevator timing. The stimulus of a shift cycle in pipeline clock p is on ``elv_up[l]``
 in clock p + 1 + U(l), where U(l) is lane l's up delay. A lane is 0 in every clock in
@@ -413,11 +435,12 @@ Test end. The last word's final shift cycle, or the abort's slot, ends the test 
 the fold of pipeline clock p + 3 + R. In the next clock the four signatures move to
 the result buffer if it is free, else they wait in the MISRs until it is. The done
 record's header count mismatch is set when the headers received differ from the
-pattern count plus one (the closing header).
+pattern count plus one (the closing header), judged on a count that does not wrap.
 
-Result port. The done record and a read-back leave on ``res_``, a record at a time,
-a waiting read-back first. A tile read is answered in the clock after it enters the
-pipeline.
+Result port. The done record and a read-back leave on ``res_``. When the port is
+free, the tile begins the next record at once, a waiting read-back first, and sends it
+whole, whether or not ``res_ready`` is high. A tile read is answered in the clock after
+it enters the pipeline.
 
 Reset
 -----
@@ -432,3 +455,8 @@ every use of them. When ``rst_core_n`` is first sampled high at the end of clock
 first high in clock r + DESKEW_DEPTH + 14 (T0), once every station and tile has left
 reset and the tiles' delay lines have been flushed, and a beat is taken in that first
 clock.
+
+If E is the first clock edge at which the pin is low, ``ing_tready`` and
+``egr_tvalid`` are low from clock E. ``elv_up`` can still move in clocks E to E+2 and
+is 0 from clock E+3, and ``elv_strobe`` and ``elv_capture`` can still move in clocks E
+and E+1 and are 0 from clock E+2.

@@ -3,7 +3,7 @@ Verification
 
 The block is verified by one self-checking top-level testbench (``tb/``) that drives
 ``tam_top`` at its ports, against cases written by the reference model
-(``model/``). The model follows ``doc/interface.rst`` clock by clock. It predicts the
+(``model/``). The model follows the Interface note clock by clock. It predicts the
 elevator traffic of every tower, the MISR signatures, the start cycles and the error
 records, and writes each case into ``tests/cases/NAME/``. The tile's own sign-off
 configuration uses the same bench, with the tile of tower 0 as its instance.
@@ -91,8 +91,11 @@ plusargs               what the run does
                        to a running tower, an entry that can never fit, a short
                        pattern count, a stream that stops mid-test (watchdog), an
                        abort in slot 0, a watchdog limit written below a running
-                       tower's quiet count, and four expiries each in the issue
-                       clock of a beat with two discarded headers
+                       tower's quiet count, four expiries each in the issue
+                       clock of a beat with two discarded headers, error and
+                       start records lost while the egress is held, each read
+                       back from 0x23 in the next clock, and 65,536 and 65,537
+                       headers under pattern counts of 0xFFFF and 0
 +test=egress           egress held off and random ``egr_tready`` while tests end,
                        with reads of spine and tile tables, and six tile reads
                        queued on one tower behind its held done record
@@ -119,15 +122,17 @@ plusargs               what the run does
                        each slot, aborts of idle entries of odd towers from
                        every slot (code 5 with the entry's tower), and
                        broadcast words of every tower held by pacing in slot 3
-                       behind direct words in slots 0 to 2, and entries written
-                       from two or four slots of one beat
+                       behind direct words in slots 0 to 2, entries written
+                       from two or four slots of one beat, and discarded words
+                       for a paced broadcast tower that must not wait
 +test=admission        budgets written below the running power and share sums,
                        with entries that fit only a wrapped room, reads of the
                        running sums and tower state around every kind of
                        release, starts in the clock after an abort or an expiry,
                        entries held behind a lower pending entry of their tower,
-                       and an entry marked never-fit in the clock before a
-                       budget raise
+                       entries marked never-fit in the clock before a budget
+                       raise, which must not start, and an entry started in the
+                       clock before a budget cut, which must not be marked
 =====================  ============================================================
 
 In the limits run, towers 0 to 2 hold their weights on stopped streams while the entry of
@@ -148,6 +153,49 @@ that entry must not start. A decoder that ORs the words, or keeps the first one,
 another word at the first read-back. With either fault in the configuration decoder the
 other runs still pass. The beats are placed in the slots run rather than in a run of their
 own, because the sign-off bench check takes at most twelve runs.
+
+After those beats the slots run gives a broadcast tower a data word, and the next beat
+carries a tile configuration word for the same tower (code 4) and then a stream word for it
+(code 2). This is done with a data word in slots 1 and 2 and with a header in slots 0 and 3.
+Neither word reaches the tower, so the beat must issue in the clock after the data word
+instead of waiting for the tower's pacing.
+
+The admission run ends with the cases in which a start and a never-fit mark meet, where a
+code 6 must be final:
+
+* Entry 5 (weight 100) starts in the clock before a power budget of 50 takes effect. The
+  never-fit check of the next clock must leave it out, so it runs to done, and a write of it
+  while it runs is refused (code 5). In a second round entry 6 (weight 200) is pending beside
+  it and must be the entry marked in that clock.
+* Entry 7 (weight 100) is marked under a budget of 50 in the clock before a raise to 0xFFF
+  takes effect, and must not start. Entry 9 of the same tower, written in the same beat,
+  starts one clock later than it would without the marked entry, because the marked entry
+  still counts as a lower pending entry of its tower in that choice.
+
+In the errors run the egress is held from the clock after the last word of a test on
+tower 0, so that its five-word done record stops part way out and no hub record can pass
+it. The hub queues then hold exactly the four error records and eight start records that
+the Interface note (Records) gives, and the model keeps them itself. Thirty beats of four
+data words for idle towers fill the error queue. A read of 0x23 then issues in the clock
+after each of these losses:
+
+* a code 1 record (bit 8 set);
+* a watchdog record in a clock whose beat clears bit 8, which the loss sets again after
+  the slots;
+* a start record in a clock whose beat clears bit 9, with seven held tests and the expired
+  test's start filling the start queue.
+
+A code 1 record lost in slot 0 of a beat that clears bit 8 in slot 1 must leave bit 8
+clear, which the read after it checks. The four read-backs fill their own queue, so that
+none waits. The model refuses a case with a hub record in the 40 clocks before the hold or
+the 200 clocks after it, or with a tower that ends two tests while the egress is held.
+
+The errors run ends with two direct tests on tower 0 with headers alone before the last
+data word: 65,536 headers under a pattern count of 0xFFFF, which must match, and 65,537
+under a pattern count of 0, which must not. The done records carry the low 16 bits of the
+count (0 and 1). The tests use tower 0 so that the tile's sign-off runs them through its
+own instance, and they are placed in the errors run because the top's bench takes at most
+twelve runs. They take 131,075 beats, so the bench holds up to 262,144.
 
 The shift rate is measured inside the shift phases: for each measured tower, the
 shift cycles on ``elv_strobe`` divided by the clocks from the first to the last
@@ -199,11 +247,11 @@ sign-off:
   read-back before it has reached the hub. A read released early by the done record
   ahead of it reaches the tile while the earlier answer is still there, and a read-back
   is lost or carries the wrong data.
-* S3: the watchdog limit rewritten in the errors run. A limit written below a tower's
-  quiet count expires the test in the clock after the write issues. An expiry of
-  tower 0 shares its clock with two code 1 records, so its record is the third one
-  queued in that clock. This is done four times, so that the record lands once in
-  each place of the error queue.
+* S3: the watchdog limit rewritten in the errors run below a tower's quiet count, so
+  that the test expires in the clock that the Interface note (Abort and watchdog)
+  gives. An expiry of tower 0 shares its clock with two code 1 records, so its record
+  is the third one queued in that clock. This is done four times, so that the record
+  lands once in each place of the error queue.
 
 The budgets run also checks that a spine read returns the value at the start of its
 issue clock when its beat waits, because the write in the same beat must not act
@@ -224,11 +272,11 @@ Five rows of the third review are run in the admission run, and T10 in the reset
   watchdog expiry, the reads fall one and two clocks after the event, because the generator
   never puts two kinds of hub record in one clock. After an expiry 0x23 is read too, with its
   sticky bits cleared beforehand.
-* T5. Entry 0 of weight 200 is written pending under a power budget of 100, and the next
-  beat raises the budget to 300. As the Admission section reads, the entry is marked failed
-  (code 6) two clocks after its write issues and still starts in the next clock, because the
-  start is chosen from a state in which it was pending. With the raise one beat later only
-  the code 6 record is made. The sums and the entry are read once the tower is idle.
+* T5. Entry 0 of weight 200 is written pending under a power budget of 100, and a later
+  beat raises the budget to 300, once in the next beat and once in the beat after. By the
+  Interface note (Admission), the entry is marked failed (code 6) two clocks after its
+  write issues and does not start, so only the code 6 record is made. The sums and the
+  entry are read once the tower is idle.
 * T9. A start is due in the clock after an abort, and again after a watchdog expiry, on
   another tower, for the tower pairs 7 and 0, 0 and 7, and 3 and 4. The start record and
   the first shifts of the started tower are compared clock by clock.
@@ -240,11 +288,11 @@ The admission run also answers a mutant survivor that hid entry 15 from the pend
 of tower 6. For towers 6, 1, 3 and 7 an entry of weight 0 must wait behind a lower pending
 entry of its tower that waits for power, while an entry on tower 5 starts at once.
 
-The bench cannot run two of the rows. T6 needs the last clock in which the elevator outputs
-can move after the reset pin is sampled low, which the Interface note does not give, so the
-bench neither models nor checks those ports in reset. The assertion of T4 that 0x24 equals
-the carry-save pair in every clock would reach inside the design, which the bench must not
-do. The reads above check the pair's effect at the ports instead.
+The bench does not run two of the rows. The Interface note (Reset) gives the clocks in
+which the elevator outputs can still move after the reset pin is sampled low, but the bench
+neither models nor checks those ports in reset, so T6 is not covered. The assertion of T4
+that 0x24 equals the carry-save pair in every clock would reach inside the design, which
+the bench must not do. The reads above check the pair's effect at the ports instead.
 
 Equivalent mutants
 ------------------

@@ -8,7 +8,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from tam_model import (  # noqa: E402
     ADDR_CYCLES, ADDR_ERRORS, ADDR_LIMIT, ADDR_POWER, ADDR_SHARE, ADDR_SUMS, ADDR_TIMING, ADDR_TOWERS, ADDR_UP,
-    ADDR_STATIC_MASK, ADDR_MAPPING, ADDR_DIE, ADDR_DOWN, DIES, ENTRIES, KIND_CONFIG, KIND_DATA, KIND_HEADER, LANES,
+    ADDR_STATIC_MASK, ADDR_MAPPING, ADDR_DIE, ADDR_DOWN, DIES, DONE, ENTRIES, ERR_ERROR_LOST, ERR_START_LOST,
+    HOLD_QUIET, KIND_CONFIG, KIND_DATA, KIND_HEADER, LANES,
     MASK64, MAPPINGS, OP_ABORT, OP_READ, OP_WRITE, PENDING, REPO, SLOTS, TARGET_SPINE, TARGET_TILE, TIMESTAMP, TOWERS,
     Beat, Hub, Stack, broadcast_word, config_word, decode_slot, descriptor, direct_word, entry_word,
     read_deskew_depth, run_tiles, tile_table_writes,
@@ -255,14 +256,16 @@ class Program:
         return any(not state.idle(t, self.clock) for t in range(TOWERS))
 
     def settle(self, limit=20000):
+        deadline = self.clock + limit
         while self.busy():
-            if self.clock > limit:
+            if self.clock > deadline:
                 raise RuntimeError(f"{self.name}: did not settle by clock {self.clock}")
             self.step()
 
     def wait_start(self, entry, limit=20000, since=0):
+        deadline = self.clock + limit
         while self.start_of(entry) is None or self.start_of(entry) < since:
-            if self.clock > limit:
+            if self.clock > deadline:
                 raise RuntimeError(f"{self.name}: entry {entry} never started")
             self.step()
         return self.start_of(entry)
@@ -355,6 +358,8 @@ class Program:
             segment_events.sort()
             self.check_hub_order(hub)
             self.check_reads(hub)
+            if hub.hold is not None:
+                self.check_hold(hub, tiles)
             if index < len(self.segments) - 1:
                 late = [r for r in segment_records if r.clock > reset_clock - 40]
                 late_events = [e for e in segment_events if e[0] > reset_clock - 8]
@@ -387,11 +392,32 @@ class Program:
             if record.kind[0] == "error":
                 errors[record.clock] = errors.get(record.clock, 0) + 1
         # The error queue holds four records and shares egress with the towers, so a case keeps
-        # at most three error records in any twelve clocks to avoid losing one (code 8).
+        # at most three error records in any twelve clocks to avoid losing one (code 8). While
+        # the egress is held the model keeps the queues itself.
+        if hub.hold is not None:
+            first, blocked, released = hub.hold
+            early = [r.clock for r in hub.records if first - 40 <= r.clock < first]
+            if early:
+                raise RuntimeError(f"{self.name}: hub records in clocks {early} just ahead of the hold")
+            errors = {c: n for c, n in errors.items() if not blocked <= c < released}
         clocks = sorted(c for c, n in errors.items() for _ in range(n))
         for index in range(len(clocks) - 3):
             if clocks[index + 3] - clocks[index] < 12:
                 raise RuntimeError(f"{self.name}: error records too dense from clock {clocks[index]}")
+
+    # The first tile record made in the hold must stop part way out of the egress ahead of every
+    # hub record, so it is made after the hold starts and well before the hub records begin.
+    # A tower with a done record held may end one test more, but not start after a second.
+    def check_hold(self, hub, tiles):
+        first, blocked, released = hub.hold
+        if released is None:
+            raise RuntimeError(f"{self.name}: the egress hold from {first} is never released")
+        made = sorted(r.clock for tile in tiles for r in tile.records if first - 40 <= r.clock < blocked)
+        if not made or made[0] < first + 2 or made[0] > blocked - 30:
+            raise RuntimeError(f"{self.name}: tile records in clocks {made} do not block the egress at {blocked}")
+        ends = [tower for clock, _, tower, _ in hub.ends if first <= clock < released]
+        if len(ends) != len(set(ends)):
+            raise RuntimeError(f"{self.name}: a tower ends two tests while the egress is held")
 
     def check_reads(self, hub):
         if not self.flags & FLAG_EXACT:
@@ -737,6 +763,84 @@ def errors():
                   (descriptor(KIND_CONFIG), config_word(OP_WRITE, TARGET_SPINE, ADDR_ERRORS, (1 << 63) | 0x2)),
                   (descriptor(KIND_DATA, 7), 0)], program.clock + 16)
     program.run_for(30)
+
+    # RECORDS LOST WHILE THE EGRESS IS HELD
+    # The egress is held from the last word of a test on tower 0, so its done record stops part
+    # way out and no hub record can follow it. The queues then keep exactly four errors and
+    # eight starts. Each loss below must show in a read of 0x23 in the next clock: a code 1
+    # record, a watchdog record whose clock also clears bit 8 in its beat, and a start record
+    # whose clock clears bit 9. A loss in slot 0 of a beat that clears bit 8 in slot 1 must
+    # leave bit 8 clear.
+    def spine_slot(op, address, value=0):
+        return (descriptor(KIND_CONFIG), config_word(op, TARGET_SPINE, address, value))
+
+    def expect(condition, text):
+        if not condition:
+            raise RuntimeError(f"{program.name}: {text}")
+
+    program.spine_write(ADDR_LIMIT, 0)
+    program.schedule(18, 0, 0xF, 0, 20, 4, 1)
+    program.test(18, 0, 0, program.test_words(0, 0, 1, 64, 8))
+    while program.end_of(18) is None:
+        program.step()
+    first = program.end_of(18) + 1
+    blocked = first + 60
+    program.hub.hold = (first, blocked, None)
+    program.flags |= FLAG_HOLD
+    program.run_until(first)
+
+    at = blocked
+    for index in range(30):
+        program.beat([(descriptor(KIND_DATA, tower), 0) for tower in range(4)], at + index)
+    program.beat([spine_slot(OP_WRITE, ADDR_ERRORS, (1 << 63) | 0xFFFF)], at + 30)
+    program.beat([(descriptor(KIND_DATA, 4), 0)], at + 32)
+    program.beat([spine_slot(OP_READ, ADDR_ERRORS)], at + 33)
+    program.beat([(descriptor(KIND_DATA, 5), 0), spine_slot(OP_WRITE, ADDR_ERRORS, 1 << ERR_ERROR_LOST)], at + 40)
+    program.beat([spine_slot(OP_READ, ADDR_ERRORS)], at + 44)
+
+    # watchdog expiry, twelve clocks after a start with no word
+    program.spine_write(ADDR_LIMIT, 12, at + 48)
+    program.schedule(19, 6, 0xF, 0, 20, 4, 1, at + 52)
+    expiry = at + 53 + 2 + 12
+    program.beat([spine_slot(OP_WRITE, ADDR_ERRORS, 1 << ERR_ERROR_LOST)], expiry - 1)
+    program.beat([spine_slot(OP_READ, ADDR_ERRORS)], expiry)
+    program.spine_write(ADDR_LIMIT, 0, expiry + 4)
+    program.run_until(expiry + 8)
+    expect(program.end_of(19) == expiry, f"watchdog expiry at {program.end_of(19)}, expected {expiry}")
+
+    # seven held tests fill the start queue, and tower 6 starts again once it has drained
+    for entry, tower in enumerate((0, 1, 2, 3, 4, 5, 7)):
+        program.schedule(entry, tower, 0xF, 0, 20, 1, 1)
+    program.run_until(max(program.clock + 24, program.hub.state.drain_end[6]))
+    write = program.clock + 1
+    program.schedule(7, 6, 0xF, 0, 20, 1, 1, at=write - 1)
+    program.beat([spine_slot(OP_WRITE, ADDR_ERRORS, 1 << ERR_START_LOST)], write + 1)
+    program.beat([spine_slot(OP_READ, ADDR_ERRORS)], write + 2)
+    program.run_until(write + 8)
+    kept = [r.kind[1] for r in program.hub.records if r.kind[0] == "start" and r.clock >= blocked]
+    expect(program.start_of(7) == write + 2 and len(kept) == 8 and 7 not in kept,
+           f"entry 7 written at {write} started at {program.start_of(7)}, start records {kept}")
+
+    released = program.clock + 4
+    program.hub.hold = (first, blocked, released)
+    program.hold = (first, released - first)
+    for entry in range(8):
+        program.abort(entry, at=released + 4 * entry)
+    program.run_until(released + HOLD_QUIET)
+    program.settle()
+    reads = [clock for clock, tower, address in program.hub.reads if address == ADDR_ERRORS and clock > blocked]
+    expect(reads[:4] == [at + 34, at + 45, expiry + 1, write + 3], f"error register reads at {reads}")
+
+    # HEADER COUNT AT THE LARGEST PATTERN COUNT
+    # Tower 0 takes 65,536 headers under a pattern count of 0xFFFF, which must match, and
+    # 65,537 under a pattern count of 0, which must not. The done records carry the low 16 bits
+    # of the count (0 and 1). The headers have no capture, to keep the elevator quiet.
+    for entry, count, headers in ((16, 0xFFFF, 0x10000), (17, 0, 0x10001)):
+        program.schedule(entry, 0, 0xF, 0, 20, 4, count)
+        words = [(descriptor(KIND_HEADER, 0), 0, 1, ())] * headers
+        words.append((descriptor(KIND_DATA, 0, 1), direct_word(rng.getrandbits(64), 0), 1, ()))
+        program.test(entry, 0, 0, words)
+        program.settle(limit=headers + 20000)
     close(program)
     return program
 
@@ -1260,6 +1364,24 @@ def slots():
         if read != write + 1 or started != ([write + 2] if pending else []):
             raise RuntimeError(f"{program.name}: entry {entry} written at {write}, read at {read}, "
                                f"started at {started}")
+
+    # DISCARDED WORDS BEHIND A PACED DATA WORD
+    # The beat after a data word of a broadcast tower carries a configuration word for that
+    # tower (code 4) and then a stream word for it (code 2). Neither reaches the tower, so the
+    # beat must issue in the clock after the data word and not wait for pacing.
+    for entry, tower, positions, kind in ((2, 2, (1, 2), KIND_DATA), (3, 5, (0, 3), KIND_HEADER)):
+        program.schedule(entry, tower, 0xF, 1, 10, 1, 2)
+        stream = program.test(entry, tower, 1, program.test_words(tower, 1, 2, 16, 4))
+        program.wait_start(entry)
+        while stream.index < 4 or stream.last_data_present != program.clock - 1:
+            program.step()
+        issue = program.clock
+        beat = [(0, 0)] * SLOTS
+        beat[positions[0]] = (descriptor(KIND_CONFIG, tower), config_word(OP_WRITE, TARGET_TILE, ADDR_STATIC_MASK, 0))
+        beat[positions[1]] = (descriptor(kind, tower), direct_word(rng.getrandbits(64), 0) if kind == KIND_DATA else 0)
+        program.beat(beat, issue)
+        program.settle()
+        expect_errors(program, issue + 1, [(4, tower), (2, tower)])
     close(program)
     return program
 
@@ -1297,6 +1419,9 @@ def admission():
 
     def read_slot(address):
         return (descriptor(KIND_CONFIG), config_word(OP_READ, TARGET_SPINE, address))
+
+    def spine_entry(number, word):
+        return (descriptor(KIND_CONFIG), config_word(OP_WRITE, TARGET_SPINE, number, word))
 
     def expect(condition, text):
         if not condition:
@@ -1474,10 +1599,10 @@ def admission():
 
     # NEVER-FIT MARK IN THE CLOCK BEFORE A BUDGET RAISE
     # Entry 0 is written pending under a budget of 100 and the next beat raises the budget to
-    # 300. It is marked failed (code 6) from the state before the raise, and the choice of the
-    # clock after uses the raised budget while the entry is still pending there, so it also
-    # starts. With the raise one beat later the mark alone is made. The sums and the entry are
-    # read once the tower is idle.
+    # 300. It is marked failed (code 6) from the state before the raise. The choice of the
+    # clock after reads the raised budget with the entry still pending, but the marked entry
+    # must not start there. With the raise one beat later the budget alone keeps it out. The
+    # sums and the entry are read once the tower is idle.
     for lag in (1, 2):
         program.spine_write(ADDR_POWER, 100)
         program.settle()
@@ -1485,7 +1610,6 @@ def admission():
         program.beat([(descriptor(KIND_CONFIG),
                        config_word(OP_WRITE, TARGET_SPINE, 0, entry_word(0, 0xF, 0, 200, 4, 1)))], at)
         program.beat([(descriptor(KIND_CONFIG), config_word(OP_WRITE, TARGET_SPINE, ADDR_POWER, 300))], at + lag)
-        program.test(0, 0, 0, program.test_words(0, 0, 1, 8, 4))
         program.run_for(16)
         expect_errors(program, at + 3, [(6, 0)])
         program.settle()
@@ -1493,8 +1617,56 @@ def admission():
         program.spine_read(0, at=program.clock + 6)
         program.settle()
         started = [clock for clock, entry, _ in program.hub.starts if entry == 0 and clock > at]
-        expect(started == ([at + 4] if lag == 1 else []), f"never-fit entry started at {started}")
+        expect(started == [], f"never-fit entry started at {started}")
     program.spine_write(ADDR_POWER, 0xFFF)
+    program.settle()
+
+    # START IN THE CLOCK BEFORE A BUDGET CUT
+    # Entry 5 of weight 100 starts from the state before a power budget of 50 takes effect.
+    # The next clock's never-fit check must leave it out, so it runs to done, and a write of it
+    # while it runs is refused (code 5). In the second round entry 6 of weight 200 is pending
+    # beside it and must be the entry marked in that clock.
+    for rival in (False, True):
+        at = program.clock + 4
+        slots = [spine_entry(5, entry_word(3, 0xF, 0, 100, 1, 0))]
+        if rival:
+            slots.append(spine_entry(6, entry_word(4, 0xF, 0, 200, 1, 0)))
+        program.beat(slots, at)
+        program.beat([(descriptor(KIND_CONFIG), config_word(OP_WRITE, TARGET_SPINE, ADDR_POWER, 50))], at + 1)
+        program.test(5, 3, 0, program.test_words(3, 0, 0, 0, 16, pause_at=(8, 24)))
+        start = program.wait_start(5, since=at)
+        expect(start == at + 3, f"entry 5 written at {at + 1} started at {start}")
+        program.spine_write(5, entry_word(6, 0xF, 0, 10, 1, 1), at=start + 14)
+        program.settle()
+        expect_errors(program, at + 4, [(6, 4)] if rival else [])
+        refused = [r.clock for r in program.hub.records if r.kind == ("error", 5) and r.clock > start]
+        expect(len(refused) == 1 and refused[0] < program.end_of(5), f"write of running entry 5 at {refused}")
+        program.spine_read(5, at=program.clock + 2)
+        if rival:
+            program.spine_read(6, at=program.clock + 6)
+        program.spine_write(ADDR_POWER, 0xFFF, at=program.clock + 8)
+        program.settle()
+        expect(program.hub.state.entries[5].state == DONE, "entry 5 did not end done")
+
+    # MARK IN THE CLOCK BEFORE A BUDGET RAISE, WITH A HIGHER ENTRY ON THE TOWER
+    # Entry 7 of weight 100 is marked under a budget of 50 in the clock before the raise to
+    # 0xFFF takes effect, and must not start in the next clock. Entry 9 of tower 2, written in
+    # the same beat, must wait one clock more, because the marked entry still counts as a lower
+    # pending entry of its tower there.
+    program.spine_write(ADDR_POWER, 50)
+    program.settle()
+    at = program.clock + 4
+    program.beat([spine_entry(7, entry_word(2, 0xF, 0, 100, 1, 1)),
+                  spine_entry(9, entry_word(2, 0xF, 0, 10, 1, 1))], at)
+    program.beat([(descriptor(KIND_CONFIG), config_word(OP_WRITE, TARGET_SPINE, ADDR_POWER, 0xFFF))], at + 1)
+    program.test(9, 2, 0, program.test_words(2, 0, 1, 8, 4))
+    program.wait_start(9, since=at)
+    program.settle()
+    expect_errors(program, at + 3, [(6, 2)])
+    expect(program.start_of(9) == at + 5, f"entry 9 started at {program.start_of(9)}, expected {at + 5}")
+    started = [clock for clock, entry, _ in program.hub.starts if entry == 7 and clock > at]
+    expect(started == [], f"marked entry 7 started at {started}")
+    program.spine_read(7, at=program.clock + 2)
     close(program)
     return program
 

@@ -42,6 +42,13 @@ ERR_CONFIG_BUSY = 4
 ERR_ENTRY_BUSY = 5
 ERR_NEVER_FITS = 6
 ERR_WATCHDOG = 7
+ERR_ERROR_LOST = 8
+ERR_START_LOST = 9
+
+# HUB RECORD QUEUES
+ERROR_QUEUE = 4
+START_QUEUE = 8
+READBACK_QUEUE = 4
 
 # ENTRY STATES
 EMPTY = 0
@@ -185,6 +192,8 @@ def readback_header(target, address, tower=0):
 
 
 TIMESTAMP = 0xFFFFFFFF
+QUEUE_SIZES = {"error": ERROR_QUEUE, "start": START_QUEUE, "read": READBACK_QUEUE}
+HOLD_QUIET = 200  # clocks after a hold in which the held records leave
 FIELD_TOWER = 7 << 57
 FIELD_ENTRY = 31 << 52
 
@@ -223,9 +232,9 @@ class Entry:
         self.passes = 0
 
     def copy(self):
-        other = Entry()
-        for name in Entry.__slots__:
-            setattr(other, name, getattr(self, name))
+        other = Entry.__new__(Entry)
+        other.state, other.tower, other.dies, other.mode = self.state, self.tower, self.dies, self.mode
+        other.weight, other.share, other.count, other.passes = self.weight, self.share, self.count, self.passes
         return other
 
     def word(self):
@@ -335,8 +344,10 @@ class Hub:
         self.state = HubState()
         self.previous = HubState()
         self.buffer = []
-        self.started_last = False
+        self.started_last = None
         self.marked_last = None
+        self.hold = None
+        self.queued = {"error": 0, "start": 0, "read": 0}
         self.start_now = None
         self.fail_now = None
         self.starts = []
@@ -350,14 +361,14 @@ class Hub:
 
     # ADMISSION
 
-    def choose_start(self, state, clock):
+    def choose_start(self, state, clock, marked=None):
         power = state.power_sum(clock)
         share = state.share_sum()
         lower_towers = set()
         for number, entry in enumerate(state.entries):
             if entry.state != PENDING:
                 continue
-            if state.idle(entry.tower, clock) and entry.tower not in lower_towers \
+            if number != marked and state.idle(entry.tower, clock) and entry.tower not in lower_towers \
                     and power + entry.weight <= state.power_budget \
                     and share + entry.share <= state.share_budget:
                 return number
@@ -376,6 +387,28 @@ class Hub:
 
     # RECORDS AND ERRORS
 
+    # While the egress is held with a tile's record part way out, nothing leaves the hub's
+    # queues, so each keeps exactly as many records as it holds. The hold is (first, blocked,
+    # released). From first to blocked the tile record takes the egress and the hub makes no
+    # record. Outside the hold the cases keep the queues from filling.
+    def egress_held(self, clock):
+        if self.hold is None:
+            return False
+        first, blocked, released = self.hold
+        if first <= clock < blocked:
+            raise RuntimeError(f"hub record in clock {clock}, before the egress is blocked at {blocked}")
+        if released is not None and released <= clock < released + HOLD_QUIET:
+            raise RuntimeError(f"hub record in clock {clock}, while the queues empty after {released}")
+        return blocked <= clock and (released is None or clock < released)
+
+    def queue_room(self, clock, queue):
+        if not self.egress_held(clock):
+            return True
+        if self.queued[queue] >= QUEUE_SIZES[queue]:
+            return False
+        self.queued[queue] += 1
+        return True
+
     def add_record(self, clock, words, masks=None, kind=None):
         self.records.append(Record(0, clock, words, masks, kind, self.sequence))
         self.sequence += 1
@@ -384,6 +417,9 @@ class Hub:
         following.sticky |= 1 << code
         if code <= ERR_CONFIG_BUSY:
             following.discarded = (following.discarded + 1) & 0xFFFF
+        if not self.queue_room(clock, "error"):
+            following.sticky |= 1 << ERR_ERROR_LOST
+            return
         header_mask = MASK64
         if code == ERR_RESERVED:
             header_mask &= ~(FIELD_TOWER | FIELD_ENTRY)
@@ -406,11 +442,20 @@ class Hub:
 
     # INGRESS
 
+    # A slot that issue() will discard, as a second slot for its tower or as a reserved data
+    # word, never waits.
     def must_wait(self, beat, clock):
         state = self.state
+        addressed = set()
         for user, data in beat.slots:
-            kind, tower, *_ = decode_slot(user, data)
-            if kind not in (KIND_HEADER, KIND_DATA):
+            kind, tower, _, select, _, target, _, _ = decode_slot(user, data)
+            if kind == KIND_IDLE:
+                continue
+            if kind in (KIND_HEADER, KIND_DATA) or target == TARGET_TILE:
+                if tower in addressed:
+                    continue
+                addressed.add(tower)
+            if kind not in (KIND_HEADER, KIND_DATA) or (kind == KIND_DATA and select != 0):
                 continue
             entry = state.running[tower]
             if entry is None or state.entries[entry].mode == 0:
@@ -490,6 +535,8 @@ class Hub:
             self.end_test(following, clock, entry.tower, True, 2)
             return
         if op == OP_READ:
+            if not self.queue_room(clock, "read"):
+                raise RuntimeError(f"spine read in clock {clock} would wait for the held read-back queue")
             self.add_record(clock, [readback_header(0, address), self.spine_read(address, clock)],
                             kind=("read", address))
             self.reads.append((clock, None, address))
@@ -541,15 +588,17 @@ class Hub:
 
     # CLOCK
 
-    # Admission acts on S(c-1), so decide() must run before step() in every clock. The entry
-    # marked failed in the previous clock is still pending in S(c-1) and is skipped, so that it
-    # is reported once.
+    # Admission acts on S(c-1), so decide() must run before step() in every clock. The entries
+    # marked failed and started in the previous clock are still pending in S(c-1). The marked
+    # one does not start, though it still holds back higher entries of its tower, and neither
+    # is marked, so that a code 6 is made once and is final.
     def decide(self):
         clock = self.clock
         self.start_now = None
-        if not self.started_last:
-            self.start_now = self.choose_start(self.previous, clock - 1)
-        candidates = [n for n in self.never_fit_candidates(self.previous) if n != self.marked_last]
+        if self.started_last is None:
+            self.start_now = self.choose_start(self.previous, clock - 1, self.marked_last)
+        candidates = [n for n in self.never_fit_candidates(self.previous)
+                      if n != self.marked_last and n != self.started_last]
         self.fail_now = candidates[0] if candidates else None
         return self.start_now
 
@@ -585,13 +634,6 @@ class Hub:
             beat.taken = clock
             self.buffer.append(beat)
 
-        for tower in sorted(expiring):
-            if tower in words_to:
-                continue
-            entry = state.running[tower]
-            self.error(following, clock, ERR_WATCHDOG, tower, entry, 0)
-            self.end_test(following, clock, tower, True, expiring[tower])
-
         if start is not None:
             entry = state.entries[start]
             target = following.entries[start]
@@ -603,14 +645,17 @@ class Hub:
             for number in range(start):
                 if self.previous.entries[number].state == PENDING and following.entries[number].state == PENDING:
                     following.entries[number].passes = min(8, following.entries[number].passes + 1)
-            self.add_record(clock, [start_header(entry.tower, start, entry.dies, entry.mode, clock)],
-                            kind=("start", start))
+            if self.queue_room(clock, "start"):
+                self.add_record(clock, [start_header(entry.tower, start, entry.dies, entry.mode, clock)],
+                                kind=("start", start))
+            else:
+                following.sticky |= 1 << ERR_START_LOST
             self.starts.append((clock, start, entry.tower))
             command = (3 << 124) | (1 << 120) | start | (entry.tower << 5) | (entry.dies << 8) \
                 | (entry.mode << 12) | (entry.count << 16)
             self.deliver(entry.tower, clock, "start",
                          (start, entry.dies, entry.mode, entry.count, command))
-        self.started_last = start is not None
+        self.started_last = start
 
         self.marked_last = None
         if self.fail_now is not None:
@@ -619,6 +664,14 @@ class Hub:
                 following.entries[self.fail_now].state = FAILED
                 self.error(following, clock, ERR_NEVER_FITS, entry.tower, self.fail_now, 0)
                 self.marked_last = self.fail_now
+
+        # watchdog records follow the start and never-fit records of the clock
+        for tower in sorted(expiring):
+            if tower in words_to:
+                continue
+            entry = state.running[tower]
+            self.error(following, clock, ERR_WATCHDOG, tower, entry, 0)
+            self.end_test(following, clock, tower, True, expiring[tower])
 
         self.previous = state
         self.state = following
@@ -702,8 +755,9 @@ class Tile:
             if last_clock is not None and clock <= last_clock:
                 raise RuntimeError(f"tower {self.tower}: two words in tile clock {clock}")
             last_clock = clock
+            # slots are kept in clock order, so the last one is the latest
             if test is not None and not test.closed:
-                pending = [s for s in test.slots if s[0] > clock]
+                pending = test.slots and test.slots[-1][0] > clock
                 if pending and kind != "abort":
                     raise RuntimeError(f"tower {self.tower}: word in clock {clock} overlaps a broadcast word")
             if kind == "config":

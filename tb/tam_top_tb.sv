@@ -11,7 +11,7 @@ module tam_top_tb;
   int DESKEW_DEPTH = MAX_DEPTH;    // the case's depth, from meta word 14
   int DRAIN_CLOCKS = 2 * MAX_DEPTH + 16;
   localparam int ENTRIES = 24;
-  localparam int MAX_BEATS = 1 << 16;
+  localparam int MAX_BEATS = 1 << 18;   // the header count tests of the errors run take 131,075
   localparam int MAX_WORDS = 1 << 16;
   localparam int MAX_EVENTS = 1 << 20;
   localparam int MAX_STARTS = 32;
