@@ -158,7 +158,12 @@ After those beats the slots run gives a broadcast tower a data word, and the nex
 carries a tile configuration word for the same tower (code 4) and then a stream word for it
 (code 2). This is done with a data word in slots 1 and 2 and with a header in slots 0 and 3.
 Neither word reaches the tower, so the beat must issue in the clock after the data word
-instead of waiting for the tower's pacing.
+instead of waiting for the tower's pacing. Last, a direct tower and a broadcast tower each
+take five beats, each in the clock after one of their data words, with a reserved data word or
+reserved tile configuration word ahead of or behind a stream word for that tower, or with two
+reserved slots alone. The stream word must reach the tower, each reserved slot must be reported
+as code 3 rather than 2, and on the broadcast tower only a beat with a stream word waits for
+pacing.
 
 The admission run ends with the cases in which a start and a never-fit mark meet, where a
 code 6 must be final:

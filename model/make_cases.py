@@ -9,10 +9,10 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from tam_model import (  # noqa: E402
     ADDR_CYCLES, ADDR_ERRORS, ADDR_LIMIT, ADDR_POWER, ADDR_SHARE, ADDR_SUMS, ADDR_TIMING, ADDR_TOWERS, ADDR_UP,
     ADDR_STATIC_MASK, ADDR_MAPPING, ADDR_DIE, ADDR_DOWN, DIES, DONE, ENTRIES, ERR_ERROR_LOST, ERR_START_LOST,
-    HOLD_QUIET, KIND_CONFIG, KIND_DATA, KIND_HEADER, LANES,
-    MASK64, MAPPINGS, OP_ABORT, OP_READ, OP_WRITE, PENDING, REPO, SLOTS, TARGET_SPINE, TARGET_TILE, TIMESTAMP, TOWERS,
+    HOLD_QUIET, KIND_CONFIG, KIND_DATA, KIND_HEADER, LANES, MASK64, MAPPINGS, OP_ABORT, OP_READ, OP_START,
+    OP_WRITE, PENDING, REPO, SLOTS, TARGET_SPINE, TARGET_TILE, TIMESTAMP, TOWERS,
     Beat, Hub, Stack, broadcast_word, config_word, decode_slot, descriptor, direct_word, entry_word,
-    read_deskew_depth, run_tiles, tile_table_writes,
+    read_deskew_depth, run_tiles, tile_table_writes, trunk_delay,
 )
 
 CASES = REPO / "tests" / "cases"
@@ -1382,6 +1382,71 @@ def slots():
         program.beat(beat, issue)
         program.settle()
         expect_errors(program, issue + 1, [(4, tower), (2, tower)])
+
+    # RESERVED SLOTS BESIDE STREAM WORDS
+    # A reserved slot addresses no tower. A stream word behind one for its tower must reach the
+    # tower, and a reserved slot behind a stream word is code 3 rather than 2. Each beat is taken
+    # in the clock after a data word of its tower issues. On the broadcast tower a beat with a
+    # stream word waits for pacing, and a beat of reserved slots alone issues at once.
+    def stream_slot(tower, mode, kind):
+        if kind == KIND_HEADER:
+            return (descriptor(KIND_HEADER, tower, 0, rng.randrange(MAPPINGS)), 0)
+        if mode == 0:
+            return (descriptor(KIND_DATA, tower), direct_word(rng.getrandbits(64), 0))
+        return (descriptor(KIND_DATA, tower), broadcast_word([rng.getrandbits(16) for _ in range(4)], [0] * 4))
+
+    def reserved_data(tower, last, select):
+        return (descriptor(KIND_DATA, tower, last, select), direct_word(rng.getrandbits(64), 0))
+
+    def reserved_config(tower, variant):
+        words = (config_word(OP_WRITE, TARGET_TILE, ADDR_TIMING + 1, rng.getrandbits(64)),
+                 config_word(OP_START, TARGET_TILE, 0), config_word(OP_ABORT, TARGET_TILE, 1),
+                 config_word(OP_READ, TARGET_TILE, ADDR_STATIC_MASK))
+        return (descriptor(KIND_CONFIG, tower, 1 if variant == 3 else 0), words[variant])
+
+    # The pattern count takes in the two extra headers. The stream pauses ahead of each case,
+    # because the case's beat holds back the stream words behind it and the buffer would
+    # otherwise never empty again.
+    for entry, tower, mode in ((4, 6, 0), (5, 1, 1)):
+        spacing = 5 if mode else 10
+        cases = (((0, 1), [reserved_data(tower, 1, 1), stream_slot(tower, mode, KIND_DATA)], KIND_DATA),
+                 ((1, 3), [stream_slot(tower, mode, KIND_DATA), reserved_config(tower, mode)], KIND_DATA),
+                 ((2, 3), [reserved_config(tower, 2 + mode), stream_slot(tower, mode, KIND_HEADER)], KIND_HEADER),
+                 ((0, 2), [stream_slot(tower, mode, KIND_HEADER), reserved_data(tower, 0, 3)], KIND_HEADER),
+                 ((1, 2), [reserved_data(tower, 1, 2), reserved_config(tower, 1 - mode)], None))
+        program.schedule(entry, tower, 0xF, mode, 10, 1 if mode else 4, 4)
+        words = program.test_words(tower, mode, 2, 48 if mode else 24, 8)
+        for index in range(len(cases)):
+            user, data, _, extra = words[3 + spacing * index]
+            words[3 + spacing * index] = (user, data, 16, extra)
+        stream = program.test(entry, tower, mode, words)
+        program.wait_start(entry)
+        for index, (positions, pair, streamed) in enumerate(cases):
+            hub = program.hub
+            while stream.index < 3 + spacing * index or hub.state.last_data[tower] != program.clock - 1 \
+                    or program.held is not None or hub.buffer:
+                program.step()
+            previous = hub.state.last_data[tower]
+            taken = program.clock
+            beat = [(0, 0)] * SLOTS
+            for position, slot in zip(positions, pair):
+                beat[position] = slot
+            program.beat(beat, taken)
+            program.step()
+            sent = program.beats[-1]
+            if sent.taken != taken or sent.slots != beat:
+                raise RuntimeError(f"{program.name}: beat with reserved slots not taken in clock {taken}")
+            while sent.issued is None:
+                program.step()
+            paced = mode == 1 and streamed is not None
+            expected = previous + 4 if paced else taken + 1
+            arrivals = [kind for clock, kind, _ in hub.deliveries[tower] if clock == sent.issued + trunk_delay(tower)]
+            wanted = [] if streamed is None else ["header" if streamed == KIND_HEADER else "data"]
+            if sent.issued != expected or arrivals != wanted:
+                raise RuntimeError(f"{program.name}: tower {tower} beat taken in {taken} issued in {sent.issued} "
+                                   f"(expected {expected}) with words {arrivals} (expected {wanted})")
+            expect_errors(program, sent.issued, [(3, tower)] * (2 if streamed is None else 1))
+        program.settle()
     close(program)
     return program
 

@@ -334,6 +334,18 @@ def spine_address_legal(op, address):
     return op == OP_READ and ADDR_SUMS <= address <= ADDR_TOWERS
 
 
+def slot_reserved(kind, flag, select, op, target, address):
+    if kind == KIND_DATA:
+        return select != 0
+    if kind != KIND_CONFIG:
+        return False
+    if flag or select or op > OP_ABORT or target > TARGET_TILE or (op == OP_ABORT and target == TARGET_TILE):
+        return True
+    if target == TARGET_SPINE:
+        return not spine_address_legal(op, address)
+    return address > ADDR_TIMING
+
+
 # HUB
 
 class Hub:
@@ -442,20 +454,20 @@ class Hub:
 
     # INGRESS
 
-    # A slot that issue() will discard, as a second slot for its tower or as a reserved data
-    # word, never waits.
+    # A slot that issue() will discard, as a reserved slot or as a second slot for its tower,
+    # never waits. A reserved slot addresses no tower, and a stream word behind it still waits.
     def must_wait(self, beat, clock):
         state = self.state
         addressed = set()
         for user, data in beat.slots:
-            kind, tower, _, select, _, target, _, _ = decode_slot(user, data)
-            if kind == KIND_IDLE:
+            kind, tower, flag, select, op, target, address, _ = decode_slot(user, data)
+            if kind == KIND_IDLE or slot_reserved(kind, flag, select, op, target, address):
                 continue
             if kind in (KIND_HEADER, KIND_DATA) or target == TARGET_TILE:
                 if tower in addressed:
                     continue
                 addressed.add(tower)
-            if kind not in (KIND_HEADER, KIND_DATA) or (kind == KIND_DATA and select != 0):
+            if kind not in (KIND_HEADER, KIND_DATA):
                 continue
             entry = state.running[tower]
             if entry is None or state.entries[entry].mode == 0:
@@ -478,24 +490,14 @@ class Hub:
             if kind == KIND_IDLE:
                 continue
             tile_bound = kind in (KIND_HEADER, KIND_DATA) or target == TARGET_TILE
+            if slot_reserved(kind, flag, select, op, target, address):
+                self.error(following, clock, ERR_RESERVED, tower if tile_bound else 0, 31, slot)
+                continue
             if tile_bound:
                 if tower in addressed:
                     self.error(following, clock, ERR_SECOND_SLOT, tower, 31, slot)
                     continue
                 addressed.add(tower)
-            if kind == KIND_DATA and select != 0:
-                self.error(following, clock, ERR_RESERVED, tower, 31, slot)
-                continue
-            if kind == KIND_CONFIG:
-                reserved = flag or select or op > OP_ABORT or target > TARGET_TILE \
-                    or (op == OP_ABORT and target == TARGET_TILE)
-                if not reserved and target == TARGET_SPINE:
-                    reserved = not spine_address_legal(op, address)
-                if not reserved and target == TARGET_TILE:
-                    reserved = address > ADDR_TIMING
-                if reserved:
-                    self.error(following, clock, ERR_RESERVED, tower if tile_bound else 0, 31, slot)
-                    continue
             if kind in (KIND_HEADER, KIND_DATA):
                 entry = state.running[tower]
                 if entry is None:
