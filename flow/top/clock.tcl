@@ -207,15 +207,11 @@ proc report_clock_offsets {file tile_latency window} {
 # repair_timing -hold walks a failing path from its start and puts its buffer behind the first
 # driver that it may change, with every load under the margin. On a path from an input that
 # driver is the port, whose net has one load, the input buffer, so the buffer delays every
-# endpoint of the input: up to three on ing_tdata[353] cost the slot decoder's path to
-# entry_class[22] 113 ps at SS and left it 3.3 ps of setup in run top-back-end-27. In the ECO,
-# where few paths still miss, the input nets are kept from the repair, so that its buffers go
-# behind the input buffer and drive only the loads that miss. The tree and global-route stages
-# keep the plain repair: with the input nets kept there (attempt h1 of run top-back-end-28),
-# the tree's repair put in 123 buffers instead of 405, the global route's mending 828 instead
-# of 433 at the endpoints, and the global route ended with ingress setup at -15.2 ps on 54
-# endpoints and ingress hold at -12.9 ps on 14, against -13.9 on 17 and -2.9 on 3 on the
-# tree of top-back-end-24 (built before the tiles' clock pins had their own hold uncertainty).
+# endpoint of the input, the slot decoders' setup paths among them. In the ECO, where few paths
+# still miss, the input nets are kept from the repair, so that its buffers go behind the input
+# buffer and drive only the loads that miss. The tree and global-route stages keep the plain
+# repair, since with the input nets kept there the mending at the endpoints doubles and the
+# global route ends worse in both setup and hold at the ingress.
 proc input_port_nets {} {
   set names {}
   foreach bterm [[ord::get_db_block] getBTerms] {

@@ -143,10 +143,10 @@ puts "Trunk: [llength $trunk_points] buffers, root at [expr {double($root_x) / $
 
 # HUB ROOT
 # The hub's registers and clock gates get a root of their own at their centre, on a branch from
-# the root down the spine. Under the spine's root they shared one tree with the stations, and
-# its branches into the hub parted by up to 70 ps (run top-back-end-3). The tree builder takes
-# a buffer on a net that it builds for a sink, so the hub's root hangs on the clock port's net
-# until both trees are built.
+# the root down the spine. Under the spine's root they would share one tree with the stations,
+# whose branches into the hub part by up to 70 ps. The tree builder takes a buffer on a net
+# that it builds for a sink, so the hub's root hangs on the clock port's net until both trees
+# are built.
 set hub_sinks {}
 set sum_x 0.0
 set sum_y 0.0
@@ -186,9 +186,8 @@ foreach {name x y} [list clock_root $root_x $root_y clock_hub_root $hub_x $hub_y
   $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
 }
 
-# The tree builder's clock-net repair buffers a leaf whose registers lie far apart (a
-# leaf over the foot and station 2, 320 um apart, in run top-back-end-5), and the cut below
-# only sees leaves without buffers. Those buffers are taken out, so that the leaf is cut.
+# The tree builder's clock-net repair buffers a leaf whose registers lie far apart, and the cut
+# below only sees leaves without buffers. Those buffers are taken out, so that the leaf is cut.
 set wire_buffers {}
 foreach inst [$block getInsts] {
   if {![string match wire* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} continue
@@ -703,11 +702,11 @@ foreach names $chains {
 close $handle
 
 # CHAIN ENDS
-# A spine scan output is reached through repair buffers over the foot, which can share the
-# last flop's net with its functional loads. The reorder then moved the chain's last flop but
-# left the port on the old one, which cut 5 flops out of chains 67, 74 and 75 (scan shift on
-# run top-back-end-6's netlist). The port's buffers are followed back to the first net with
-# other loads, and the buffer that leaves it moves to the new last flop.
+# A spine scan output is reached through repair buffers over the foot, which can share the last
+# flop's net with its functional loads. The reorder then moves the chain's last flop but leaves
+# the port on the old one, which cuts flops out of the chain. The port's buffers are followed
+# back to the first net with other loads, and the buffer that leaves it moves to the new last
+# flop.
 set port $first_spine_chain
 set ends_moved 0
 foreach names $chains {

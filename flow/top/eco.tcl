@@ -63,13 +63,11 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/
 # CHANGES
 # Every change is estimated from placement while the other nets keep their extracted
 # parasitics. Cells are recorded first, so that only new and changed cells move and only their
-# nets are routed again. The global router stays out of the repair: in its incremental mode
-# it stopped with GRT-0703 at the first resize, on the trial route and on the clean route of
-# top-back-end-25 alike.
-# Each cell's connections are recorded too: the setup repair swaps pins and removes buffers
-# (12 swaps and one removal on top-back-end-25's route), which leaves a cell's master and place
-# as they were but ends a kept wire on a pin that its net no longer holds. The router stopped
-# on three such nets with DRT-0206 (checkConnectivity break) after its fourth pass.
+# nets are routed again. The global router stays out of the repair, since in its incremental
+# mode it stops with GRT-0703 at the first resize.
+# Each cell's connections are recorded too: the setup repair swaps pins and removes buffers,
+# which leaves a cell's master and place as they were but ends a kept wire on a pin that its
+# net no longer holds, and the router then stops with DRT-0206 (checkConnectivity break).
 proc cell_connections {inst} {
   set pins {}
   foreach iterm [$inst getITerms] {
@@ -87,15 +85,12 @@ foreach inst [$block getInsts] {
 est::set_parasitics_src placement
 
 # SLEW AND LOAD
-# In the ECO, nets over the limits are listed, not buffered, and setup is not repaired. On the
-# route of top-back-end-25 that stage buffered 57 such nets and repaired setup to +0.005 ps
-# on placement estimates. Routed again through the foot, the new nets detoured (one from
-# 3.4 to 28.0 fF, another 50 um net at 30.3 fF), and setup at SS fell from -54.1 to
-# -377.5 ps (run top-back-end-26). Hold buffers sit at their loads and stayed short.
-# The threshold stage then leaves a few nets that no faster twin mends (13 nets and 81 pins
-# in run top-back-end-26): a driver such as place27562 stands 67 um from its 17 loads, and the
-# 165 um net of place38000 reads 5.4 kOhm. The design-rule stage gives each one repeater, placed
-# from the extracted pins rather than by the estimates' buffering (insert_repeaters).
+# In the ECO, nets over the limits are listed, not buffered, and setup is not repaired, since
+# buffers placed on estimates and routed again through the foot detour and cost far more
+# setup than they repair. Hold buffers sit at their loads and stay short. The threshold stage
+# then leaves a few nets that no faster twin mends, with a driver far from its loads or a long
+# net. The design-rule stage gives each one repeater, placed from the extracted pins rather
+# than by the estimates' buffering (insert_repeaters).
 set limit_nets [limit_nets $out_dir/${stage}_limits.txt]
 set repeaters 0
 if {$stage eq "drv"} {
@@ -105,8 +100,8 @@ if {$stage eq "drv"} {
 
 # CLOCK DRIVERS
 # limit_nets leaves clock nets out, since buffering one would unbalance the tree. A clock net
-# over the slew limit on extracted wires (the root net, 150 to 156 ps at SS at global route
-# of top-back-end-17) gets the next stronger buffer as its driver instead, which moves all its
+# over the slew limit on extracted wires (the root net at global route) gets the next
+# stronger buffer as its driver instead, which moves all its
 # loads by about the same time. Two rounds at most, each judged on the same extracted wires
 # with the new driver's drive.
 set stronger_clock_buffer [dict create \
@@ -174,11 +169,8 @@ if {[llength $tile_outputs] == 0} {
 }
 # The margin's buffers are sized to the setup room at their pin: BUFx2 in RVT where it has
 # hold_mend_room, as every other hold buffer, and then, for the endpoints left, in LVT or SLVT.
-# In place, at the D pins of 40 of the global route's hold buffers on the final database of
-# run top-back-end-27, the three cost 35.9, 27.3 and 22.3 ps at SS and gave 14.4, 11.8 and
-# 10.3 ps at FF, and the endpoints that the RVT buffer left (attempt e35 of run
-# top-back-end-28) were 0.1 to 5.2 ps short of the margin with 24.5 to 58.6 ps of setup.
-# LVT and SLVT each need their cost at SS and 8 ps.
+# At a D pin the three cost about 36, 27 and 22 ps at SS and give 14, 12 and 10 ps at FF. LVT
+# and SLVT each need their cost at SS and 8 ps.
 set port_hold_sizes [list RVT $hold_mend_buffer $hold_mend_room \
   LVT BUFx2_ASAP7_75t_L 35 SLVT BUFx2_ASAP7_75t_SL 30]
 set room_kept $hold_mend_room
@@ -207,11 +199,8 @@ foreach inst [$block getInsts] {
   }
 }
 # New cells keep one site free on each side. Legalised at their pins, hold buffers abut the
-# registers that they serve, and the router has stopped with no access point on such a pin: a
-# scan flop's SI beside a hold buffer in run top-back-end-26 (attempt e27), and the D pin of
-# u_hub.u_ingress_buffer.entry_data[147] in attempt e36 of run top-back-end-28, whose route then
-# started again from 2,573 violations and stood at 435 after ten more passes (385 after the
-# first two).
+# registers that they serve, and the router can then find no access point on such a pin
+# (DRT-1231).
 set new_cells [lmap inst $changed {expr {[dict exists $cells [$inst getName]] ? [continue] : $inst}}]
 if {[llength $new_cells] > 0} {
   set_placement_padding -instances [get_cells [lmap inst $new_cells {$inst getName}]] -left 1 -right 1
@@ -406,9 +395,8 @@ while 1 {
   puts "eco: $message, wires taken off [dict size $access_nets] nets so far: [dict keys $access_nets]"
 }
 set drc_count [router_violations $out_dir/${stage}_drc.rpt]
-# A route that ends with a few markers (one on the design-rule stage's route of run
-# top-back-end-27, from its 12th pass to its 30th) takes off the wires of the nets that they
-# name and routes again, twice at most.
+# A route that ends with a few markers takes off the wires of the nets that they name and
+# routes again, twice at most, since the router can hold one marker for twenty passes.
 set marker_attempts 0
 while {$drc_count > 0 && $drc_count <= $route_eco_markers && $marker_attempts < 2} {
   incr marker_attempts
@@ -432,9 +420,8 @@ while {$drc_count > 0 && $drc_count <= $route_eco_markers && $marker_attempts < 
 report_markers $out_dir/${stage}_drc.rpt $out_dir/${stage}_markers.txt 10.0
 
 # OUTPUTS
-# The database is written ahead of extraction, which drops the router's patches. Written
-# after it on top-back-end-26, it held 51,692 markers at sign-off (33,410 of them M2 minimum
-# area) where the router had left none.
+# The database is written ahead of extraction, which drops the router's patches: written after
+# it, it holds thousands of M2 minimum-area markers at sign-off where the router left none.
 set routed [design_is_routed]
 if {$drc_count > 0 || !$routed} {
   write_db $out_dir/${stage}_failed.odb

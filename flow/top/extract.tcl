@@ -2,10 +2,8 @@ source [file join [file dirname [file dirname [file normalize [info script]]]] c
 
 # EXTRACTION IN A SESSION OF ITS OWN
 # The extractor rewrites the routed wires that it reads, and a detailed route in the same
-# session then reads them as broken: on the route of top-back-end-25 the ECO's router
-# counted over a million violations in the first half of its first pass, with or without
-# changes. The ECO stage therefore reads its parasitics from this session's SPEF and keeps
-# its own database as routed.
+# session then reads them as broken, over a million violations in its first pass. The ECO stage
+# therefore reads its parasitics from this session's SPEF and keeps its own database as routed.
 read_libraries ss
 read_db $::env(EXTRACT_DB)
 define_process_corner -ext_model_index 0 X

@@ -59,10 +59,9 @@ puts "Clock rule added on $clock_rule_nets nets"
 pin_access
 global_route -congestion_report_file $out_dir/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
-# The port delays count from the register nearest the mean clock arrival, chosen when the
-# modes are read. Read at the top of the stage, before any parasitics, they took one that the
-# global routes put 29 ps early at FF, which read as hold misses on the ingress inputs (run
-# top-back-end-20), so they are read again on the routes.
+# The port delays count from the register nearest the mean clock arrival, chosen when the modes
+# are read. Read before any parasitics, they take one that the global routes put early, which
+# reads as hold misses on the ingress inputs, so they are read again on the routes.
 read_modes $modes
 report_clock_offsets $out_dir/route_grt_clock.txt $tile_latency $clock_window
 report_scene_slacks $out_dir/route_grt_before_repair.txt
@@ -103,9 +102,9 @@ repair_timing -hold -hold_margin $hold_margin -max_passes $repair_passes \
 global_route -start_incremental
 mend_hold $hold_margin $hold_mend_buffer $hold_mend_rounds
 detailed_placement
-# The repair's buffers can leave a few gcells of the foot's control part one track over
-# (7 on a trial of run top-back-end-5's tree). The stage goes on to its reports, and the
-# overflow is counted in its summary, since the route stage must not start with any.
+# The repair's buffers can leave a few gcells of the foot's control part one track over. The
+# stage goes on to its reports, and the overflow is counted in its summary, since the route
+# stage must not start with any.
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $out_dir/route_congestion_repair.rpt -verbose
 check_placement -verbose

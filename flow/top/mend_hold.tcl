@@ -1,13 +1,11 @@
 # HOLD MENDING AT THE TOP
 # As the common mend_hold, but each buffer is put at its endpoint pin rather than at the
 # endpoint's instance. For a tile pin the instance's origin is the tile's far corner, and
-# buffers legalised from there left long wires to the pins (setup -243 ps at global route
-# in run top-back-end-2).
+# buffers legalised from there leave long wires to the pins.
 
-# An endpoint whose setup slack leaves no room (the ingress buffer's decoded fields, whose
-# long setup path and short hold path meet at the same D pin: 120 endpoints at global route of
-# run top-back-end-21) gets its buffer further up its hold path instead, at the input pin
-# there whose worst setup path has the most room.
+# An endpoint whose setup slack leaves no room (the ingress buffer's decoded fields, whose long
+# setup path and short hold path meet at the same D pin) gets its buffer further up its hold
+# path instead, at the input pin there whose worst setup path has the most room.
 
 # Worst setup slack in ps of the paths through a pin, or of those ending at it
 proc setup_room {pin {through 1}} {
@@ -39,8 +37,8 @@ proc mend_hold {margin buffer rounds {prefix mend_hold} {path_args {}}} {
     }
     # One buffer a round on any path. An endpoint whose path already has this round's buffer
     # waits for the next, and a buffer up a path goes on no pin of a path buffered this round.
-    # Without this, endpoints that share their inputs' pins stacked up to four buffers on one
-    # path, for -77.6 ps of setup at SS (global route of run top-back-end-22).
+    # Without this, endpoints that share their inputs' pins stack up to four buffers on one
+    # path.
     set chosen [dict create]
     set taken [dict create]
     dict for {name found} $endpoints {

@@ -77,14 +77,11 @@ set chain_limit 1000
 set chain_band 5.0                ;# height of one serpentine band
 
 # PLACEMENT
-# At 0.60 the hub filled its foot to 69% once the tree, repair and hold buffers were in, and
-# its first detailed route left 40,700 markers there. The foot is now sized for about 45%.
+# The foot is sized for about 45%, since the tree, repair and hold buffers fill it further.
 set place_density 0.45
-# The beat registers and slot decoders, 650 um2, take 30% of a band of 74 rows. The band was
-# cut to 58 rows on the expectation that the early clock of the beat registers would take away
-# the ingress inputs' hold buffers. It did not, and with 58 rows the hub's second timing round
-# placed at -47.8 ps at SS (ingress buffer into the admission scheduler and the schedule)
-# against +1.8 ps with 74 (run hub-timing-2), so the band is 74 rows again.
+# The beat registers and slot decoders, 650 um2, take 30% of a band of 74 rows. A narrower band
+# crowds the ingress inputs' hold buffers and costs the paths from the ingress buffer into the
+# admission scheduler and the schedule.
 set ingress_band_height 19.98     ;# 74 rows
 # Over the control part the placed top's global route used 61% of M2 to M7 at 47% of cells,
 # and over the datapath part 45% at 43%. The middle of the control part, where the schedule's
@@ -92,12 +89,11 @@ set ingress_band_height 19.98     ;# 74 rows
 # above 95% on M2 and M3, and the units' own nets made most of that wire. The datapath part is
 # kept at the fill that it had, and the control part is widened.
 set datapath_fill 0.40
-# The schedule's entries form eight read chains of three (CHAIN_LENGTH in the RTL). A column
-# of the array holds two chains, which run from its ends towards its middle, where the
-# chains' ends meet the OR. At half fill the array's pins left as many router violations
-# as the old hot spot, and on the band it blocked the band's wires north (runs
-# top-back-end-8 and -11). At a quarter the admission scheduler's cells sit among the
-# entries. A place is as wide as the aspect asks or as a quarter of the control part allows.
+# The schedule's entries form eight read chains of three (CHAIN_LENGTH in the RTL). A column of
+# the array holds two chains, which run from its ends towards its middle, where the chains'
+# ends meet the OR. At half fill the array's pins crowd the router and block the band's wires
+# north. At a quarter the admission scheduler's cells sit among the entries. A place is as wide
+# as the aspect asks or as a quarter of the control part allows.
 set entry_columns 4
 set entry_chain_length 3
 set entry_fill 0.25
@@ -112,13 +108,11 @@ set scan_enable_tap_spacing 50.0  ;# repeaters of the chain up the spine
 # CLOCK TREE
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-# A BUFx12f every 150 um of M5 gave the least delay a micron on the trunk and tile branches
-# at twice the width. At the signal width the wire's resistance doubles, and the best
-# spacing, which goes as one over the square root of it, falls to about 105 um. At global
-# route of run top-back-end-24 (105 um) setup read -19.2 ps and hold -6.1 ps, against -46.4
-# and -11.8 at 150 um (run top-back-end-23), with 433 hold mending buffers against 770. The
-# tree's loop stage read 0.44 ps a micron against 0.40, so the gain is not a faster trunk:
-# the balance put the ingress registers earlier against the tiles.
+# A BUFx12f every 150 um of M5 gave the least delay a micron on the trunk and tile branches at
+# twice the width. At the signal width the wire's resistance doubles, and the best spacing,
+# which goes as one over the square root of it, falls to about 105 um. The gain at global route
+# is in the balance, which puts the ingress registers earlier against the tiles, rather than in
+# a faster trunk.
 set clock_repeater_spacing 105.0
 set clock_hub_instance u_hub      ;# its registers and gates get a root of their own
 # A leaf of the tree builder's can run along a register column of the spine, 20 registers over
@@ -126,11 +120,8 @@ set clock_hub_instance u_hub      ;# its registers and gates get a root of their
 set clock_leaf_span 40.0
 # The clock nets above the leaves are routed at twice the spacing, at the signal width. The
 # kit's width table allows 0.024 um and then 0.12 um on M4 and M5, and 0.032 um and then
-# 0.16 um on M6 and M7, so a double width is no legal width there. On M4 and M5 the router
-# could not clear it either: 2,173 of the 2,191 Rect Only markers after two passes of run
-# top-back-end-15 lay on clock nets, each a short double-width stub at a VIA34 or VIA45, and
-# after 14 passes of run top-back-end-17, 441 of its 877 violations were Rect Only on M4
-# and M5.
+# 0.16 um on M6 and M7, so a double width is no legal width there. On M4 and M5 the router leaves
+# Rect Only markers on short double-width stubs at a VIA34 or VIA45.
 set clock_rule clock_double
 set clock_rule_scale 2
 set clock_rule_single_width {M4 M5 M6 M7}
@@ -146,7 +137,7 @@ set clock_balance_rounds 6
 # cannot be taken back, so the first round makes up only part of each shortfall.
 set clock_first_share 0.75
 # The flow's aim in ps either side of the registers' mean. The clocks check allows 5% of the
-# period, 50 ps in func, as the tile's sign-off run reports it (run tile-signoff-6).
+# period, 50 ps in func.
 set clock_window 30.0
 # An ingress input has 0 ps of minimum delay, and its path to the beat register is a port
 # buffer and a short wire (17 ps at FF), against 13 ps of hold time and uncertainty. Clocked
@@ -173,30 +164,24 @@ set layer_adjustment {M2 0.45 M3 0.30 M4-M7 0.10}
 set slew_margin 30                ;# percent
 set hold_mend_buffer BUFx2_ASAP7_75t_R
 # Each round puts one buffer, about 12 ps at FF, on each path left under the hold margin. An
-# ingress input is clocked from the register nearest the mean at the early derate and caught
-# at the late one, so it starts about 0.1 x the insertion delay (55 ps at FF) short. Two
-# rounds left 133 ingress endpoints at up to -48.2 ps at global route of run top-back-end-21;
-# six left 30 at -14.2 ps on a probe of that database.
+# ingress input is clocked from the register nearest the mean at the early derate and caught at
+# the late one, so it starts about 0.1 x the insertion delay (55 ps at FF) short, which takes
+# up to six rounds.
 set hold_mend_rounds 6
-# Setup slack in ps that a mending buffer needs at its pin. With its wire it cost 28 to 41 ps
-# at SS at global route of run top-back-end-22.
+# Setup slack in ps that a mending buffer needs at its pin. With its wire it costs 28 to 41 ps
+# at SS at global route.
 set hold_mend_room 60
 # Hold margin in ps on paths from the inputs and from the tiles' outputs (eco.tcl), beyond the
 # hold repair's own. Flat timing reads these paths worse than sign-off: it counts the port
 # budgets from a register 7.75 ps earlier, and the tile's views carry no derate on their
-# clock-to-output (7.5 ps). A margin of 10 ps (attempt e33 of run top-back-end-27) put 480
-# buffers into the design-rule stage and left 13 ingress endpoints whose setup had no room for
-# one. The signed-off database of run top-back-end-27 (attempt e34) was made with none, and
-# flat timing then failed hold by 2.9 ps on 84 ingress endpoints and 1.6 ps on a tile output.
-# The margin is 10 ps again, and the ECO first moves the decoders' loads up their inputs' hold
-# chains (unshare_input_chains), so that those endpoints have setup room.
+# clock-to-output (7.5 ps). The ECO first moves the decoders' loads up their inputs' hold
+# chains (unshare_input_chains), so that those endpoints have setup room for the margin.
 set port_hold_margin 10
-# Hold slack in ps beyond port_hold_margin that a load moved up its input's hold chain keeps
-# on the estimate, for its new wire (14 moves on the final database of top-back-end-27 skipped
-# 15 to 19 ps of buffer and wire at FF each).
+# Hold slack in ps beyond port_hold_margin that a load moved up its input's hold chain keeps on
+# the estimate, for its new wire. A move skips 15 to 19 ps of buffer and wire at FF.
 set unshare_guard 2
-# Setup slack in ps under which the threshold stage swaps a path's cells. The stage closed at
-# +1.04 ps at SS with none (run top-back-end-27), and sign-off extracts and rounds on its own.
+# Setup slack in ps under which the threshold stage swaps a path's cells, since sign-off
+# extracts and rounds on its own.
 set vt_setup_margin 5
 # Repeaters of the design-rule stage (insert_repeaters in repair.tcl). A load over the slew
 # limit within this reach of its driver means a weak driver rather than a long wire.
@@ -206,10 +191,9 @@ set foot_usage_bin 2.28           ;# um, four gcells, for the foot's usage map
 
 # DETAILED ROUTE
 set route_threads 12              ;# every other stage runs on 4
-# The detailed route of run top-back-end-20 was at 19 markers after 23 passes (225 minutes on
-# 8 threads), 3 after 33, and 1 from pass 43 to 50; its 51st pass had not ended after an hour.
-# The route stops after this many passes, and hands at most route_eco_markers markers to the
-# ECO stage, which takes off those nets' wires and routes them again with its own changes.
+# The router's last few markers can take twenty passes more. The route stops after this many
+# passes, and hands at most route_eco_markers markers to the ECO stage, which takes off those
+# nets' wires and routes them again with its own changes.
 set route_end_iter 30
 set route_eco_markers 25
 # The top's first detailed pass took up to 30 GB, and a tile's router or ECO may run beside it.

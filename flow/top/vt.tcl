@@ -42,10 +42,8 @@ report_check_types -max_slew -max_capacitance -violators > $out_dir/${vt_out}_be
 set block [ord::get_db_block]
 set swapped [dict create]
 
-# RVT goes to LVT. LVT goes to SLVT only where allowed: on a path that still misses setup
-# once it holds no RVT cell. The top kept to LVT and RVT until the threshold stage left one
-# all-LVT path 8.9 ps short (run top-back-end-26); the specification allows SLVT in up to 35%
-# of cells.
+# RVT goes to LVT. LVT goes to SLVT only where allowed: on a path that still misses setup once
+# it holds no RVT cell. The specification allows SLVT in up to 35% of cells.
 proc faster_twin {inst allow_slvt} {
   set master [[$inst getMaster] getName]
   if {[string match *_ASAP7_75t_R $master]} {
