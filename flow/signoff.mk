@@ -1,8 +1,9 @@
 # SIGN-OFF
 # Every level to GDS and views, the sign-off of each with its record, and the project's own
 # checks. Each step runs even when an earlier one fails, and the summary names every failure.
-# The tile's sign-off runs beside the top's flow, which needs only the tile's views; a step run
-# in the background counts as failed through its line in the summary.
+# The tile's sign-off runs beside the top's flow, which needs only the tile's views, and the
+# top's beside the own checks, of which only the IR maps need its power. A step run in the
+# background counts as failed through its line in the summary.
 # The bump sources in the top's sign-off configuration are committed, so the bumps step fails
 # when they differ from what the routed top's grid gives.
 SIGNOFF_JOBS ?= 4
@@ -26,7 +27,8 @@ signoff:
 	step bumps bash -c '$(PYTHON_EXE) scripts/bump_sources.py $(TOP_DIR)/bumps.txt --out $(SIGNOFF_LOG)/bumps.toml \
 	  && diff signoff/tam_top.bumps.toml $(SIGNOFF_LOG)/bumps.toml'; \
 	wait $$tile_signoff; \
-	step signoff_top signoff run signoff/tam_top.toml -j $(SIGNOFF_JOBS) --record; \
+	step signoff_top signoff run signoff/tam_top.toml -j $(SIGNOFF_JOBS) --record & \
+	top_signoff=$$!; \
 	step flat_timing $(MAKE) flat-timing; \
 	step scan_shift_tile $(PYTHON_EXE) scripts/scan_shift.py $(TILE)/final.v $(TILE)/cts_scan_chains.txt \
 	  --out build/scanshift/tam_tile_final; \
@@ -34,6 +36,7 @@ signoff:
 	  --tile $(TILE)/final.v --tile-report $(TILE)/cts_scan_chains.txt --out build/scanshift/tam_top_final; \
 	step xstate scripts/xstate.sh; \
 	step targets $(PYTHON_EXE) scripts/check_targets.py --final; \
+	wait $$top_signoff; \
 	step ir_maps $(MAKE) ir-maps; \
 	cat $(SIGNOFF_LOG)/summary.txt; \
 	if grep -q '^FAIL' $(SIGNOFF_LOG)/summary.txt; then failed=1; fi; \
