@@ -94,14 +94,11 @@ module ingress_buffer
   end
 
   // PIN DECODE
-  // Each slot's class and tower, the towers that the beat's stream words wait for, and
-  // each slot's tile read by tower are decoded from the pins and written with the beat, so
-  // that the issue decision of the next clock starts from flops. The descriptor pins sit
-  // next to their slot's command field. Only the stream towers are merged over the slots
-  // ahead of the flops.
+  // Each slot's class and tower, and each slot's tile read by tower, are decoded from the
+  // pins and written with the beat, so that the issue decision of the next clock starts from
+  // flops. The descriptor pins sit next to their slot's command field.
   logic [SLOTS-1:0][CLASSES-1:0] pin_class;
   logic [SLOTS-1:0][TOWERS-1:0]  pin_tower_hot;
-  logic [TOWERS-1:0]             pin_stream_towers;
   logic [SLOTS-1:0][TOWERS-1:0]  pin_read_hot;
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_pin_slot
@@ -122,24 +119,8 @@ module ingress_buffer
     assign pin_read_hot[s] = pin_tower_hot[s] & {TOWERS{pin_class[s][4]}};
   end
 
-  // Only a tower's first slot can wait for its pacing: a stream word after another slot for
-  // its tower is discarded as a second slot. An earlier stream word for the tower already
-  // puts the tower in the set, so only the earlier tile configuration words need leave it out.
-  logic [TOWERS-1:0] pin_config_towers;   // towers of the tile configuration words so far
-
-  always_comb begin
-    pin_stream_towers = '0;
-    pin_config_towers = '0;
-    for (int s = 0; s < SLOTS; s++) begin
-      pin_stream_towers = pin_stream_towers
-                          | (pin_tower_hot[s] & ~pin_config_towers & {TOWERS{pin_class[s][0]}});
-      pin_config_towers = pin_config_towers | (pin_tower_hot[s] & {TOWERS{pin_class[s][3]}});
-    end
-  end
-
   logic [1:0][SLOTS-1:0][CLASSES-1:0] entry_class;
   logic [1:0][SLOTS-1:0][TOWERS-1:0]  entry_tower_hot;
-  logic [1:0][TOWERS-1:0]             entry_stream_towers;
   logic [1:0][SLOTS-1:0][TOWERS-1:0]  entry_read_hot;
 
   for (genvar k = 0; k < 2; k++) begin : g_entry
@@ -147,7 +128,6 @@ module ingress_buffer
     logic [31:0]  user_q;
     logic [SLOTS-1:0][CLASSES-1:0] class_q;
     logic [SLOTS-1:0][TOWERS-1:0]  tower_hot_q;
-    logic [TOWERS-1:0]             stream_towers_q;
     logic [SLOTS-1:0][TOWERS-1:0]  read_hot_q;
 
     clock_gate u_entry_gate (
@@ -162,7 +142,6 @@ module ingress_buffer
       user_q <= ing_tuser;
       class_q <= pin_class;
       tower_hot_q <= pin_tower_hot;
-      stream_towers_q <= pin_stream_towers;
       read_hot_q <= pin_read_hot;
     end
 
@@ -170,7 +149,6 @@ module ingress_buffer
     assign entry_user[k] = user_q;
     assign entry_class[k] = class_q;
     assign entry_tower_hot[k] = tower_hot_q;
-    assign entry_stream_towers[k] = stream_towers_q;
     assign entry_read_hot[k] = read_hot_q;
   end
 
@@ -230,13 +208,15 @@ module ingress_buffer
 
     // waits
     // A stream word waits for its tower's pacing and a tile read for its tower's answer,
-    // and the spine reads wait for room in the read-back queue.
+    // and the spine reads wait for room in the read-back queue. Only a tower's first slot
+    // waits for pacing, since a later one is discarded: the stream towers are the beat's
+    // word claims.
     always_comb begin
       read_towers = '0;
       for (int s = 0; s < SLOTS; s++) begin
         read_towers = read_towers | entry_read_hot[k][s];
       end
-      waits = ((entry_stream_towers[k] & pace_hold) | (read_towers & read_outstanding)) != '0;
+      waits = ((entry_claims[k][0] & pace_hold) | (read_towers & read_outstanding)) != '0;
 
       spine_reads[1] = spine_read != '0;
       spine_reads[2] = (spine_read[0] & spine_read[1]) | (spine_read[0] & spine_read[2])
