@@ -177,6 +177,10 @@ code 6 must be final:
   starts one clock later than it would without the marked entry, because the marked entry
   still counts as a lower pending entry of its tower in that choice.
 
+The run then repeats both cases for every schedule entry from 0 to 23, with the next entry
+pending beside each start and marked once under a budget of 50 held for two clocks, so that
+a stuck start or mark term of any one entry fails the run.
+
 In the errors run the egress is held from the clock after the last word of a test on
 tower 0, so that its five-word done record stops part way out and no hub record can pass
 it. The hub queues then hold exactly the four error records and eight start records that

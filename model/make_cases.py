@@ -1732,6 +1732,66 @@ def admission():
     started = [clock for clock, entry, _ in program.hub.starts if entry == 7 and clock > at]
     expect(started == [], f"marked entry 7 started at {started}")
     program.spine_read(7, at=program.clock + 2)
+    program.settle()
+
+    # START BEFORE A BUDGET CUT, EVERY ENTRY
+    # The start and the never-fit check are decoded per entry, so each entry takes one short
+    # round, on the towers in turn. The entry above it is written pending beside the budget
+    # cut and must be the entry marked in the clock after the start. The budget of 50 stands
+    # for two clocks, so that entry must not be marked again in the clock after its mark.
+    # Rounds are 16 clocks apart, because a done record holds the egress while the tile sends
+    # it at one word every two clocks, and at 8 clocks the hub's error queue fills.
+    def entry_errors(entry, code, since):
+        return [r.clock for r in program.hub.records
+                if r.kind == ("error", code) and (r.words[0] >> 52) & 31 == entry and r.clock >= since]
+
+    def power_slot(budget):
+        return (descriptor(KIND_CONFIG), config_word(OP_WRITE, TARGET_SPINE, ADDR_POWER, budget))
+
+    base = program.clock + 4
+    for entry in range(ENTRIES):
+        at = base + 16 * entry
+        tower = entry % TOWERS
+        rival = [spine_entry(entry + 1, entry_word((tower + 1) % TOWERS, 0xF, 0, 100, 1, 0))] \
+            if entry + 1 < ENTRIES else []
+        program.beat([spine_entry(entry, entry_word(tower, 0xF, 0, 100, 1, 0))], at)
+        program.beat([power_slot(50)] + rival, at + 1)
+        program.beat([spine_entry(entry, entry_word((tower + 4) % TOWERS, 0xF, 0, 10, 1, 1)), power_slot(0xFFF)],
+                     at + 3)
+        program.test(entry, tower, 0, program.test_words(tower, 0, 0, 0, 2))
+    program.settle()
+    for entry in range(ENTRIES):
+        at = base + 16 * entry
+        start = program.start_of(entry)
+        expect(start == at + 3, f"entry {entry} written at {at + 1} started at {start}")
+        expect(entry_errors(entry, 6, at) == [], f"started entry {entry} marked at {entry_errors(entry, 6, at)}")
+        if entry + 1 < ENTRIES:
+            marked = entry_errors(entry + 1, 6, at)
+            expect(marked == [at + 4], f"entry {entry + 1} beside entry {entry} marked at {marked}")
+        refused = entry_errors(entry, 5, at)
+        expect(refused == [at + 4] and refused[0] < program.end_of(entry),
+               f"write of running entry {entry} refused at {refused}")
+        expect(program.hub.state.entries[entry].state == DONE, f"entry {entry} did not end done")
+    for entry in range(ENTRIES):
+        program.spine_read(entry, at=program.clock + 2 + 4 * entry)
+    program.settle()
+
+    # MARK BEFORE A BUDGET RAISE, EVERY ENTRY
+    # Each entry is written in the beat that lowers the budget to 50, and the next beat raises
+    # it again, so the entry is marked in the clock before the raise governs its start. Every
+    # tower is idle, so a marked entry that is let through starts at once.
+    base = program.clock + 4
+    for entry in range(ENTRIES):
+        at = base + 6 * entry
+        program.beat([spine_entry(entry, entry_word((entry + 3) % TOWERS, 0xF, 0, 100, 1, 1)), power_slot(50)], at)
+        program.beat([power_slot(0xFFF)], at + 1)
+    program.run_until(base + 6 * ENTRIES + 8)
+    program.settle()
+    for entry in range(ENTRIES):
+        at = base + 6 * entry
+        expect(entry_errors(entry, 6, at) == [at + 3], f"entry {entry} marked at {entry_errors(entry, 6, at)}")
+        started = [clock for clock, number, _ in program.hub.starts if number == entry and clock > at]
+        expect(started == [], f"marked entry {entry} started at {started}")
     close(program)
     return program
 
