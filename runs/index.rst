@@ -515,17 +515,28 @@ area. A dash means the stage did not produce the figure.
      - \-
      - \-
      - top_back_end_28.rst
-   * - release-1.0 (running)
+   * - release-1.0 (stopped)
      - both
      - 9153eaf from an empty build folder
-     - tile rebuilt byte for byte, SIGNOFF PASS tam_tile (27 passed); top global route (no overflow), detailed route running
+     - tile rebuilt byte for byte, SIGNOFF PASS tam_tile (27 passed); top detailed route (0 violations); stopped in the ECO, build folder lost with the machine
      - -12.2 (top, global route)
      - -353.4
      - -3.1
      - 0
-     - \-
+     - 0
      - \-
      - top_back_end_28.rst
+   * - top-back-end-29 (release 1.1, running)
+     - both
+     - bc824e0 from an empty build folder, moved to 1ccb997 before the top started (tile inputs unchanged)
+     - tile: SIGNOFF PASS tam_tile (27 passed); top: placement, tree running
+     - +19.5 (tile, sign-off); +2.3 (top, placed)
+     - 0
+     - +2.4 (tile, sign-off)
+     - \-
+     - 0 (tile)
+     - 3,741.4 (tile); 9,523.0 (top, placed)
+     - top_back_end_29.rst
    * - tile-release-1
      - tam_tile
      - 271f5e6 (tile unchanged since tile-signoff-4)
@@ -541,6 +552,21 @@ area. A dash means the stage did not produce the figure.
 Function runs
 -------------
 
+* defect-tests-1: ``signoff run --only bench`` at both levels with the cases of 490f017 on
+  the RTL before the mends (81d8835). Top: the admission run fails at clock 3917 (entry 0
+  starts in the clock after its code 6), the errors run at clock 1185 (0x23 read 0x002 where
+  0x102 is due, a lost record's bit 8 a clock late), and the slots run at clock 2742 (a beat
+  issued three clocks late behind pacing); the errors run's done records also read the
+  header-count mismatch wrong at clocks 66,939 and 132,513. Tile: the errors run fails at
+  clock 1185 with the same lines. On the mended RTL every run passes at both levels. Each
+  scenario was also run alone, outside the repository, and failed alone on the old RTL.
+* mutbench-6: ``signoff run --only lock,design,bench,coverage,mutants`` on the RTL mends
+  and their tests. Top at 1ccb997: 15 of 15 bench items, 30 of 30 mutants and 18 of 20
+  control mutants (the two known equivalent survivors), 99.8% of lines and of branches. Tile
+  at 490f017 (its RTL and runs as at 1ccb997): 12 of 12 bench items, every mutant caught,
+  99.0% of lines and of branches. On the way, the top's draw left the never-fit check's new
+  start term on entry 8 alive (survivor 27) until the admission run took its cases to every
+  entry.
 * mutbench-final: ``signoff run --only lock,design,bench,mutants`` on commit a6d3650
   (the new error, egress and budget stimulus). Top 30 of 30 mutants and 17 of 20
   control mutants caught, tile 30 of 30 and 19 of 20. The survivors and the argument

@@ -69,9 +69,9 @@ e37        6ae3dbc   as e36, with one free site on each side of every new cell w
                      a test and not the flow's. Its route read 2,242 and 318 violations and then
                      stopped with DRT-1231 on the same pin as e36
                      (``entry_data[147]$_DFF_P_/D``, whose net ``net42620`` the ECO's own hold
-                     repair made), so the padding did not prevent that stop. It had started
-                     again and was in its first pass at 05:40 UTC; its result belongs to the
-                     next record.
+                     repair made), so the padding did not prevent that stop. It started again
+                     and read 2,511, 588, 504 and 279 violations (06:57 UTC); the end of the
+                     session stopped it, and its build folder was lost with the machine.
 =========  ========  ==========================================================================
 
 The buffer costs come from a probe on the final database of top-back-end-27: 40 of the global
@@ -110,11 +110,13 @@ top tree                   1,019
 top global route           2,084   no overflow; setup -12.2 ps at SS (ingress -11.6 on
                                    57 endpoints, internal -12.2 on 23), hold -3.1 ps at
                                    FF (3 scan, 1 ingress); 17 slew pins
-top detailed route         \-      running: 41,029, 12,477, 4,138 violations in its first
-                                   three passes, 198 at 05:39 UTC
+top detailed route         9,127   0 violations after 23 passes (41,029, 12,477 and
+                                   4,138 in the first three); ``route.odb`` written at
+                                   06:32 UTC
 =========================  ======  ===================================================
 
-The commits after 9153eaf (0ab4326, 6ae3dbc) change ``flow/top/eco.tcl`` alone, which only the
-ECO and design-rule stages' stamps hold, so the release run goes on from its route with the
-newest of them: its stamps keep every stage up to the route and redo the rest. The run, its
-commits and its figures are recorded in full once it ends.
+The run then went into the ECO of 9153eaf and was stopped there by the end of the working
+session. The next session found a new machine without the run's build folder, so the route
+above, e37's route and every other database of this run were lost. No ECO with the margin has
+a routed result. The RTL changed after this run (commit bc824e0), and the release run of the
+new RTL is top-back-end-29.

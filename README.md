@@ -10,61 +10,51 @@ eight tile instances. There are no macros.
 
 ![Routed tam_tile](doc/images/tam_tile_final.png)
 
-The routed and signed-off tile (run tile-signoff-2), fill left out: flops in blue,
+The routed and signed-off tile of the current RTL (run top-back-end-29, release 1.1), fill left out: flops in blue,
 logic in orange, buffers in green, clock gates in red, the lane-band fences of the
 deskew lines hatched next to the east edge, where every pin sits. The placed block is
 in [doc/images/tam_top_place.png](doc/images/tam_top_place.png) (run top-place-2), and
-the routed and signed-off block in [doc/images/tam_top_final.png](doc/images/tam_top_final.png)
-(run top-back-end-27): the eight tiles in a column on the
+the last routed and signed-off block, of the RTL before commit bc824e0, in
+[doc/images/tam_top_final.png](doc/images/tam_top_final.png) (run top-back-end-27): the eight tiles in a column on the
 west, the spine on the east, and the hub's foot at the south.
 
 ## Targets and results
 
-The tile is signed off: `SIGNOFF PASS tam_tile` in run tile-signoff-4, at 57.5% routed
-utilisation with 1,293 hold buffers (4,397 in tile-signoff-2), its figures recorded in
-runs/signoff.csv. Rebuilt from an empty build folder, it gave the same figures and
-`SIGNOFF PASS` again (run tile-signoff-5). The tile's release run passes too (`signoff run
---release`, run tile-release-1). The block is signed off: `SIGNOFF PASS tam_top` in run
-top-back-end-27 ([runs/top_back_end_27.rst](runs/top_back_end_27.rst)), with its figures in
-runs/signoff.csv, and its release run passes too (`signoff run --release`, run
-top-release-1, on the same database). Its database is the route of top-back-end-25 after the ECO stage of
-top-back-end-26 (748 hold buffers, 0 markers), a threshold stage that swaps RVT cells for their
-LVT twins and, on a path still failing with no RVT cell left, LVT for SLVT (120 SLVT cells), a
-design-rule stage that puts one repeater on each of the 13 nets still over the slew limit and
-routes their 26 nets again (0 markers), and the threshold stage once more. Sign-off: setup
-+6.2 ps at SS, hold +4.3 ps at FF, no slew, load or fanout violation, lvs and drc (on the deck's sampled
-windows) pass, power 125.46 mW. Flat timing of both levels, our own check, still fails hold at FF: -2.9 ps
-on 84 ingress endpoints, whose budgets it counts from a register 7.75 ps earlier than
-sign-off does, and -1.6 ps on one tile output, where the tile's views carry no derate
-(setup +2.4 ps). Flat IR at 1.25 x peak: 1.12% (VDD) and 1.09% (VSS) for the block, at most
-0.90% in a tile, against 3%. Release 1.0, one `make signoff` from a clean checkout, is
-running: it started from an empty build folder in a clean clone of 9153eaf, rebuilt the tile
-byte for byte as signed off (`SIGNOFF PASS tam_tile: 27 passed`), and had reached the top's
-detailed route when this was written ([runs/top_back_end_28.rst](runs/top_back_end_28.rst)).
-The whole flow takes longer than a working session, so the run goes on from its route in the
-next one; it has no verdict for the block yet.
+The tile of the current RTL is signed off and the block is not. Commit bc824e0 mended four
+RTL defects found at the ports (admission, the tile's header count, error bits 8 and 9, and
+pacing of a discarded second slot), so both levels are being laid out again in release 1.1,
+one `make signoff` from a clean checkout in an empty build folder (run top-back-end-29,
+[runs/top_back_end_29.rst](runs/top_back_end_29.rst)). Its tile gave `SIGNOFF PASS tam_tile:
+27 passed` (setup +19.5 ps, hold +2.4 ps, 3,741.4 um2, 11.234 mW), recorded in
+runs/signoff.csv. Its top had reached its tree stage (16:40 UTC) when this was written and has no verdict
+yet. The whole flow takes longer than a working session (about nine and a half hours on this
+machine), so the run goes on from its stamps in the next one. The block's figures in the
+table below are of the last signed-off top, of the RTL before bc824e0 (run top-back-end-27,
+[runs/top_back_end_27.rst](runs/top_back_end_27.rst)), whose own flat timing failed hold at
+FF (-2.9 ps on 84 ingress endpoints, -1.6 ps on one tile output). What stands open is listed
+in `signoff/pending` and below.
 Each figure
 names the run that gave it; runs are listed in [runs/index.rst](runs/index.rst).
 
 | target | required | measured | run |
 |---|---|---|---|
-| clk_core, slow corner (SS), setup | 1.0 GHz | tile +7.3 ps routed (sign-off, tile-signoff-4 and -5, tile-release-1); top +6.2 ps (sign-off), flat timing of both levels +2.4 ps (top-back-end-27); -54.1 ps on the route before the ECO, threshold and design-rule stages (top-back-end-25), +1.8 ps placed (top-back-end-13) | tile-signoff-4, top-back-end-27 |
-| hold, fast corner (FF) | >= 0 | tile +1.2 ps (sign-off, tile-signoff-4); top +4.3 ps (sign-off, with 20 ps of hold uncertainty at the tiles' clock pins), flat timing -2.9 ps on 84 ingress endpoints, whose budgets it counts from an earlier register, and -1.6 ps on one tile output (top-back-end-27); -5.2 ps, flat -23.5 ps, on the route before the ECO (top-back-end-25) | tile-signoff-4, top-back-end-27 |
+| clk_core, slow corner (SS), setup | 1.0 GHz | tile +19.5 ps routed (sign-off, top-back-end-29); top of the RTL before bc824e0 +6.2 ps (sign-off), flat timing of both levels +2.4 ps (top-back-end-27); -54.1 ps on the route before the ECO, threshold and design-rule stages (top-back-end-25), +1.8 ps placed (top-back-end-13) | top-back-end-29, top-back-end-27 |
+| hold, fast corner (FF) | >= 0 | tile +2.4 ps (sign-off, top-back-end-29); top of the RTL before bc824e0 +4.3 ps (sign-off, with 20 ps of hold uncertainty at the tiles' clock pins), flat timing -2.9 ps on 84 ingress endpoints, whose budgets it counts from an earlier register, and -1.6 ps on one tile output (top-back-end-27); -5.2 ps, flat -23.5 ps, on the route before the ECO (top-back-end-25) | top-back-end-29, top-back-end-27 |
 | direct throughput, four towers | 4.0 shift cycles a clock | 4.000 | bench workload |
 | broadcast throughput, eight towers | 8.0 shift cycles a clock | 8.000 | bench broadcast |
-| tile cells | about 26,000 (estimate) | 22,319 at synthesis, 28,349 routed with buffers and taps | count-1, tile-signoff-2 |
-| top cells | about 16,000 (estimate) | 53,779 at synthesis, 75,773 placed in the signed-off top with buffers, taps and repeaters (75,012 routed before the ECO, top-back-end-25; 215,211 at both levels); the size check passes | top-back-end-27 |
+| tile cells | about 26,000 (estimate) | 22,236 at synthesis, 24,102 routed with buffers, without taps and fill | top-back-end-29 |
+| top cells | about 16,000 (estimate) | 54,129 at synthesis and 66,746 placed (top-back-end-29); 75,773 placed in the signed-off top of the RTL before bc824e0 with buffers, taps and repeaters (75,012 routed before the ECO, top-back-end-25; 215,211 at both levels); the size check passes | top-back-end-29, top-back-end-27 |
 | DESKEW_DEPTH | 8 to 24, nearest the estimate in the outline | 8 | count-1 |
-| tile utilisation | 58% | 57.5% routed (scripts/check_targets.py --final); 62.2% in tile-signoff-2 | tile-signoff-4 |
-| tile aspect, long edge east | about 1.5:1 | 1.40:1 (68.74 x 96.12 um, 6,607 um2 against the outline goal of 7,000) | tile-signoff-4 |
+| tile utilisation | 58% | 57.5% routed (scripts/check_targets.py --final) | top-back-end-29 |
+| tile aspect, long edge east | about 1.5:1 | 1.40:1 (68.69 x 96.12 um, 6,602 um2 against the outline goal of 7,000) | top-back-end-29 |
 | top outline | at most 105,000 um2 | 110.916 x 945.540 um, 104,876 um2, foot of 143.37 um | top-back-end-5 |
 | channel between tiles | at most 12 um | 3.88 um | tile-place-1 |
-| SLVT share | at most 35% of cells | tile 0.4% (0.2% of area), top 120 of 75,773 placed cells (0.16%) | tile-signoff-2, top-back-end-27 |
+| SLVT share | at most 35% of cells | tile 159 of 24,102 cells (0.66%, 0.3% of area); top of the RTL before bc824e0 120 of 75,773 placed cells (0.16%) | top-back-end-29, top-back-end-27 |
 | scan chains | about 1,000 flops or fewer | tile 8 x 656, spine 12 x 852 at most; the shift check passes on the final netlists of both levels (76 chains at the top) | tile-place-1, top-place-2, top-back-end-3 |
-| static IR drop | tile 0.6%, top 1.8% at peak (3% at 1.25 x peak, flat) | tile 0.18% at peak (sign-off); top's ir check passes (0.89%); flat at 1.25 x peak with all eight tiles and the top's own power 1.12% (VDD) for the block, 0.90% at most in a tile (u_tile_2, VSS) | tile-signoff-2, top-back-end-25 |
-| mutants caught (bench) | 85% of 30, 70% of 20 in control | top 30 of 30 and 18 of 20, tile 30 of 30 and 20 of 20 | mutbench-4 |
-| line and branch coverage | 90% | top 99.7% and 99.5%, tile 99.0% and 99.0% | mutbench-4 |
-| tile power, direct workload | (for the grid) | 11.4 mW | tile-signoff-2 |
+| static IR drop | tile 0.6%, top 1.8% at peak (3% at 1.25 x peak, flat) | tile 0.20% at peak (sign-off, top-back-end-29); top of the RTL before bc824e0: ir check passes (0.89%); flat at 1.25 x peak with all eight tiles and the top's own power 1.12% (VDD) for the block, 0.90% at most in a tile (u_tile_2, VSS) | top-back-end-29, top-back-end-25 |
+| mutants caught (bench) | 85% of 30, 70% of 20 in control | top 30 of 30 and 18 of 20, tile 30 of 30 and 20 of 20 | mutbench-6 |
+| line and branch coverage | 90% | top 99.8% and 99.8%, tile 99.0% and 99.0% | mutbench-6 |
+| tile power, direct workload | (for the grid) | 11.23 mW | top-back-end-29 |
 
 ## What is closed and what is open
 
@@ -75,88 +65,80 @@ Closed:
   ([doc/design_review.rst](doc/design_review.rst)) and verification plan
   ([doc/verification.rst](doc/verification.rst)).
 - Full RTL of both levels, the reference model (`model/`) and the cases it writes
-  (`tests/cases/`), and the top-level testbench (`tb/`). All twelve bench runs pass.
-- RTL freeze at commit 2989d7d (doc/plan.rst, RTL freeze). An RTL change from here
-  needs a reason from a report, a review finding or a failing test.
-- The tile from RTL to GDS and views: scan, clock tree, routing, ECO, fill, GDS, LEF
-  and Liberty at SS, TT and FF, and `SIGNOFF PASS tam_tile` with its figures in
-  [runs/signoff.csv](runs/signoff.csv)
-  ([runs/tile_signoff_4.rst](runs/tile_signoff_4.rst)). Setup (+7.3 ps) and hold
-  (+1.2 ps) are thin; the binding setup path is the enable of the deskew strobe
-  register's clock gate, which the tree clocked about 130 ps early in tile-signoff-3.
-- The top from RTL to GDS and views, signed off: a full detailed route (3 markers, run
-  top-back-end-25), an ECO stage that routes 748 hold buffers clean (top-back-end-26), the
-  threshold, design-rule and second threshold stages, fill, GDS with the tiles' layout,
-  LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC, and `SIGNOFF PASS tam_top` (28
-  checks) with its figures in runs/signoff.csv (run top-back-end-27;
-  [runs/top_back_end_27.rst](runs/top_back_end_27.rst)). The scan shift check passes all
-  76 chains on that netlist.
-- The cause of the 18 ps by which flat timing read hold across the tiles' edges worse
-  than the top on the tile's views: the views carry no derates and assume a clock without
-  slew, which 12 ps more hold uncertainty at the tiles' clock pins now covers, and the
-  flat run counts the port budgets from a register 7.75 ps earlier
-  ([runs/top_back_end_26.rst](runs/top_back_end_26.rst)).
-- Own checks, each seen to fail on a bad input: `scripts/check_targets.py`,
-  `scripts/xstate.sh` (four-state run), `scripts/scan_shift.py`,
-  `scripts/ir_maps.py` (flat IR maps at 1.25 x peak) and `scripts/flat_timing.tcl`
-  (flat timing of both levels in sta, with the port-register clock report). On the
-  signed-off top of top-back-end-27: the scan shift check passes on all 76 chains and the
-  flat IR maps give 1.12% at 1.25 x peak; flat timing fails (below).
-- Every control mutant of the tile is caught (the drain run), and the three top
-  survivors are argued equivalent in doc/verification.rst (Equivalent mutants).
+  (`tests/cases/`), and the top-level testbench (`tb/`). All twelve bench runs pass at the
+  top and nine at the tile (run mutbench-6).
+- The RTL mends of commits bc824e0 and 12a98aa, each with a bench test that fails on the RTL
+  before them and passes after (runs defect-tests-1 and mutbench-6): a code 6 is final and a started entry ends
+  done (admission run, every schedule entry), the tile's header count does not wrap (errors
+  run, 65,536 and 65,537 headers on tower 0, so the tile level runs it too), record losses
+  set error bits 8 and 9 in their event's place and slot order (errors run), and a stream
+  word discarded as a second slot does not wait for pacing (slots run).
+- The layout flow from RTL to GDS and views at both levels, and `SIGNOFF PASS` at both on
+  the RTL before bc824e0 (runs tile-signoff-4 and top-back-end-27, with
+  [runs/tile_signoff_4.rst](runs/tile_signoff_4.rst) and
+  [runs/top_back_end_27.rst](runs/top_back_end_27.rst)).
+- Own checks, each seen to fail on a bad input: `scripts/check_targets.py` (including the
+  SLVT share of 35% of cells at each level), `scripts/xstate.sh` (four-state run),
+  `scripts/scan_shift.py`, `scripts/ir_maps.py` (flat IR maps at 1.25 x peak) and
+  `scripts/flat_timing.tcl` (flat timing of both levels in sta).
+- The top's control mutants that survive are the two argued equivalent in
+  doc/verification.rst (Equivalent mutants).
 
-Open (sign-off has no pending row left):
+Open (each own check that fails has a row in `signoff/pending`):
 
-- Flat timing of both levels fails hold at FF: -2.9 ps on 84 ingress endpoints, since it
-  counts their budgets from the mean of all registers, tiles included (a register 7.75 ps
-  earlier than sign-off's), and -1.6 ps on one tile output (`u_tile_4/res_data[63]`, in
-  both modes), where the tile's views carry no derate on their clock-to-output
-  (top-back-end-27). The flow's ECO now keeps a 10 ps margin on such paths, moves the
-  slot decoders' loads up their inputs' hold chains and sizes the margin's buffers to the
-  setup room (RVT, LVT, SLVT), which buffered every such endpoint in attempt e36 of
-  top-back-end-28. No attempt of that run has a routed ECO yet: e36's detailed route stopped
-  once on a pin without access point and stood at 435 violations when it was stopped by hand,
-  and e37 (new cells legalised with a free site on each side) was still routing. Until a
-  routed ECO with the margin passes flat timing, this stays open.
+- The layout of the current RTL: release 1.1 (run top-back-end-29) has signed off the tile and had its top in the tree stage when this was written. Until it
+  ends with `SIGNOFF PASS` at both levels and the own checks pass, the current RTL is not
+  signed off. The shift mode's reset crossing is now checked with the reset scheme, as in
+  func, which no sign-off run has judged yet.
+- Flat timing of both levels failed hold at FF on the last signed-off layout: -2.9 ps on 84
+  ingress endpoints, since it counts their budgets from the mean of all registers, tiles
+  included (a register 7.75 ps earlier than sign-off's), and -1.6 ps on one tile output
+  (`u_tile_4/res_data[63]`), where the tile's views carry no derate on their
+  clock-to-output (top-back-end-27). The flow's ECO keeps a 10 ps margin on such paths,
+  moves the slot decoders' loads up their inputs' hold chains and sizes the margin's
+  buffers to the setup room. No ECO with the margin has a routed result yet: in run
+  top-back-end-28 the router stopped with no access point on an ingress register's pin
+  (DRT-1231) and had not converged when it was stopped, and that run's databases were lost
+  with the machine. Whether keeping the input nets out of the ECO's hold repair causes the
+  stop has not been tested.
 - The ingress inputs pay about 0.1 x the clock's insertion delay on both sides of their
   window, since their port delays count from the reference register's early arrival
   without common-path credit ([runs/top_back_end_21.rst](runs/top_back_end_21.rst)).
-  They pass at sign-off (top-back-end-27), while flat timing reads hold -2.9 ps on them.
-  The ingress registers are clocked early by the tree's balance (SS -18, FF -11 ps aimed);
-  routed, they sat 33.2 ps early to 0.2 ps late at SS and 10.5 ps early to 5.7 ps late at
-  FF (top-back-end-27),
-  since their branch hangs at the end of the hub's long wire. Clocking them earlier at FF
-  alone needs a branch with more cell and less wire delay, which has not been tried. Keeping
-  the input nets from the tree's hold repair made the global route worse (attempt h1 of
-  top-back-end-28).
+  Clocking the ingress registers earlier at FF alone needs a branch with more cell and less
+  wire delay, which has not been tried.
 - Hub timing at placement is +1.5 ps at SS (runs top-back-end-5 and -6), against the
   +50 ps that we aim for before the tree.
-- Release 1.0: `make signoff` from a clean checkout started in run top-back-end-28 and had
-  not ended when this was written. The whole flow does not fit in one working session (the
-  tile 92 minutes, the top's tree and global route 51 minutes, its route about three hours,
-  ECO, design-rule stage and sign-offs about three more), so the run goes on in the same
-  build folder: the stamps keep each finished stage whose inputs have not changed.
-  `signoff run --release` passes at both levels on the current databases (tile-release-1,
-  top-release-1), which do not come from a clean-checkout run.
+- The whole flow takes longer than a working session (about nine and a half hours: the tile
+  about 90 minutes, the top to its detailed route about an hour, the route about two and a
+  half hours, the ECO, design-rule stage and sign-offs about four more), so a release run
+  goes on from its stamps in the next session when its build folder is kept. A new machine
+  starts it again.
 - Weaknesses found and not fixed: hold mending judges a buffer's setup cost before the
   buffer has a wire, so a buffer on a slow net can cost more than the room it was given
   (65 ps at SS on the slot decoder's output in run top-back-end-23); the global-route stage
-  still chooses the port delays' reference register without wires before the
-  route and again after it, and the sign-off tool chooses its own on extracted wires; the entry array's chain length is set in both
-  the RTL and the flow's settings; without the entries' fences global placement
-  diverged (run top-foot-2); a VSS bump of the east column feeds one M9 strap
-  where the others feed two; the chain-end fix is in the top's tree stage, while the
-  common reorder still knows only a buffer that drives the port itself (the tile's
-  chains pass the shift check); the top's stage scripts repeat a 30-line loading preamble;
-  the slots run's generator assumes that the ingress buffer's two places fill
-  alternately; the model may order watchdog records ahead of start and never-fit records
-  within one clock, against the specification, which no case tests; the threshold stage
-  swaps every RVT cell of a failing path (and then every LVT cell for SLVT), not the fewest
-  that would serve, and has no bound on leakage (power passes at 125.46 mW); the
-  design-rule stage's repeater rule was judged on one database, with 13 nets; the router's
-  wait for 30 GB of memory guards only its own start, and runs started beside it had the
-  kernel kill it twice (attempt e33 of top-back-end-27); flat timing counts the port budgets from
-  the mean of all registers, tiles included, where sign-off counts the top's alone.
+  still chooses the port delays' reference register without wires before the route and
+  again after it, and the sign-off tool chooses its own on extracted wires; the entry
+  array's chain length is set in both the RTL and the flow's settings; without the entries'
+  fences global placement diverged (run top-foot-2); a VSS bump of the east column feeds
+  one M9 strap where the others feed two; the chain-end fix is in the top's tree stage,
+  while the common reorder still knows only a buffer that drives the port itself; the top's
+  stage scripts repeat a 30-line loading preamble; the slots run's generator assumes that
+  the ingress buffer's two places fill alternately; the threshold stage swaps every RVT cell
+  of a failing path (and then every LVT cell for SLVT), not the fewest that would serve, and
+  has no bound on leakage; the design-rule stage's repeater rule was judged on one database,
+  with 13 nets; the router's wait for 30 GB of memory guards only its own start; flat timing
+  counts the port budgets from the mean of all registers, tiles included, where sign-off
+  counts the top's alone.
+- Weaknesses of the bench and model: the header count held at 0x1FFFF is not exercised
+  (it needs over 131,000 headers); a lost never-fit record is not run (the watchdog record
+  takes the same path); the model puts the slot's tower into code 3 records, where the
+  Interface note gives tower 0 (the bench masks that field); a last-flagged data word
+  discarded as a second slot still makes the model refuse an abort of its tower in the same
+  beat, which the Interface note does not settle and no case runs; no run writes 0x25 or 0x26
+  or writes 0x24 from a slot other than 0; the bench does not model or check the elevator
+  ports in reset (Design review, T6); the errors run's hold of the egress leaves the bench's
+  latency checks for tower 6 out of date after its lost records, and tower 6 gets no more
+  words in that run.
 - The grid plan ([doc/grid.rst](doc/grid.rst)) and the integration notes
   ([doc/integration.rst](doc/integration.rst)) are written from the run records, and
   their drop, timing and power figures are from earlier outlines, as each says.
