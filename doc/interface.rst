@@ -370,7 +370,8 @@ An abort command for a running entry ends its test in the issue clock. Its abort
 word reaches the tile in that clock plus 2 + floor(t/2), or one clock later when the
 same beat also carries a word for that tower (the word goes first). An abort that
 finds the entry not running in S(i), or that meets the same test's last word in the
-same clock, is discarded (code 5).
+same clock, is discarded (code 5). A last word that is discarded as a second slot of
+the beat (code 2) does not count here, and the abort ends the test.
 
 For each running tower the hub counts clocks since its start or its last issued word.
 With a limit L > 0, a test started in clock c, or fed its last word so far in clock c,

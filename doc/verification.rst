@@ -163,7 +163,11 @@ take five beats, each in the clock after one of their data words, with a reserve
 reserved tile configuration word ahead of or behind a stream word for that tower, or with two
 reserved slots alone. The stream word must reach the tower, each reserved slot must be reported
 as code 3 rather than 2, and on the broadcast tower only a beat with a stream word waits for
-pacing.
+pacing. The run closes with four aborts of running tests, each in a beat that also carries a
+last-flagged data word for the test's tower. Behind a header, a broadcast data word or a tile
+configuration word for that tower, the last word is a second slot (code 2) and the abort must
+end the test, with its abort word one clock behind a word that reaches the tower. With the last
+word in the tower's first slot, the abort must be refused (code 5) and the test must end as done.
 
 The admission run ends with the cases in which a start and a never-fit mark meet, where a
 code 6 must be final:

@@ -1445,7 +1445,53 @@ def slots():
             if sent.issued != expected or arrivals != wanted:
                 raise RuntimeError(f"{program.name}: tower {tower} beat taken in {taken} issued in {sent.issued} "
                                    f"(expected {expected}) with words {arrivals} (expected {wanted})")
-            expect_errors(program, sent.issued, [(3, tower)] * (2 if streamed is None else 1))
+            expect_errors(program, sent.issued, [(3, 0)] * (2 if streamed is None else 1))
+        program.settle()
+
+    # ABORTS BESIDE A DISCARDED LAST WORD
+    # An abort meets a last word only in its tower's first slot of the beat. A last word behind
+    # another slot for the tower is discarded (code 2), so the abort still ends the test, and
+    # its abort word follows one clock behind a word that reaches the tower. The last case has
+    # the last word first, which refuses the abort (code 5) and leaves the test done.
+    def last_word(tower, mode):
+        _, data = stream_slot(tower, mode, KIND_DATA)
+        return (descriptor(KIND_DATA, tower, 1), data)
+
+    def tile_config(tower):
+        return (descriptor(KIND_CONFIG, tower), config_word(OP_WRITE, TARGET_TILE, ADDR_STATIC_MASK, 0))
+
+    cases = ((7, 6, 0, {0: stream_slot(6, 0, KIND_HEADER), 1: last_word(6, 0), 2: spine_slot(OP_ABORT, 7)},
+              [(2, 6)], True, [(0, "header"), (1, "abort")]),
+             (8, 3, 1, {0: spine_slot(OP_ABORT, 8), 1: stream_slot(3, 1, KIND_DATA), 3: last_word(3, 1)},
+              [(2, 3)], True, [(0, "data"), (1, "abort")]),
+             (9, 4, 0, {1: tile_config(4), 2: last_word(4, 0), 3: spine_slot(OP_ABORT, 9)},
+              [(4, 4), (2, 4)], True, [(0, "abort")]),
+             (11, 2, 0, {0: last_word(2, 0), 1: stream_slot(2, 0, KIND_HEADER), 3: spine_slot(OP_ABORT, 11)},
+              [(2, 2), (5, 2)], False, [(0, "data")]))
+    for entry, tower, mode, placed, codes, failed, wanted in cases:
+        program.schedule(entry, tower, 0xF, mode, 10, 1 if mode else 4, 2)
+        stream = program.test(entry, tower, mode, program.test_words(tower, mode, 2, 16, 4, stop_after=6))
+        program.wait_start(entry)
+        while not stream.finished() or program.held is not None or program.hub.buffer:
+            program.step()
+        taken = program.clock + 4
+        beat = [placed.get(position, (0, 0)) for position in range(SLOTS)]
+        program.beat(beat, taken)
+        program.run_until(taken + 1)
+        sent = program.beats[-1]
+        if sent.taken != taken or sent.slots != beat:
+            raise RuntimeError(f"{program.name}: beat with an abort of entry {entry} not taken in clock {taken}")
+        program.run_for(4)
+        if sent.issued != taken + 1:
+            raise RuntimeError(f"{program.name}: beat with an abort of entry {entry} issued in {sent.issued}")
+        arrival = sent.issued + trunk_delay(tower)
+        arrivals = sorted((clock - arrival, kind) for clock, kind, _ in program.hub.deliveries[tower]
+                          if clock >= arrival)
+        ended = program.hub.ends[-1]
+        if arrivals != wanted or ended != (sent.issued, entry, tower, failed):
+            raise RuntimeError(f"{program.name}: entry {entry} sent {arrivals} (expected {wanted}) "
+                               f"and ended as {ended}")
+        expect_errors(program, sent.issued, codes)
         program.settle()
     close(program)
     return program

@@ -194,7 +194,6 @@ def readback_header(target, address, tower=0):
 TIMESTAMP = 0xFFFFFFFF
 QUEUE_SIZES = {"error": ERROR_QUEUE, "start": START_QUEUE, "read": READBACK_QUEUE}
 HOLD_QUIET = 200  # clocks after a hold in which the held records leave
-FIELD_TOWER = 7 << 57
 FIELD_ENTRY = 31 << 52
 
 
@@ -433,16 +432,14 @@ class Hub:
             following.sticky |= 1 << ERR_ERROR_LOST
             return
         header_mask = MASK64
-        if code == ERR_RESERVED:
-            header_mask &= ~(FIELD_TOWER | FIELD_ENTRY)
-        if code == ERR_CONFIG_BUSY:
+        if code in (ERR_RESERVED, ERR_CONFIG_BUSY):
             header_mask &= ~FIELD_ENTRY
         self.add_record(clock, [error_header(code, tower, entry, slot, clock)], [header_mask], ("error", code))
 
     def deliver(self, tower, clock, kind, payload):
         self.deliveries[tower].append((clock + trunk_delay(tower), kind, payload))
 
-    def end_test(self, following, clock, tower, failed, causes=0):
+    def end_test(self, following, clock, tower, failed, causes=0, abort_delay=0):
         entry = self.state.running[tower]
         following.running[tower] = None
         following.entries[entry].state = FAILED if failed else DONE
@@ -450,7 +447,7 @@ class Hub:
         following.drain_weight[tower] = self.state.entries[entry].weight
         self.ends.append((clock, entry, tower, failed))
         if failed:
-            self.deliver(tower, clock, "abort", causes)
+            self.deliver(tower, clock + abort_delay, "abort", causes)
 
     # INGRESS
 
@@ -476,22 +473,41 @@ class Hub:
                 return True
         return False
 
+    # An abort looks only at each tower's first addressing slot, because a later one is
+    # discarded. A last word discarded as a second slot therefore lets the abort through, and
+    # a word that goes to the tower makes the abort word follow it one clock later.
+    def first_slot_claims(self, beat):
+        state = self.state
+        claimed = set()
+        words = set()
+        last_words = set()
+        for user, data in beat.slots:
+            kind, tower, flag, select, op, target, address, _ = decode_slot(user, data)
+            if kind == KIND_IDLE or slot_reserved(kind, flag, select, op, target, address):
+                continue
+            if kind not in (KIND_HEADER, KIND_DATA) and target != TARGET_TILE:
+                continue
+            if tower in claimed:
+                continue
+            claimed.add(tower)
+            if kind in (KIND_HEADER, KIND_DATA) and state.running[tower] is not None:
+                words.add(tower)
+                if kind == KIND_DATA and flag:
+                    last_words.add(tower)
+        return words, last_words
+
     def issue(self, beat, clock, following, start_tower, expiring):
         state = self.state
         addressed = set()
         words_to = set()
-        last_words = set()
-        for user, data in beat.slots:
-            kind, tower, flag, select, *_ = decode_slot(user, data)
-            if kind == KIND_DATA and flag and select == 0 and state.running[tower] is not None:
-                last_words.add(tower)
+        word_claims, last_words = self.first_slot_claims(beat)
         for slot, (user, data) in enumerate(beat.slots):
             kind, tower, flag, select, op, target, address, value = decode_slot(user, data)
             if kind == KIND_IDLE:
                 continue
             tile_bound = kind in (KIND_HEADER, KIND_DATA) or target == TARGET_TILE
             if slot_reserved(kind, flag, select, op, target, address):
-                self.error(following, clock, ERR_RESERVED, tower if tile_bound else 0, 31, slot)
+                self.error(following, clock, ERR_RESERVED, 0, 31, slot)
                 continue
             if tile_bound:
                 if tower in addressed:
@@ -521,20 +537,20 @@ class Hub:
                 if op == OP_READ:
                     self.reads.append((clock, tower, address))
                 continue
-            self.spine(following, clock, slot, op, address, value, last_words, expiring)
+            self.spine(following, clock, slot, op, address, value, word_claims, last_words, expiring)
         return words_to
 
-    def spine(self, following, clock, slot, op, address, value, last_words, expiring):
+    def spine(self, following, clock, slot, op, address, value, word_claims, last_words, expiring):
         state = self.state
         if op == OP_ABORT:
             entry = state.entries[address]
             if entry.state != RUNNING or entry.tower in last_words:
                 self.error(following, clock, ERR_ENTRY_BUSY, entry.tower, address, slot)
                 return
-            if entry.tower in expiring:
+            if entry.tower in expiring and entry.tower not in word_claims:
                 expiring[entry.tower] |= 2
                 return
-            self.end_test(following, clock, entry.tower, True, 2)
+            self.end_test(following, clock, entry.tower, True, 2, 1 if entry.tower in word_claims else 0)
             return
         if op == OP_READ:
             if not self.queue_room(clock, "read"):
@@ -906,6 +922,7 @@ def run_tiles(hub, stack):
     tiles = []
     for tower in range(TOWERS):
         tile = Tile(tower, hub.depth, stack)
-        tile.run(hub.deliveries[tower])
+        # an abort from an earlier slot is listed ahead of the word that it follows
+        tile.run(sorted(hub.deliveries[tower], key=lambda delivery: delivery[0]))
         tiles.append(tile)
     return tiles

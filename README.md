@@ -131,10 +131,9 @@ Open (each own check that fails has a row in `signoff/pending`):
   counts the top's alone.
 - Weaknesses of the bench and model: the header count held at 0x1FFFF is not exercised
   (it needs over 131,000 headers); a lost never-fit record is not run (the watchdog record
-  takes the same path); the model puts the slot's tower into code 3 records, where the
-  Interface note gives tower 0 (the bench masks that field); a last-flagged data word
-  discarded as a second slot still makes the model refuse an abort of its tower in the same
-  beat, which the Interface note does not settle and no case runs; no run writes 0x25 or 0x26
+  takes the same path); the bench masks the entry field of code 3 and 4 records; an
+  abort that meets a watchdog expiry in a beat with a word for its tower has no stimulus;
+  no run writes 0x25 or 0x26
   or writes 0x24 from a slot other than 0; the bench does not model or check the elevator
   ports in reset (Design review, T6); the errors run's hold of the egress leaves the bench's
   latency checks for tower 6 out of date after its lost records, and tower 6 gets no more
