@@ -35,6 +35,7 @@ signoff:
 	step scan_shift_top $(PYTHON_EXE) scripts/scan_shift.py $(TOP_DIR)/final.v $(TOP_DIR)/chains.txt \
 	  --tile $(TILE)/final.v --tile-report $(TILE)/cts_scan_chains.txt --out build/scanshift/tam_top_final; \
 	step xstate scripts/xstate.sh; \
+	step reset_loads $(PYTHON_EXE) scripts/reset_loads.py $(TOP_DIR)/final.v; \
 	step targets $(PYTHON_EXE) scripts/check_targets.py --final; \
 	wait $$top_signoff; \
 	step ir_maps $(MAKE) ir-maps; \

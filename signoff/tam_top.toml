@@ -48,7 +48,8 @@ lib = { slow = "build/tam_tile/views/tam_tile_ss.lib", typical = "build/tam_tile
 
 # RESET
 # The synchroniser's two flops have an asynchronous reset, so they stay out of the chains and
-# the pin clears them in shift as in func.
+# the pin clears them in shift as in func. The crossings check does not search the shift mode,
+# so scripts/reset_loads.py checks the pin's loads on the final netlist, which both modes share.
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]

@@ -80,7 +80,11 @@ Closed:
 - Own checks, each seen to fail on a bad input: `scripts/check_targets.py` (including the
   SLVT share of 35% of cells at each level), `scripts/xstate.sh` (four-state run),
   `scripts/scan_shift.py`, `scripts/ir_maps.py` (flat IR maps at 1.25 x peak) and
-  `scripts/flat_timing.tcl` (flat timing of both levels in sta).
+  `scripts/flat_timing.tcl` (flat timing of both levels in sta) and `scripts/reset_loads.py`
+  (the reset pin reaches only the synchroniser's two flops, which are not scan flops). The
+  last stands in for the sign-off's crossings check in the shift mode, which that check does
+  not search ('mode shift only shifts scan chains'): the shift entry of the reset crossing
+  passes there unjudged, and the two modes share one netlist.
 - The top's control mutants that survive are the two argued equivalent in
   doc/verification.rst (Equivalent mutants).
 
@@ -88,8 +92,7 @@ Open (each own check that fails has a row in `signoff/pending`):
 
 - The layout of the current RTL: release 1.1 (run top-back-end-29) has signed off the tile and had its top in the tree stage when this was written. Until it
   ends with `SIGNOFF PASS` at both levels and the own checks pass, the current RTL is not
-  signed off. The shift mode's reset crossing is now checked with the reset scheme, as in
-  func, which no sign-off run has judged yet.
+  signed off.
 - Flat timing of both levels failed hold at FF on the last signed-off layout: -2.9 ps on 84
   ingress endpoints, since it counts their budgets from the mean of all registers, tiles
   included (a register 7.75 ps earlier than sign-off's), and -1.6 ps on one tile output
@@ -151,7 +154,7 @@ The test command, which CI calls, is:
 It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, the
 tile flow through placement with its report checks, the supply check,
 `scripts/check_targets.py` (floorplan and scan targets), the four-state and scan-shift
-checks, the bad-input tests of the own checks, and `signoff run --early` on the placed
+checks, the reset pin's loads on the synthesised top, the bad-input tests of the own checks, and `signoff run --early` on the placed
 tile and the synthesised top. The routed stages take too long for CI and are run by
 make. Other targets:
 
