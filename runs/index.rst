@@ -552,6 +552,12 @@ area. A dash means the stage did not produce the figure.
 Function runs
 -------------
 
+* mutbench-7: ``signoff run --only lock,design,bench,mutants`` at the top and ``--only bench``
+  at the tile, on the model's abort and code 3 changes (62c5a41). Top: 15 of 15 bench items,
+  30 of 30 mutants (one proved equivalent) and 18 of 20 control mutants, the two known
+  equivalent survivors; tile: 12 of 12 bench items. A design that counts every slot's last
+  word for an abort, or that never delays the abort word behind a word to its tower, fails
+  the slots run (each tried in a scratch copy of the RTL, outside the repository).
 * defect-tests-1: ``signoff run --only bench`` at both levels with the cases of 490f017 on
   the RTL before the mends (81d8835). Top: the admission run fails at clock 3917 (entry 0
   starts in the clock after its code 6), the errors run at clock 1185 (0x23 read 0x002 where
