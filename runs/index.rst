@@ -529,11 +529,11 @@ area. A dash means the stage did not produce the figure.
    * - top-back-end-29 (release 1.1, running)
      - both
      - bc824e0 from an empty build folder, moved to 1ccb997 before the top started (tile inputs unchanged)
-     - tile: SIGNOFF PASS tam_tile (27 passed); top: placement, tree running
-     - +19.5 (tile, sign-off); +2.3 (top, placed)
+     - tile: SIGNOFF PASS tam_tile (27 passed); top: global route (no overflow), detailed route running (488 violations after 13 passes)
+     - +19.5 (tile, sign-off); -44.3 (top, global route)
+     - -1,617.3 (top, global route)
+     - +2.4 (tile, sign-off); -2.5 (top, global route)
      - 0
-     - +2.4 (tile, sign-off)
-     - \-
      - 0 (tile)
      - 3,741.4 (tile); 9,523.0 (top, placed)
      - top_back_end_29.rst

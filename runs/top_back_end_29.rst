@@ -44,12 +44,33 @@ tile sign-off (beside)     \-      ``SIGNOFF PASS tam_tile: 27 passed``; setup +
 top synth                  70      54,129 cells
 top floorplan to place     560     setup +2.3 ps at SS on placement estimates, 66,746
                                    cells, 9,523 um2
-top tree                   \-      running at 16:40 UTC
+top tree                   1,419   setup -13.8 ps at SS, hold -58.2 ps at SS and -46.0 ps
+                                   at FF after the tree's repair (global route mends hold)
+top global route           2,246   no overflow; setup -44.3 ps at SS (internal -44.3 on 65
+                                   endpoints, ingress -15.9 on 65, egress -9.3 on 12), hold
+                                   -2.5 ps at FF (6 scan endpoints); 149 slew pins on 9 nets
+top detailed route         \-      running: 43,060, 14,591, 13,730, 4,974, 3,271, 2,197,
+                                   1,886, 1,407, 1,235, 1,058, 837, 609 and 488 violations
+                                   in its first 13 passes (19:34 UTC)
 =========================  ======  =========================================================
+
+The worst setup path at global route runs from the ingress buffer's head pointer through the
+schedule entries' read chain into the error register (``pending_code[9]``). It crosses net
+``net46124``, driven by a ``BUFx4f`` that repair put in at global route, with 18 loads over
+76 um, where the slew reaches 241 ps and one AND gate takes 159 ps. Nine such nets carry the
+149 slew pins; the design-rule stage gives each net still over the limit a repeater. The
+release run of the RTL before the mends (top-back-end-28) read -12.2 ps and 17 slew pins at
+the same stage, on a different placement.
+
+The sign-off tool's crossings check, run alone on this run's global-route database with the
+reset crossing's modes set to func and shift, passes and notes that the shift mode is not
+searched ("mode shift only shifts scan chains"). The own check ``scripts/reset_loads.py``
+stands in for that mode, and passes on this run's synthesised and placed tops.
 
 What is not shown
 -----------------
 
-The top has no result past its placement yet, so there is no sign-off verdict for the block,
-no flat timing, scan shift, four-state or IR figure of the new layout, and the sign-off of
-the shift mode's reset crossing with the reset scheme has not run.
+The top's detailed route had not ended when this was recorded, so there is no routed
+database, ECO, sign-off verdict, flat timing, scan shift, four-state or IR figure for the
+block of the new RTL. The run goes on from its stamps in the next working session. The ECO
+with the 10 ps port margin has never routed to the end (run top-back-end-28).

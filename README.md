@@ -26,8 +26,9 @@ pacing of a discarded second slot), so both levels are being laid out again in r
 one `make signoff` from a clean checkout in an empty build folder (run top-back-end-29,
 [runs/top_back_end_29.rst](runs/top_back_end_29.rst)). Its tile gave `SIGNOFF PASS tam_tile:
 27 passed` (setup +19.5 ps, hold +2.4 ps, 3,741.4 um2, 11.234 mW), recorded in
-runs/signoff.csv. Its top had reached its tree stage (16:40 UTC) when this was written and has no verdict
-yet. The whole flow takes longer than a working session (about nine and a half hours on this
+runs/signoff.csv. Its top had passed global route (no overflow, setup -44.3 ps at SS) and
+stood at 488 violations after 13 passes of its detailed route when this was written, and has
+no verdict yet. The whole flow takes longer than a working session (about nine and a half hours on this
 machine), so the run goes on from its stamps in the next one. The block's figures in the
 table below are of the last signed-off top, of the RTL before bc824e0 (run top-back-end-27,
 [runs/top_back_end_27.rst](runs/top_back_end_27.rst)), whose own flat timing failed hold at
@@ -79,7 +80,7 @@ Closed:
   [runs/top_back_end_27.rst](runs/top_back_end_27.rst)).
 - Own checks, each seen to fail on a bad input: `scripts/check_targets.py` (including the
   SLVT share of 35% of cells at each level), `scripts/xstate.sh` (four-state run),
-  `scripts/scan_shift.py`, `scripts/ir_maps.py` (flat IR maps at 1.25 x peak) and
+  `scripts/scan_shift.py`, `scripts/ir_maps.py` (flat IR maps at 1.25 x peak),
   `scripts/flat_timing.tcl` (flat timing of both levels in sta) and `scripts/reset_loads.py`
   (the reset pin reaches only the synchroniser's two flops, which are not scan flops). The
   last stands in for the sign-off's crossings check in the shift mode, which that check does
@@ -90,9 +91,12 @@ Closed:
 
 Open (each own check that fails has a row in `signoff/pending`):
 
-- The layout of the current RTL: release 1.1 (run top-back-end-29) has signed off the tile and had its top in the tree stage when this was written. Until it
-  ends with `SIGNOFF PASS` at both levels and the own checks pass, the current RTL is not
-  signed off.
+- The layout of the current RTL: release 1.1 (run top-back-end-29) has signed off the tile,
+  and its top was in its detailed route when this was written. Until the run ends with
+  `SIGNOFF PASS` at both levels and the own checks pass, the current RTL is not signed off.
+  At global route the top read setup -44.3 ps at SS, against -12.2 ps for the RTL before
+  the mends, on a path through a 76 um net of 18 loads at 241 ps of slew, which the
+  design-rule stage's repeaters are to mend.
 - Flat timing of both levels failed hold at FF on the last signed-off layout: -2.9 ps on 84
   ingress endpoints, since it counts their budgets from the mean of all registers, tiles
   included (a register 7.75 ps earlier than sign-off's), and -1.6 ps on one tile output
