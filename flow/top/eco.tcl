@@ -144,9 +144,42 @@ foreach line $clock_drivers_resized {
 # The design-rule stage repairs only hold that its repeaters break, without a margin, since the
 # ECO's margin has served once already.
 set eco_hold_margin [expr {$stage eq "eco" ? 5 : 0}]
-set repair_iterations 500
-repair_hold_beside_inputs -hold_margin $eco_hold_margin -max_passes $repair_passes \
-  -max_iterations $repair_iterations -verbose
+# The repair runs in steps of hold_step_iterations moves and stops at the first step that
+# lowers the hold deficit (the sum of each endpoint's shortfall under the margin) by less than
+# hold_step_gain ps. Run in one call of 500 moves and ten passes, release 1.3's ECO brought
+# its hold misses down to one scan input (u_hub.u_stream_issue.trunk_data[307]$_DFF_P_/SI,
+# -0.377 ps) by its 330th move, and then put in about 366 more buffers in the hub without
+# changing that slack: 867 buffers in all. Those numbered from hold48150 on, in the hub, were
+# the nearest new cells to 428 of the 950 markers that the ECO's route could not clear
+# (eco_drc_before_full.rpt of release 1.3). A step that gains nothing leaves at most its own
+# buffers behind, and mend_hold below takes the endpoints left.
+set hold_step_iterations 25
+set hold_step_gain 0.1
+set hold_steps_max 60
+proc hold_deficit {margin} {
+  set deficit 0.0
+  set seen [dict create]
+  foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 5000 \
+      -endpoint_path_count 1] {
+    set name [get_full_name [$path pin]]
+    if {[dict exists $seen $name]} continue
+    dict set seen $name 1
+    set deficit [expr {$deficit + $margin - [sta::time_sta_ui [$path slack]]}]
+  }
+  return [list $deficit [dict size $seen]]
+}
+lassign [hold_deficit $eco_hold_margin] deficit endpoints
+puts [format "eco: hold deficit %.1f ps on %d endpoints before repair" $deficit $endpoints]
+set hold_steps 0
+while {$deficit > 0.0 && $hold_steps < $hold_steps_max} {
+  repair_hold_beside_inputs -hold_margin $eco_hold_margin -max_passes 1 \
+    -max_iterations $hold_step_iterations -verbose
+  incr hold_steps
+  lassign [hold_deficit $eco_hold_margin] after endpoints
+  puts [format "eco: hold step %d: deficit %.1f ps on %d endpoints" $hold_steps $after $endpoints]
+  if {$deficit - $after < $hold_step_gain} break
+  set deficit $after
+}
 set added [mend_hold $eco_hold_margin $hold_mend_buffer $hold_mend_rounds ${stage}_hold]
 
 # PORT AND TILE-EDGE HOLD
@@ -369,7 +402,54 @@ foreach net [$block getNets] {
     dict set kept_guides [$net getName] [list $net $guides]
   }
 }
+# Gcells over their capacity after a global route of every net, on the signal layers.
+proc overflow_gcells {} {
+  global bottom_signal_layer top_signal_layer
+  set tech [ord::get_db_tech]
+  set grid [[ord::get_db_block] getGCellGrid]
+  set columns [llength [$grid getGridX]]
+  set rows [llength [$grid getGridY]]
+  set count 0
+  set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
+  for {set level [[$tech findLayer $bottom_signal_layer] getRoutingLevel]} {$level <= $top_level} \
+      {incr level} {
+    set layer [$tech findRoutingLayer $level]
+    for {set xi 0} {$xi < $columns} {incr xi} {
+      for {set yi 0} {$yi < $rows} {incr yi} {
+        if {[$grid getUsage $layer $xi $yi] > [$grid getCapacity $layer $xi $yi]} {
+          incr count
+        }
+      }
+    }
+  }
+  return $count
+}
 global_route -allow_congestion -congestion_report_file $out_dir/${stage}_congestion.rpt
+set eco_overflow [overflow_gcells]
+puts "eco: the global route of every net leaves $eco_overflow gcells over their capacity"
+# FIRST ROUTE
+# Where the global route of every net, the ECO's cells placed, leaves no gcell over its
+# capacity, the nets that keep their wires get their old guides back and only the changed
+# nets are routed. Where it leaves some, every signal net's wires come off and the whole block
+# is routed on the new guides. Release 1.3's ECO left 48 such gcells (eco_congestion.rpt); its
+# route of the changed nets held 950 markers from its fifth pass to its thirtieth, and a
+# route of the whole block on the old and new guides 952 from its fifteenth to its
+# nineteenth, while the route stage, on a global route with none over, ended clean. The
+# design-rule stage, which adds a repeater on each of a few nets, always routes its changed
+# nets first; it falls back to the whole block like the ECO stage.
+set full_first [expr {$stage eq "eco" && $eco_overflow > 0}]
+if {$full_first} {
+  set kept_guides [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+  puts "eco: wires of every signal net taken off; the whole block is routed on the new guides"
+}
 set restored 0
 dict for {name entry} $kept_guides {
   lassign $entry net guides
@@ -398,16 +478,18 @@ wait_for_memory $route_memory_gb
 # route_eco_markers markers takes off the wires of the nets that they name and routes again,
 # twice at most, since the router can hold one marker for twenty passes. Release 1.3's ECO
 # route held 950 markers, on M2 to M4 over the whole block, from its fifth pass to its
-# thirtieth. Where more markers are left, or markers are still left after those two routes,
-# every signal net's wires are taken off, its guides kept, and the whole block is routed
-# again once, as the tile's ECO does. The first route stops after eco_first_passes passes,
-# the later ones after route_end_iter; the stage gives up after eight routes.
+# thirtieth. Where a route of the changed nets leaves more markers, or markers are still left
+# after those two routes, every signal net's wires are taken off, every net is routed
+# globally again, and the whole block is routed on those guides once. A first route of the
+# changed nets stops after eco_first_passes passes, every other route after route_end_iter;
+# the stage gives up after eight routes.
 set eco_first_passes 12
 set_thread_count $route_threads
 proc eco_detailed_route {out_dir passes} {
   utl::teeStringBegin
   global stage
-  set failed [catch {detailed_route -output_drc $out_dir/${stage}_drc.rpt -droute_end_iter $passes \
+  set failed [catch {detailed_route -output_drc $out_dir/${stage}_drc.rpt -drc_report_iter_step 1 \
+    -droute_end_iter $passes \
     -verbose 1} message]
   set text [utl::teeStringEnd]
   return [list $failed $message $text]
@@ -423,8 +505,8 @@ proc take_off_wires {nets} {
 set access_nets [dict create]
 set route_attempts 0
 set marker_attempts 0
-set full_reroutes 0
-set passes $eco_first_passes
+set full_reroutes $full_first
+set passes [expr {$full_first ? $route_end_iter : $eco_first_passes}]
 while 1 {
   if {$route_attempts == 8} {
     error "eco: detailed route not ended after $route_attempts routes"
@@ -470,7 +552,7 @@ while 1 {
   }
   set drc_count [router_violations $out_dir/${stage}_drc.rpt]
   if {$drc_count == 0} break
-  if {$marker_attempts < 2 && $full_reroutes == 0 && $drc_count <= $route_eco_markers} {
+  if {$marker_attempts < 2 && $drc_count <= $route_eco_markers} {
     incr marker_attempts
     set left_nets [marker_nets $out_dir/${stage}_drc.rpt]
     if {[dict size $left_nets] == 0} {
@@ -489,7 +571,11 @@ while 1 {
       }
     }
     take_off_wires $all_nets
-    puts "eco: $drc_count markers left, wires of all [dict size $all_nets] signal nets taken off; routed again"
+    # New guides for every net, for the reason given at the first route.
+    global_route -allow_congestion -congestion_report_file $out_dir/${stage}_congestion_full.rpt
+    set eco_overflow [overflow_gcells]
+    puts "eco: $drc_count markers left, wires of all [dict size $all_nets] signal nets taken off,\
+      global route again with $eco_overflow gcells over their capacity; routed again"
   } else {
     break
   }
@@ -524,6 +610,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/
 set handle [open $out_dir/${stage}_summary.txt w]
 puts $handle "limit_nets_over [llength $limit_nets]"
 puts $handle "repeaters $repeaters"
+puts $handle "hold_steps $hold_steps"
 puts $handle "hold_buffers_mended $added"
 puts $handle "port_hold_buffers $port_added"
 puts $handle "clock_drivers_resized [llength $clock_drivers_resized]"
@@ -540,6 +627,8 @@ puts $handle "access_nets_rerouted [dict size $access_nets]"
 puts $handle "route_attempts $route_attempts"
 puts $handle "marker_reroutes $marker_attempts"
 puts $handle "full_reroutes $full_reroutes"
+puts $handle "full_route_first $full_first"
+puts $handle "overflow_gcells $eco_overflow"
 puts $handle "routed [expr {$routed ? "yes" : "no"}]"
 close $handle
 
