@@ -144,42 +144,9 @@ foreach line $clock_drivers_resized {
 # The design-rule stage repairs only hold that its repeaters break, without a margin, since the
 # ECO's margin has served once already.
 set eco_hold_margin [expr {$stage eq "eco" ? 5 : 0}]
-# The repair runs in steps of hold_step_iterations moves and stops at the first step that
-# lowers the hold deficit (the sum of each endpoint's shortfall under the margin) by less than
-# hold_step_gain ps. Run in one call of 500 moves and ten passes, release 1.3's ECO brought
-# its hold misses down to one scan input (u_hub.u_stream_issue.trunk_data[307]$_DFF_P_/SI,
-# -0.377 ps) by its 330th move, and then put in about 366 more buffers in the hub without
-# changing that slack: 867 buffers in all. Those numbered from hold48150 on, in the hub, were
-# the nearest new cells to 428 of the 950 markers that the ECO's route could not clear
-# (eco_drc_before_full.rpt of release 1.3). A step that gains nothing leaves at most its own
-# buffers behind, and mend_hold below takes the endpoints left.
-set hold_step_iterations 25
-set hold_step_gain 0.1
-set hold_steps_max 60
-proc hold_deficit {margin} {
-  set deficit 0.0
-  set seen [dict create]
-  foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 5000 \
-      -endpoint_path_count 1] {
-    set name [get_full_name [$path pin]]
-    if {[dict exists $seen $name]} continue
-    dict set seen $name 1
-    set deficit [expr {$deficit + $margin - [sta::time_sta_ui [$path slack]]}]
-  }
-  return [list $deficit [dict size $seen]]
-}
-lassign [hold_deficit $eco_hold_margin] deficit endpoints
-puts [format "eco: hold deficit %.1f ps on %d endpoints before repair" $deficit $endpoints]
-set hold_steps 0
-while {$deficit > 0.0 && $hold_steps < $hold_steps_max} {
-  repair_hold_beside_inputs -hold_margin $eco_hold_margin -max_passes 1 \
-    -max_iterations $hold_step_iterations -verbose
-  incr hold_steps
-  lassign [hold_deficit $eco_hold_margin] after endpoints
-  puts [format "eco: hold step %d: deficit %.1f ps on %d endpoints" $hold_steps $after $endpoints]
-  if {$deficit - $after < $hold_step_gain} break
-  set deficit $after
-}
+set repair_iterations 500
+repair_hold_beside_inputs -hold_margin $eco_hold_margin -max_passes $repair_passes \
+  -max_iterations $repair_iterations -verbose
 set added [mend_hold $eco_hold_margin $hold_mend_buffer $hold_mend_rounds ${stage}_hold]
 
 # PORT AND TILE-EDGE HOLD
@@ -297,7 +264,8 @@ global_connect
 
 # ROUTES
 # The wires of every net on a new or changed cell are removed, and those nets alone are
-# routed globally for new guides. The rest keep their wires and guides. Their wires fill the
+# routed globally for new guides. The rest keep their wires and guides (design-rule stage;
+# the ECO stage routes the whole block, see FIRST ROUTE below). Their wires fill the
 # hub's foot, where the new guides overflowed on the trial route (GRT-0116), so congestion is
 # allowed and the detailed router has the last word.
 # So are the old and new nets of each pin that changed net in place, and the nets that a
@@ -428,16 +396,16 @@ global_route -allow_congestion -congestion_report_file $out_dir/${stage}_congest
 set eco_overflow [overflow_gcells]
 puts "eco: the global route of every net leaves $eco_overflow gcells over their capacity"
 # FIRST ROUTE
-# Where the global route of every net, the ECO's cells placed, leaves no gcell over its
-# capacity, the nets that keep their wires get their old guides back and only the changed
-# nets are routed. Where it leaves some, every signal net's wires come off and the whole block
-# is routed on the new guides. Release 1.3's ECO left 48 such gcells (eco_congestion.rpt); its
-# route of the changed nets held 950 markers from its fifth pass to its thirtieth, and a
-# route of the whole block on the old and new guides 952 from its fifteenth to its
-# nineteenth, while the route stage, on a global route with none over, ended clean. The
-# design-rule stage, which adds a repeater on each of a few nets, always routes its changed
-# nets first; it falls back to the whole block like the ECO stage.
-set full_first [expr {$stage eq "eco" && $eco_overflow > 0}]
+# In the ECO stage every signal net's wires come off and the whole block is routed on the
+# new guides of every net. The guides of the changed nets come from a global route of every
+# net, which the kept wires do not follow. Release 1.3's ECO (1,121 new cells) routed its
+# changed nets among the kept wires and held 950 markers from its fifth pass to its
+# thirtieth; 920 of them lay between a changed net and a kept one. Its route of the whole
+# block on the old guides and the new held 952 from its fifteenth pass to its nineteenth.
+# The route stage, on the guides of one global route of every net, ended clean. The
+# design-rule stage adds a repeater on each of a few nets: it routes its changed nets first
+# and falls back to the whole block.
+set full_first [expr {$stage eq "eco"}]
 if {$full_first} {
   set kept_guides [dict create]
   foreach net [$block getNets] {
@@ -610,7 +578,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/
 set handle [open $out_dir/${stage}_summary.txt w]
 puts $handle "limit_nets_over [llength $limit_nets]"
 puts $handle "repeaters $repeaters"
-puts $handle "hold_steps $hold_steps"
 puts $handle "hold_buffers_mended $added"
 puts $handle "port_hold_buffers $port_added"
 puts $handle "clock_drivers_resized [llength $clock_drivers_resized]"
