@@ -127,7 +127,8 @@ $(TOP_DIR)/stamps/vt2: $(TOP_DIR)/drv.odb FORCE
 	  $(TOP_REPAIR_TCL) $(TOP_SETTINGS) $(COMMON_TCL)
 
 $(TOP_DIR)/stamps/final: $(TOP_DIR)/vt2.odb FORCE
-	@$(STAMP) $@ $< $(TOP_TILE_LIBS) $(TOP_SDC) $(TOP_SHIFT_SDC) flow/top/final.tcl $(TOP_REPAIR_TCL) \
+	@$(STAMP) $@ $< $(TOP_DIR)/drv.spef $(TOP_TILE_LIBS) $(TOP_SDC) $(TOP_SHIFT_SDC) flow/top/final.tcl \
+	  $(TOP_REPAIR_TCL) \
 	  $(TOP_SETTINGS) $(COMMON_TCL)
 
 $(TOP_DIR)/stamps/gds: $(TOP_DIR)/final.odb $(TOP_TILE_GDS) FORCE
