@@ -548,10 +548,10 @@ area. A dash means the stage did not produce the figure.
      - 0 (tile)
      - 3,740.1 (tile); 9,522.5 (top, placed)
      - top_back_end_30.rst
-   * - top-back-end-31 (release 1.3, running)
+   * - top-back-end-31 (release 1.3)
      - tam_top
      - d6ef477 on release 1.2's tile (stamps kept)
-     - top at 36% placement density: global route (no overflow), detailed route (0 violations after 15 passes, 5,202 s); ECO stopped with DRT-0222 (mended), then held 950 markers (-39.4 ps extracted); ECO's whole-block reroute stalled at 952 violations from its 15th pass (still running when recorded)
+     - top at 36% placement density: global route (no overflow), detailed route (0 violations after 15 passes, 5,202 s); ECO stopped with DRT-0222 (mended), then held 950 markers (-39.4 ps extracted); ECO's whole-block reroute on the kept guides stalled at 952 violations from its 15th pass and was stopped by the session's end; carried on in top-back-end-32
      - -5.9 (top, global route)
      - -27.0 (top, global route)
      - -2.6 (top, global route)
@@ -559,6 +559,17 @@ area. A dash means the stage did not produce the figure.
      - 0 (top, detailed route)
      - 9,546.6 (top, placed)
      - top_back_end_31.rst
+   * - top-back-end-32 (release 1.3)
+     - tam_top
+     - b5a08ee and 2031811 on top-back-end-31's route and release 1.2's tile
+     - ECO routing the whole block on one global route of every net (0 violations after 16 passes, 5,605 s), threshold, design-rule (0 after 6 passes), final with four clock leaves swapped to SLVT for the port window, GDS, views; sign-off PASS (first attempt failed port skew, 53.4 ps, and levels); flat timing -6.9 ps setup on 23 ingress endpoints
+     - +5.01 (top, sign-off)
+     - 0.00 (top, sign-off)
+     - +3.63 (top, sign-off)
+     - 0
+     - 0 (top, ECO)
+     - 10,228.8 (top, sign-off)
+     - top_back_end_32.rst
    * - tile-release-1
      - tam_tile
      - 271f5e6 (tile unchanged since tile-signoff-4)

@@ -15,16 +15,16 @@ tam_tile,timed_endpoints,21340
 tam_tile,wire_length_um,186684
 tam_top,bench_broadcast_shifts_per_clock,8
 tam_top,bench_direct_shifts_per_clock,4
-tam_top,cell_area_um2,10138.1
-tam_top,core_area_um2,102598
-tam_top,die_area_um2,104876
+tam_top,cell_area_um2,10228.8
+tam_top,core_area_um2,102606
+tam_top,die_area_um2,104884
 tam_top,excepted_endpoints,8
 tam_top,exceptions,6
-tam_top,hold_slack_ns,0.004348
+tam_top,hold_slack_ns,0.003634
 tam_top,max_delays_ns,11
 tam_top,period_ns,1
-tam_top,power_mw,125.459
-tam_top,setup_slack_ns,0.006204
-tam_top,synth_cells,53779
-tam_top,timed_endpoints,47522
-tam_top,wire_length_um,1.17369e+06
+tam_top,power_mw,125.844
+tam_top,setup_slack_ns,0.005011
+tam_top,synth_cells,54287
+tam_top,timed_endpoints,47458
+tam_top,wire_length_um,1.19634e+06

@@ -158,11 +158,15 @@ the incremental route held, so the stall comes from the ECO's cells and nets, no
 wires that the incremental route kept. Of those 950 markers, 21 touch VDD or VSS and 14 an
 instance's own shapes; the rest lie between signal nets.
 
+That conclusion was wrong in one respect: the whole-block route still ran on the kept guides
+of the route stage beside the new guides of the changed nets. Routed on the guides of one new
+global route of every net, the same ECO ended clean after 16 passes (run top-back-end-32,
+``runs/top_back_end_32.rst``).
+
 What is not shown
 -----------------
 
-The ECO had not ended when this was recorded, so there is no ECO database, threshold,
+The ECO had not ended when this was recorded, so this run has no ECO database, threshold,
 design-rule, final or views stage, sign-off verdict of the top, flat timing, scan shift,
-four-state or IR figure of this release. The run goes on from its stamps in the next working
-session if its build folder is kept; the ECO stage then starts again from its beginning.
+four-state or IR figure. Run top-back-end-32 carried the release on from this run's route.
 
