@@ -12,58 +12,50 @@ eight tile instances. There are no macros.
 
 The routed and signed-off tile of the current RTL (run top-back-end-30, release 1.2), fill left out: flops in blue,
 logic in orange, buffers in green, clock gates in red, the lane-band fences of the
-deskew lines hatched next to the east edge, where every pin sits. The placed block is
-in [doc/images/tam_top_place.png](doc/images/tam_top_place.png) (run top-back-end-31), and
-the last routed and signed-off block, of the RTL before commit bc824e0, in
-[doc/images/tam_top_final.png](doc/images/tam_top_final.png) (run top-back-end-27): the eight tiles in a column on the
-west, the spine on the east, and the hub's foot at the south.
+deskew lines hatched next to the east edge, where every pin sits. The routed and signed-off
+block of the current RTL is in [doc/images/tam_top_final.png](doc/images/tam_top_final.png)
+(run top-back-end-32, release 1.3): the eight tiles in a column on the west, the spine on the
+east, and the hub's foot at the south. Its placement is in
+[doc/images/tam_top_place.png](doc/images/tam_top_place.png) (run top-back-end-31).
 
 ## Targets and results
 
-The tile of the current RTL is signed off and the block is not. Commit bc824e0 mended four
-RTL defects found at the ports (admission, the tile's header count, error bits 8 and 9, and
-pacing of a discarded second slot), so both levels are laid out again. Release 1.1 (run
-top-back-end-29) was stopped in its top's detailed route by the end of a working session, and
-its build folder was lost with the machine. Release 1.2 (run top-back-end-30,
-[runs/top_back_end_30.rst](runs/top_back_end_30.rst)) started again from an empty build
-folder. Its tile gave `SIGNOFF PASS tam_tile` (setup +14.0 ps, hold +2.4 ps, 3,740.1 um2,
-11.225 mW), recorded in runs/signoff.csv, and again inside `make signoff`, compared with that
-record. Its top passed global route (no overflow, setup -17.6 ps at SS, hold -3.4 ps at FF),
-but its detailed route stood at 1,332 violations after ten passes when the working session
-ended. The control part's cells had gathered at 45% density in the middle of their fence,
-where the global route used over 95% of M2. Release 1.3 (run top-back-end-31,
-[runs/top_back_end_31.rst](runs/top_back_end_31.rst)) lays out the top again on release 1.2's
-tile, placed at 36% with the schedule's array spanning the control part: at global route
-setup -5.9 ps at SS, hold -2.6 ps at FF, no overflow. Its detailed route ended with 0
-violations after 15 passes in 87 minutes (release 1.2: 1,332 after ten passes in 100). Its
-ECO has not routed: the hold-chain moves left five buffers driving nothing, which stopped the
-router (mended), and the route then held 950 markers from its fifth pass to its thirtieth.
-The ECO now falls back to routing the whole block again from its guides, but that route too
-stalled at 952 violations from its fifteenth pass, so the stall comes from the ECO's cells and
-nets. The block has no verdict yet. The block's
-figures in the table below are of the last signed-off top, of the RTL
-before bc824e0 (run top-back-end-27, [runs/top_back_end_27.rst](runs/top_back_end_27.rst)),
-whose own flat timing failed hold at FF (-2.9 ps on 84 ingress endpoints, -1.6 ps on one tile
-output). What stands open is listed in `signoff/pending` and below.
-Each figure
-names the run that gave it; runs are listed in [runs/index.rst](runs/index.rst).
+Both levels of the current RTL pass the sign-off command. Commit bc824e0 mended four RTL
+defects found at the ports (admission, the tile's header count, error bits 8 and 9, and pacing
+of a discarded second slot), so both levels were laid out again. Release 1.2 (run
+top-back-end-30, [runs/top_back_end_30.rst](runs/top_back_end_30.rst)) gave `SIGNOFF PASS
+tam_tile` (setup +14.0 ps, hold +2.4 ps, 3,740.1 um2, 11.225 mW). Release 1.3 laid out the
+top again on that tile: placed at 36% density with the schedule's array spanning the control
+part, its detailed route ended clean after 15 passes (run top-back-end-31,
+[runs/top_back_end_31.rst](runs/top_back_end_31.rst)). Its ECO (1,121 hold and port-margin
+buffers) then routed the whole block on one new global route of every net, clean after 16
+passes, and the final stage moved four clock leaves to SLVT to keep the port registers within
+the 50 ps window. Its top gave `SIGNOFF PASS tam_top: 29 passed` (setup +5.01 ps, hold
++3.63 ps, 10,228.8 um2, 125.84 mW, IR drop 0.83%; run top-back-end-32,
+[runs/top_back_end_32.rst](runs/top_back_end_32.rst)), whose figures are recorded in
+runs/signoff.csv. That record run used the bump sources of the earlier die, 0.576 um lower
+than the routed grid's, which were then regenerated. The verdict of a `make signoff` on these
+commits is in that record. Flat timing of both levels misses setup by 6.9 ps on 23 ingress
+endpoints, whose port budgets it counts from a tile register, and passes hold (+2.4 ps at
+FF). What stands open is listed in `signoff/pending` and below. Each figure names the run
+that gave it; runs are listed in [runs/index.rst](runs/index.rst).
 
 | target | required | measured | run |
 |---|---|---|---|
-| clk_core, slow corner (SS), setup | 1.0 GHz | tile +14.0 ps routed (sign-off, top-back-end-30); top of the RTL before bc824e0 +6.2 ps (sign-off), flat timing of both levels +2.4 ps (top-back-end-27); -54.1 ps on the route before the ECO, threshold and design-rule stages (top-back-end-25), +1.8 ps placed (top-back-end-13) | top-back-end-30, top-back-end-27 |
-| hold, fast corner (FF) | >= 0 | tile +2.4 ps (sign-off, top-back-end-30); top of the RTL before bc824e0 +4.3 ps (sign-off, with 20 ps of hold uncertainty at the tiles' clock pins), flat timing -2.9 ps on 84 ingress endpoints, whose budgets it counts from an earlier register, and -1.6 ps on one tile output (top-back-end-27); -5.2 ps, flat -23.5 ps, on the route before the ECO (top-back-end-25) | top-back-end-30, top-back-end-27 |
+| clk_core, slow corner (SS), setup | 1.0 GHz | tile +14.0 ps routed (sign-off, top-back-end-30); top +5.01 ps (sign-off, top-back-end-32), flat timing of both levels -6.9 ps on 23 ingress endpoints, whose budgets it counts from a tile register (top-back-end-32); the signed-off top of the RTL before bc824e0 +6.2 ps (top-back-end-27) | top-back-end-30, top-back-end-32 |
+| hold, fast corner (FF) | >= 0 | tile +2.4 ps (sign-off, top-back-end-30); top +3.63 ps (sign-off), flat timing of both levels +2.4 ps (top-back-end-32); the top of the RTL before bc824e0 +4.3 ps at sign-off and -2.9 ps flat (top-back-end-27) | top-back-end-30, top-back-end-32 |
 | direct throughput, four towers | 4.0 shift cycles a clock | 4.000 | bench workload |
 | broadcast throughput, eight towers | 8.0 shift cycles a clock | 8.000 | bench broadcast |
 | tile cells | about 26,000 (estimate) | 22,236 at synthesis, 24,091 routed with buffers, without taps and fill | top-back-end-30 |
-| top cells | about 16,000 (estimate) | 54,129 at synthesis and 66,727 placed (top-back-end-30); 75,773 placed in the signed-off top of the RTL before bc824e0 with buffers, taps and repeaters (75,012 routed before the ECO, top-back-end-25; 215,211 at both levels); the size check passes | top-back-end-30, top-back-end-27 |
+| top cells | about 16,000 (estimate) | 54,129 at synthesis (flow count; 54,287 in the sign-off's count) and 76,752 placed with buffers, taps and repeaters, 214,934 at both levels (sign-off, top-back-end-32); the size check passes | top-back-end-32 |
 | DESKEW_DEPTH | 8 to 24, nearest the estimate in the outline | 8 | count-1 |
 | tile utilisation | 58% | 57.4% routed (sign-off) | top-back-end-30 |
 | tile aspect, long edge east | about 1.5:1 | 1.40:1 (68.69 x 96.12 um, 6,602 um2 against the outline goal of 7,000) | top-back-end-30 |
-| top outline | at most 105,000 um2 | 110.916 x 945.540 um, 104,876 um2, foot of 143.37 um | top-back-end-5 |
+| top outline | at most 105,000 um2 | 110.862 x 946.080 um, 104,884 um2 (sign-off) | top-back-end-32 |
 | channel between tiles | at most 12 um | 3.88 um | tile-place-1 |
-| SLVT share | at most 35% of cells | tile 158 of 24,091 cells (0.66%); top of the RTL before bc824e0 120 of 75,773 placed cells (0.16%) | top-back-end-30, top-back-end-27 |
+| SLVT share | at most 35% of cells | tile 158 of 24,091 cells (0.66%); top 200 of 76,752 placed cells (0.26%) | top-back-end-30, top-back-end-32 |
 | scan chains | about 1,000 flops or fewer | tile 8 x 656, spine 12 x 852 at most; the shift check passes on the final netlists of both levels (76 chains at the top) | tile-place-1, top-place-2, top-back-end-3 |
-| static IR drop | tile 0.6%, top 1.8% at peak (3% at 1.25 x peak, flat) | tile 0.20% at peak (sign-off, top-back-end-30); top of the RTL before bc824e0: ir check passes (0.89%); flat at 1.25 x peak with all eight tiles and the top's own power 1.12% (VDD) for the block, 0.90% at most in a tile (u_tile_2, VSS) | top-back-end-30, top-back-end-25 |
+| static IR drop | tile 0.6%, top 1.8% at peak (3% at 1.25 x peak, flat) | tile 0.20% at peak (sign-off, top-back-end-30); top 0.83% at peak with the eight tiles' power (sign-off record run, on the earlier die's bump sources, top-back-end-32); flat at 1.25 x peak with all eight tiles and the top's own power 1.12% (VDD) for the block, 0.90% at most in a tile (u_tile_2, VSS), on the layout before bc824e0 | top-back-end-30, top-back-end-32, top-back-end-25 |
 | mutants caught (bench) | 85% of 30, 70% of 20 in control | top 30 of 30 and 18 of 20, tile 30 of 30 and 20 of 20 | mutbench-6 |
 | line and branch coverage | 90% | top 99.8% and 99.8%, tile 99.0% and 99.0% | mutbench-6 |
 | tile power, direct workload | (for the grid) | 11.23 mW | top-back-end-30 |
@@ -86,9 +78,10 @@ Closed:
   set error bits 8 and 9 in their event's place and slot order (errors run), and a stream
   word discarded as a second slot does not wait for pacing (slots run).
 - The layout flow from RTL to GDS and views at both levels, and `SIGNOFF PASS` at both on
-  the RTL before bc824e0 (runs tile-signoff-4 and top-back-end-27, with
-  [runs/tile_signoff_4.rst](runs/tile_signoff_4.rst) and
-  [runs/top_back_end_27.rst](runs/top_back_end_27.rst)).
+  the current RTL: the tile in release 1.2 (run top-back-end-30) and the top in release 1.3
+  (run top-back-end-32, [runs/top_back_end_32.rst](runs/top_back_end_32.rst)), each recorded
+  in runs/signoff.csv. The RTL before bc824e0 had passed at both levels too (runs
+  tile-signoff-4 and top-back-end-27).
 - Own checks, each seen to fail on a bad input: `scripts/check_targets.py` (including the
   SLVT share of 35% of cells at each level), `scripts/xstate.sh` (four-state run),
   `scripts/scan_shift.py`, `scripts/ir_maps.py` (flat IR maps at 1.25 x peak),
@@ -102,29 +95,27 @@ Closed:
 
 Open (each own check that fails has a row in `signoff/pending`):
 
-- The layout of the current RTL: release 1.2 (run top-back-end-30) has signed off the tile,
-  and release 1.3 (run top-back-end-31) lays out the top again at a lower placement density;
-  its detailed route ended clean. Its ECO's route held 950 markers over the whole block, and
-  a trial that routed their 830 nets again stopped on a scan flop's SE pin without an access
-  point (DRT-1231), a cause not found; the ECO then routes the whole block again from its
-  guides, which stalled at 952 violations from its fifteenth pass (the route stage, without
-  the ECO's 502 hold and port-margin buffers, ended clean). Until the run ends with
-  `SIGNOFF PASS` at both levels and the own checks pass, the current RTL is not signed off.
-  Release 1.2's first global route aborted inside OpenROAD when the setup repair reached its bound of
-  500 moves. Without the bound, the repair reached -0.015 ps before hold repair, and the
-  global route ended at -17.6 ps (release 1.1: -44.3 ps with the bound).
-- Flat timing of both levels failed hold at FF on the last signed-off layout: -2.9 ps on 84
-  ingress endpoints, since it counts their budgets from the mean of all registers, tiles
-  included (a register 7.75 ps earlier than sign-off's), and -1.6 ps on one tile output
-  (`u_tile_4/res_data[63]`), where the tile's views carry no derate on their
-  clock-to-output (top-back-end-27). The flow's ECO keeps a 10 ps margin on such paths,
-  moves the slot decoders' loads up their inputs' hold chains and sizes the margin's
-  buffers to the setup room. No ECO with the margin has a routed result yet: in run
-  top-back-end-28 the router stopped with no access point on an ingress register's pin
-  (DRT-1231) and had not converged when it was stopped, and that run's databases were lost
-  with the machine; in release 1.3 it held 950 markers (above). Whether the margin's
-  buffers, the moves up the hold chains or keeping the input nets out of the ECO's hold
-  repair cause this has not been tested.
+- `make signoff` on a checkout of the commits that hold release 1.3: its verdict is in
+  runs/top_back_end_32.rst once it has ended, and until then the `layout` row of
+  `signoff/pending` stands.
+- Flat timing of both levels misses setup at SS on the routed layout of the current RTL:
+  -6.9 ps on 23 ingress endpoints into the slot decoders' field registers (run
+  top-back-end-32). It counts their port budgets from a tile register (late arrival
+  774.5 ps at SS), while sign-off counts them from a top register and passes at +5.01 ps.
+  Hold passes flat (+2.4 ps at FF). `make signoff`'s flat_timing step passes when the four
+  runs are complete and does not judge their slack; the miss is the `flat_timing` row of
+  `signoff/pending`.
+- The top's ECO adds 1,121 buffers, of which 867 are hold buffers of `repair_timing` with a
+  margin of 5 ps, and routes the whole block again (77 minutes): its route of the changed
+  nets among the kept wires stalled at 950 markers in release 1.3. Hold at FF read -17.8 ps
+  on the extracted route against -2.6 ps at global route, so the global-route stage's hold
+  repair, on estimated wires, leaves most of the hold work to the ECO.
+- The flow's clock report showed a port register 53.4 ps late at SS from the route on, and
+  only the sign-off's clocks check stopped it; the final stage now swaps such leaves to a
+  faster flavour. The tree stage aims at 30 ps either side of the mean, but no stage fails
+  when a register ends outside it (1,737 of the 3,532 port registers that the flow counts,
+  ingress registers among them, which are clocked early on purpose; `final_clock.txt` of
+  run top-back-end-32).
 - The ingress inputs pay about 0.1 x the clock's insertion delay on both sides of their
   window, since their port delays count from the reference register's early arrival
   without common-path credit ([runs/top_back_end_21.rst](runs/top_back_end_21.rst)).
@@ -135,8 +126,9 @@ Open (each own check that fails has a row in `signoff/pending`):
 - The whole flow takes longer than a working session (release 1.2: the tile about two hours
   beside other runs, the top to its detailed route about an hour and a quarter, the route two
   and a half hours in release 1.0 and over six in release 1.1, then the ECO, design-rule stage
-  and sign-offs about four hours more; release 1.3's top route took 87 minutes), so a release
-  run goes on from its stamps in the next
+  and sign-offs about four hours more; release 1.3's top route took 87 minutes, its ECO 93,
+  its design-rule stage 34 and the top's sign-off 35), so a release run goes on from its
+  stamps in the next
   session when its build folder is kept. A new machine starts it again, and a stage that a
   session's end stops, the route above all, starts again from its beginning.
 - Weaknesses found and not fixed: the global-route stage's setup repair has no bound on its
