@@ -189,14 +189,18 @@ def final_checks(tile_path, top_path, tile_settings, top_settings, block_top_lay
     check("channels", channels and len(columns) == 1 and all(CHANNEL_UM[0] <= value <= CHANNEL_UM[1] for value in channels),
           f"{len(channels)} channels of {min(channels, default=0):.3f} to {max(channels, default=0):.3f} um "
           f"in {len(columns)} column, allowed {CHANNEL_UM[0]:g} to {CHANNEL_UM[1]:g} um")
-    # Tile origins snap to the track grid, so each may sit up to half a grid step off its pitch.
+    # Tile origins snap to the track grid, so each may sit up to half a grid step off one common
+    # line of the pitch. Measured from the lowest tile, which is itself snapped, the offsets
+    # then spread over at most one grid step: release 1.3's tiles lay from 0 to +0.128 um off
+    # the lowest tile's line, which half a step from that tile (0.096 um) failed.
     pitch = number(top_settings, "tile_pitch")
     grid = number(top_settings, "tile_grid")
     offsets = [(box.yMin() - boxes[0].yMin()) / dbu - index * pitch for index, box in enumerate(boxes)]
-    worst = max(offsets, key=abs, default=0.0)
-    check("tile pitch at the top", boxes and abs(worst) <= grid / 2 + 0.001 and pitch % BUMP_PITCH_UM == 0,
-          f"{pitch:g} um pitch on a bump pitch of {BUMP_PITCH_UM:g} um, tiles up to {worst:+.3f} um off it, "
-          f"allowed {grid / 2:.3f} um")
+    spread = max(offsets, default=0.0) - min(offsets, default=0.0)
+    check("tile pitch at the top", boxes and spread <= grid + 0.001 and pitch % BUMP_PITCH_UM == 0,
+          f"{pitch:g} um pitch on a bump pitch of {BUMP_PITCH_UM:g} um, tiles from "
+          f"{min(offsets, default=0.0):+.3f} to {max(offsets, default=0.0):+.3f} um off the lowest tile's line, "
+          f"within +-{spread / 2:.3f} um of one line, allowed +-{grid / 2:.3f} um")
 
     threshold_check("top", block)
 

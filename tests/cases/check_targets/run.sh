@@ -38,5 +38,27 @@ else
   failed=$((failed + 1))
 fi
 
+# The tile pitch must pass on a column snapped as the floorplan snaps it, and fail when one
+# tile stands 0.3 um off that column's line.
+for case in "0 PASS" "0.3 FAIL"; do
+  read -r offset expected <<< "$case"
+  if openroad -python -no_splash -exit tests/cases/check_targets/tile_pitch_block.py "$scratch/pitch.odb" "$offset" \
+      > "$scratch/pitch.log" 2>&1; then
+    output=$(python3 scripts/check_targets.py --final --tile-final "$scratch/pitch.odb" --top-db "$scratch/pitch.odb" 2>&1)
+    if grep -q "^$expected  tile pitch at the top" <<< "$output"; then
+      echo "PASS  tile $offset um off the pitch: $(grep 'tile pitch at the top' <<< "$output")"
+      passed=$((passed + 1))
+    else
+      echo "FAIL  tile $offset um off the pitch: expected $expected"
+      grep "tile pitch\|Error\|error" <<< "$output" | head -n 5
+      failed=$((failed + 1))
+    fi
+  else
+    echo "FAIL  tile $offset um off the pitch: the test database could not be written"
+    tail -n 5 "$scratch/pitch.log"
+    failed=$((failed + 1))
+  fi
+done
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
