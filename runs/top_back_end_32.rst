@@ -178,7 +178,38 @@ where sign-off's slack check, on the tile's views, passes at +5.01 ps. Hold now 
 (+2.4 ps at FF). The step passes in ``make signoff``, since it judges only that the four runs
 are complete; the miss stays in ``signoff/pending``.
 
+make signoff
+------------
+
+``make signoff SIGNOFF_JOBS=8`` in the first clone, on this run's build folder, at commit
+6a55b2c, ran from 16:53 to 17:42 UTC. Its first start, at 1499c5d, stopped at its bumps
+step: the committed bump sources (``signoff/tam_top.bumps.toml``) had been drawn from an
+earlier die, 0.54 um shorter, and every bump's y lay 0.576 um lower than the routed grid's.
+6a55b2c regenerates them with ``scripts/bump_sources.py``; the sign-off record above had run
+on the old ones. The second start's summary (``build/signoff_all/summary.txt``):
+
+``pass tile, pass top, pass bumps, pass signoff_tile, pass flat_timing, pass scan_shift_tile,
+pass scan_shift_top, pass xstate, pass reset_loads, FAIL targets, pass signoff_top, pass
+ir_maps``
+
+* signoff_tile: ``SIGNOFF PASS tam_tile: 28 passed``, record 16 of 16 figures as recorded.
+* signoff_top: ``SIGNOFF PASS tam_top: 30 passed; not applicable: frozen, antenna, rebuilt,
+  faults``, with lock and record (17 of 17 figures as recorded) passing. IR drop on the
+  regenerated bump sources: 0.82% (VDD), 0.80% (VSS).
+* ir_maps, flat at 1.25 x peak: 1.108% (VDD) for the block, 0.877% at most in a tile
+  (``u_tile_2``, VSS), against 3%.
+* targets failed on ``tile pitch at the top``: the tiles stood from -0.032 to +0.128 um off
+  the line of the pitch through the lowest tile, against half a grid step (0.096 um). The
+  floorplan snaps every tile, the lowest too, to the 0.192 um grid, so measured from the
+  lowest tile the offsets can spread over a whole step; the tiles lie within +-0.080 um of
+  one line. Commit b6c8031 judges that: every tile within half a step of one common line,
+  with test cases for a column snapped as the floorplan snaps it (passes; the old bound
+  failed it at -0.160 um) and for one tile 0.3 um off (fails).
+
+So the make signoff of 6a55b2c failed, on its targets step alone.
+
 What is not shown
 -----------------
 
-``make signoff`` on a checkout of these commits had not run when this was recorded.
+A make signoff at b6c8031 was started at 17:29 UTC in the second clone, on the same
+databases; see below if it had ended when this was recorded.

@@ -34,8 +34,10 @@ the 50 ps window. Its top gave `SIGNOFF PASS tam_top: 29 passed` (setup +5.01 ps
 +3.63 ps, 10,228.8 um2, 125.84 mW, IR drop 0.83%; run top-back-end-32,
 [runs/top_back_end_32.rst](runs/top_back_end_32.rst)), whose figures are recorded in
 runs/signoff.csv. That record run used the bump sources of the earlier die, 0.576 um lower
-than the routed grid's, which were then regenerated. The verdict of a `make signoff` on these
-commits is in that record. Flat timing of both levels misses setup by 6.9 ps on 23 ingress
+than the routed grid's, which were then regenerated. `make signoff` at commit 6a55b2c passed
+both sign-offs against that record (`SIGNOFF PASS tam_top: 30 passed`, `SIGNOFF PASS tam_tile:
+28 passed`) and every own check but the targets check, whose tile-pitch bound was half a grid
+step from the lowest tile, itself snapped; commit b6c8031 corrects that bound. Flat timing of both levels misses setup by 6.9 ps on 23 ingress
 endpoints, whose port budgets it counts from a tile register, and passes hold (+2.4 ps at
 FF). What stands open is listed in `signoff/pending` and below. Each figure names the run
 that gave it; runs are listed in [runs/index.rst](runs/index.rst).
@@ -54,8 +56,8 @@ that gave it; runs are listed in [runs/index.rst](runs/index.rst).
 | top outline | at most 105,000 um2 | 110.862 x 946.080 um, 104,884 um2 (sign-off) | top-back-end-32 |
 | channel between tiles | at most 12 um | 3.88 um | tile-place-1 |
 | SLVT share | at most 35% of cells | tile 158 of 24,091 cells (0.66%); top 200 of 76,752 placed cells (0.26%) | top-back-end-30, top-back-end-32 |
-| scan chains | about 1,000 flops or fewer | tile 8 x 656, spine 12 x 852 at most; the shift check passes on the final netlists of both levels (76 chains at the top) | tile-place-1, top-place-2, top-back-end-3 |
-| static IR drop | tile 0.6%, top 1.8% at peak (3% at 1.25 x peak, flat) | tile 0.20% at peak (sign-off, top-back-end-30); top 0.83% at peak with the eight tiles' power (sign-off record run, on the earlier die's bump sources, top-back-end-32); flat at 1.25 x peak with all eight tiles and the top's own power 1.12% (VDD) for the block, 0.90% at most in a tile (u_tile_2, VSS), on the layout before bc824e0 | top-back-end-30, top-back-end-32, top-back-end-25 |
+| scan chains | about 1,000 flops or fewer | tile 8 x 656; on the routed top of the current RTL, 64 tile chains of 655 or 656 flops and 12 spine chains of 846 to 937; the shift check passes on the final netlists of both levels (76 chains, make signoff of top-back-end-32) | tile-place-1, top-back-end-32 |
+| static IR drop | tile 0.6%, top 1.8% at peak (3% at 1.25 x peak, flat) | tile 0.20% at peak (sign-off, top-back-end-30); top 0.82% (VDD) at peak with the eight tiles' power (sign-off in make signoff, top-back-end-32); flat at 1.25 x peak with all eight tiles and the top's own power 1.108% (VDD) for the block, 0.877% at most in a tile (u_tile_2, VSS) (ir_maps in make signoff, top-back-end-32) | top-back-end-30, top-back-end-32 |
 | mutants caught (bench) | 85% of 30, 70% of 20 in control | top 30 of 30 and 18 of 20, tile 30 of 30 and 20 of 20 | mutbench-6 |
 | line and branch coverage | 90% | top 99.8% and 99.8%, tile 99.0% and 99.0% | mutbench-6 |
 | tile power, direct workload | (for the grid) | 11.23 mW | top-back-end-30 |
@@ -95,9 +97,9 @@ Closed:
 
 Open (each own check that fails has a row in `signoff/pending`):
 
-- `make signoff` on a checkout of the commits that hold release 1.3: its verdict is in
-  runs/top_back_end_32.rst once it has ended, and until then the `layout` row of
-  `signoff/pending` stands.
+- `make signoff` with the corrected targets check (commit b6c8031): the make signoff of
+  6a55b2c failed on that check alone ([runs/top_back_end_32.rst](runs/top_back_end_32.rst));
+  until one passes whole, the `layout` row of `signoff/pending` stands.
 - Flat timing of both levels misses setup at SS on the routed layout of the current RTL:
   -6.9 ps on 23 ingress endpoints into the slot decoders' field registers (run
   top-back-end-32). It counts their port budgets from a tile register (late arrival
