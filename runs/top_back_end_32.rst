@@ -208,8 +208,15 @@ ir_maps``
 
 So the make signoff of 6a55b2c failed, on its targets step alone.
 
-What is not shown
------------------
+make signoff at b6c8031
+-----------------------
 
-A make signoff at b6c8031 was started at 17:29 UTC in the second clone, on the same
-databases; see below if it had ended when this was recorded.
+``make signoff SIGNOFF_JOBS=6`` in the second clone, at b6c8031, on the same databases (its
+tile and top folders link to the first clone's; its sign-off, flat-timing, scan-shift and IR
+folders are its own), ran from 17:28 to 18:23 UTC. Every step passed:
+
+``pass tile, pass top, pass bumps, pass signoff_tile, pass flat_timing, pass scan_shift_tile,
+pass scan_shift_top, pass xstate, pass reset_loads, pass targets, pass signoff_top, pass
+ir_maps``
+
+with ``SIGNOFF PASS tam_top: 30 passed`` and ``SIGNOFF PASS tam_tile: 28 passed``.
